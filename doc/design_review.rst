@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed twice by people who had no part in it and saw only the
+requirements and the plan. Each row is a fault they showed with a concrete
+case, the change it led to, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At four words of skew the earliest lane wanders 0.6 word early, word
+       k+8 overwrites entry k before it is read, and the synchronized
+       occupancy, a word old, still reads 7 or 8.
+     - serious
+     - Each entry carries a lap bit that every half-word read checks. A block
+       is released only after the next read of every lane has passed.
+     - ``lanes``; ``tests/unit/lane``
+   * - R2
+     - With an extra word of wait before the lockstep read, the earliest
+       lane's word 0 was read 169 ps before its overwrite.
+     - serious
+     - The read starts as soon as all four markers are seen, and the lanes
+       section derives the margins and the wander tolerance.
+     - ``lanes``; ``tests/unit/lane``
+   * - R3
+     - A miss restarting at entry 0 loses overlapping matches (C C C D
+       against a train of C then D never fires).
+     - serious
+     - Replaced by the live-prefix vector (row S2), which finds every
+       overlap.
+     - ``overlap``
+   * - R4
+     - A solve over one crossing divides by zero and the next crossing is
+       flagged as a hop.
+     - serious
+     - A line needs 8 crossings over 32 blocks and a positive determinant.
+       The hop crossing goes into neither segment.
+     - ``hops``
+   * - R5
+     - A solve in flight across a hop installs the old segment's line in the
+       new segment.
+     - serious
+     - Each snapshot carries its segment number and its result is dropped if
+       that segment has closed.
+     - ``hops``
+   * - R6
+     - A trend readout takes 41 us while a 1 GHz tone rewrites the memory
+       every microsecond.
+     - serious
+     - Trend and log freeze on a trigger or a ring command until released.
+       Registers give the next entry numbers.
+     - ``readout``
+   * - R7
+     - A core reset during a ring read clears the acknowledge and the data
+       while the ring's synchronizer still shows the acknowledge.
+     - serious
+     - Each side waits for the other's signal low after its reset, and the
+       node answers with an error if the core was in reset during the
+       transfer.
+     - ``resets``; ``tests/unit/ring``
+   * - R8
+     - A lane locked 1% fast is dropped and readmitted at its next marker,
+       every microsecond.
+     - minor
+     - Requalification counts 1,024 lane cycles from the loss and measures
+       the word rate at 512 +- 2 per 1,024 core cycles.
+     - ``lanes``
+   * - R9
+     - Before a template is loaded the compare reads power-up SRAM contents.
+     - minor
+     - ``TEMPLATE_LEN`` resets to 0 and keeps the compare off.
+     - ``notemplate``; four-state reset simulation
+   * - R10
+     - The latency table left out the second half-word and lane drift.
+     - minor
+     - The table has both rows, 31 cycles in all against 43.
+     - ``workload`` (``FIGURE trigger_latency_cycles``)
+   * - R11
+     - The cell estimate left out hold buffers, so the rule for K was
+       unclear.
+     - minor
+     - K is chosen from placed cell counts.
+     - first synthesis and placement (``runs/``)
+   * - S1
+     - A segment that reaches the end of the fit window without a line stops
+       accumulating and can never get one, so no hop, compare or trigger
+       follows until a stream break.
+     - serious
+     - Such a segment is discarded, the compare state is cleared, and a new
+       segment opens at the next crossing.
+     - ``notemplate``
+   * - S2
+     - Prefix links are wrong for a compare with tolerance: template slopes
+       100, 109, 200 against 100, 118, 109, 200 fire falsely, and 100, 115,
+       200 against 100, 107, 115, 200 is missed. A miss could also walk
+       1,023 entries.
+     - serious
+     - Every live prefix is tracked in a 1,024-bit vector, updated by sweeps
+       that read four entries a cycle. The last three entries are held in
+       registers, so the trigger never waits for a sweep.
+     - ``overlap``; ``tests/unit/compare``
+   * - S3
+     - A realignment that starts between two lanes' markers loses a lane,
+       whose requalification takes exactly 32 frames, so the search fails
+       the same way forever.
+     - serious
+     - The search runs only while all four lanes are usable, and drops held
+       markers if the others do not follow within four words plus the
+       synchronizer delay, without declaring a loss.
+     - ``lanes``; ``tests/unit/lane``
+   * - S4
+     - A read that coincides with the write of its entry can capture the old
+       lap bit with some new data bits and pass the check.
+     - serious
+     - The lap bit is also sampled half a core cycle before the first and
+       after the second half-word read, and the constraints bound the delay
+       spread from the entries to the read registers.
+     - ``tests/unit/lane``; constraints
+   * - S5
+     - The first segment after a realignment starts mid-dwell, yet is
+       compared and can match a template entry it never met.
+     - serious
+     - A segment whose start was not seen is neither compared nor learned.
+     - ``notemplate``

@@ -1,0 +1,120 @@
+Registers
+=========
+
+The ring reaches 16-bit registers at 8-bit addresses. All of them live in
+the core domain except where noted. Reads of unused addresses return 0 and
+writes to them are ignored. A read-only register ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x5254
+     - block identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``learn``, bit 1 ``freeze`` (reads 1 while frozen, also after a trigger)
+   * - 0x02
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 aligned, bit 1 frozen, bit 2 learning, bit 3 armed, bits 7:4 lane usable, bit 8 trend wrapped, bit 9 log wrapped
+   * - 0x03
+     - ``THR_HIGH``
+     - RW
+     - 64
+     - upper hysteresis threshold, 10-bit signed (sign-extended on read)
+   * - 0x04
+     - ``THR_LOW``
+     - RW
+     - -64
+     - lower hysteresis threshold, 10-bit signed
+   * - 0x05
+     - ``HOP_TOL``
+     - RW
+     - 256
+     - residual that flags a hop, in frequency codes
+   * - 0x06
+     - ``TOL_SLOPE``
+     - RW
+     - 256
+     - compare tolerance on ``slope20``
+   * - 0x07
+     - ``TOL_DURATION``
+     - RW
+     - 64
+     - compare tolerance on the duration, in samples
+   * - 0x08
+     - ``TOL_FREQ``
+     - RW
+     - 64
+     - compare tolerance on ``f_start``, in codes
+   * - 0x09
+     - ``TEMPLATE_LEN``
+     - RW
+     - 0
+     - template length ``P``, 0 to 1,024; a write arms the template
+   * - 0x0A
+     - ``LEARN_COUNT``
+     - R
+     - 0
+     - entries written by learning
+   * - 0x0B
+     - ``TREND_NEXT``
+     - R
+     - 0
+     - number of the next crossing to be written, 10 bits
+   * - 0x0C
+     - ``LOG_NEXT``
+     - R
+     - 0
+     - number of the next segment to be written, 9 bits
+   * - 0x0D
+     - ``TRIG_COUNT``
+     - R
+     - 0
+     - triggers since reset, saturating
+   * - 0x0E
+     - ``OVERFLOW_COUNT``
+     - R
+     - 0
+     - blocks with more crossings than slots, saturating
+   * - 0x0F
+     - ``LANE_LOSS_COUNT``
+     - R
+     - 0
+     - realignments caused by a lost lane, saturating
+   * - 0x10
+     - ``OCCUPANCY``
+     - R
+     - 0
+     - synchronized buffer occupancy, 4 bits per lane, lane 0 in bits 3:0
+   * - 0x20
+     - ``MEM_SELECT``
+     - RW
+     - 0
+     - SRAM 0 to 3 template, 4 to 7 trend, 8 and 9 log
+   * - 0x21
+     - ``MEM_ADDR``
+     - RW
+     - 0
+     - word address in the selected SRAM
+   * - 0x22
+     - ``MEM_CMD``
+     - RW
+     - 0
+     - write 1 reads the word into ``MEM_DATA``, 2 writes ``MEM_DATA`` to it; bit 0 reads 1 while busy
+   * - 0x24 to 0x27
+     - ``MEM_DATA0`` to ``MEM_DATA3``
+     - RW
+     - 0
+     - 64-bit holding register, ``MEM_DATA0`` holds bits 15:0
