@@ -1,0 +1,740 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases/ and their expected results from the reference model."""
+
+import argparse
+import copy
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rupert_model
+
+COMMAND = "python3 model/gen_cases.py"
+SAMPLE_RATE = 18_000_000_000
+PHASE_BITS = 48
+PHASE_CYCLE = 1 << PHASE_BITS
+AMPLITUDE = 400
+MHZ = 1_000_000
+
+# one slope20 unit is 2^-12 frequency codes per sample, and one code is 2^31 phase steps
+SLOPE_STEP = 1 << 19
+
+
+def increment(hertz):
+    return (hertz * PHASE_CYCLE + SAMPLE_RATE // 2) // SAMPLE_RATE
+
+
+def code(hertz):
+    return hertz * (1 << 25) // (SAMPLE_RATE * 256)
+
+
+class Signal:
+    def __init__(self, seed, noise=0):
+        self.samples = []
+        self.phase = PHASE_CYCLE // 2
+        self.noise = noise
+        self.random = random.Random(seed)
+
+    def _emit(self, count, increments):
+        two_pi = 2.0 * math.pi
+        for index in range(count):
+            value = round(AMPLITUDE * math.sin(two_pi * self.phase / PHASE_CYCLE))
+            if self.noise:
+                value += self.random.randint(-self.noise, self.noise)
+            self.samples.append(max(-512, min(511, value)))
+            self.phase = (self.phase + increments(index)) % PHASE_CYCLE
+
+    def tone(self, hertz, count):
+        step = increment(hertz)
+        self._emit(count, lambda index: step)
+
+    def chirp(self, hertz, slope, count):
+        start = increment(hertz)
+        step = round(slope * SLOPE_STEP)
+        self._emit(count, lambda index: start + step * index)
+
+    def sweep(self, start_hertz, end_hertz, count):
+        start = increment(start_hertz)
+        span = increment(end_hertz) - start
+        self._emit(count, lambda index: start + span * index // count)
+
+    def silence(self, count):
+        for _ in range(count):
+            value = self.random.randint(-self.noise, self.noise) if self.noise else 0
+            self.samples.append(value)
+
+    def fork(self, first_block):
+        """A copy that keeps the samples from first_block on, at their original positions."""
+        duplicate = Signal.__new__(Signal)
+        duplicate.phase = self.phase
+        duplicate.noise = self.noise
+        duplicate.random = random.Random()
+        duplicate.random.setstate(self.random.getstate())
+        start = first_block * rupert_model.BLOCK_SAMPLES
+        duplicate.samples = [0] * start + self.samples[start:]
+        return duplicate
+
+    def restart_phase(self):
+        self.phase = PHASE_CYCLE // 2
+
+    @property
+    def position(self):
+        return len(self.samples)
+
+    def pad_to_block(self):
+        remainder = -len(self.samples) % rupert_model.BLOCK_SAMPLES
+        self.silence(remainder)
+
+    def blocks(self, start=0, stop=None):
+        count = len(self.samples) // rupert_model.BLOCK_SAMPLES
+        stop = count if stop is None else min(stop, count)
+        return [
+            self.samples[rupert_model.BLOCK_SAMPLES * index: rupert_model.BLOCK_SAMPLES * (index + 1)]
+            for index in range(start, stop)
+        ]
+
+
+# register setup
+
+def setup_list(hop_tol=256, tol_slope=256, tol_duration=64, tol_freq=64, template_len=None, learn=False):
+    writes = [
+        (rupert_model.REG_THR_HIGH, 64),
+        (rupert_model.REG_THR_LOW, -64 & 0xFFFF),
+        (rupert_model.REG_HOP_TOL, hop_tol),
+        (rupert_model.REG_TOL_SLOPE, tol_slope),
+        (rupert_model.REG_TOL_DURATION, tol_duration),
+        (rupert_model.REG_TOL_FREQ, tol_freq),
+    ]
+    if template_len is not None:
+        writes.append((rupert_model.REG_TEMPLATE_LEN, template_len))
+    if learn:
+        writes.append((rupert_model.REG_CTRL, 1))
+    return writes
+
+
+SLOPE_ONLY = {"tol_slope": 10, "tol_duration": 0xFFFF, "tol_freq": 0xFFFF}
+
+
+class Case:
+    def __init__(self, name, summary, seed):
+        self.name = name
+        self.summary = summary
+        self.seed = seed
+        self.blocks = []
+        self.setup = []
+        self.template = []
+        self.learn_stop = None
+        self.notes = []
+        self.model = None
+
+    def run(self):
+        self.model = rupert_model.run_stream(self.blocks, self.setup, self.template, self.learn_stop)
+        return self.model
+
+    def write(self, root):
+        directory = os.path.join(root, self.name)
+        os.makedirs(directory, exist_ok=True)
+        model = self.model
+        files = {
+            "blocks.hex": [f"{rupert_model.pack_block(samples):040x}" for samples in self.blocks],
+            "setup.hex": [f"{address:02x}{data:04x}" for address, data in self.setup] + ["ffffff"],
+            "template.hex": [f"{word:016x}" for word in self.template] + [f"{rupert_model.END_WORD:016x}"],
+        }
+        expected = rupert_model.expectations(model)
+        files["expect_trig.hex"] = [f"{value:016x}" for value in expected["expect_trig.hex"]]
+        files["expect_trend.hex"] = [f"{value:032x}" for value in expected["expect_trend.hex"]]
+        files["expect_log.hex"] = [f"{value:016x}" for value in expected["expect_log.hex"]]
+        if self.learn_stop is not None:
+            files["learn_stop.hex"] = [f"{self.learn_stop:08x}"]
+            learned = model.template[: model.template_len]
+            files["expect_template.hex"] = [f"{word:016x}" for word in learned] + [f"{rupert_model.END_WORD:016x}"]
+        for name, lines in files.items():
+            with open(os.path.join(directory, name), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+        with open(os.path.join(directory, "meta.txt"), "w") as handle:
+            handle.write(self.meta())
+
+    def meta(self):
+        model = self.model
+        lines = [
+            f"case: {self.name}",
+            f"generated by: {COMMAND} (seed {self.seed}); do not edit, run the command again",
+            "",
+            self.summary,
+            "",
+            f"blocks: {len(self.blocks)}",
+            f"crossings: {len(model.crossings)}",
+            f"closed segments: {len(model.closed)}",
+            f"triggers: {len(model.triggers)}",
+            f"trend entries written: {len(model.trend)}",
+            f"log entries written: {len(model.log)}",
+            f"TRIG_COUNT: {model.trig_count}",
+            f"OVERFLOW_COUNT: {model.overflow_count}",
+            f"LEARN_COUNT: {model.learn_count}",
+            f"TEMPLATE_LEN: {model.template_len}",
+            f"TREND_NEXT: {model.trend_count}",
+            f"LOG_NEXT: {model.log_count}",
+            f"frozen at end: {int(model.frozen)}",
+        ]
+        if self.learn_stop is not None:
+            lines.append(f"learn stop block: {self.learn_stop}")
+        lines.extend(self.notes)
+        return "\n".join(lines) + "\n"
+
+
+def closed_near(model, block, window=48):
+    """The first closed segment whose hop block lies in [block, block + window]."""
+    for segment in model.closed:
+        if block <= segment.close_block <= block + window:
+            return segment
+    return None
+
+
+def build(signal, items):
+    """Appends profile items; returns the start sample of each."""
+    starts = []
+    for item in items:
+        starts.append(signal.position)
+        kind = item[0]
+        if kind == "tone":
+            signal.tone(item[1], item[2])
+        elif kind == "chirp":
+            signal.chirp(item[1], item[2], item[3])
+        elif kind == "sweep":
+            signal.sweep(item[1], item[2], item[3])
+        elif kind == "silence":
+            signal.silence(item[1])
+        elif kind == "phase":
+            signal.restart_phase()
+        else:
+            raise ValueError(kind)
+    return starts
+
+
+def tune_chirps(seed, setup, items, noise=0):
+    """Adjusts every chirp whose item carries a target slope20 until the model measures it exactly.
+
+    Items are ("chirp", hertz, target, samples); samples are whole blocks. Returns the
+    items with the slopes that were found, in the same order.
+    """
+    tuned = list(items)
+    offsets = [0.5, 0.35, 0.65, 0.2, 0.8, 0.05, 0.95, -0.1, 1.1, -0.3, 1.3]
+    for index, item in enumerate(items):
+        if item[0] != "chirp" or not isinstance(item[2], int):
+            continue
+        target = item[2]
+        follow = tuned[index + 1: index + 2]
+        found = None
+        correction = 0.0
+        for attempt in range(len(offsets)):
+            slope = target + offsets[attempt] + correction
+            trial = tuned[:index] + [("chirp", item[1], slope, item[3])] + follow
+            signal = Signal(seed, noise)
+            starts = build(signal, trial)
+            signal.pad_to_block()
+            end_block = (starts[index] + item[3]) // rupert_model.BLOCK_SAMPLES
+            stop = end_block + 64
+            model = rupert_model.run_stream(signal.blocks(stop=stop), setup, [])
+            segment = closed_near(model, end_block, 16)
+            if segment is None:
+                raise RuntimeError(f"chirp {index} closes no segment")
+            if segment.slope20 == target:
+                found = slope
+                break
+            if attempt == 0:
+                correction = target - segment.slope20
+        if found is None:
+            raise RuntimeError(f"chirp {index} never measures slope20 {target}")
+        tuned[index] = ("chirp", item[1], found, item[3])
+    return tuned
+
+
+def lineless_tail(hertz, gap_blocks):
+    """A short burst that gets no line, two single-period blips, then quiet past the fit window."""
+    blip = 2 * SAMPLE_RATE // hertz
+    burst = 20 * rupert_model.BLOCK_SAMPLES
+    items = [("tone", hertz, burst)]
+    used = burst
+    for at in (700, 1400):
+        items.append(("silence", at * rupert_model.BLOCK_SAMPLES - used))
+        items.append(("phase",))
+        items.append(("tone", hertz, blip))
+        used = at * rupert_model.BLOCK_SAMPLES + blip
+    items.append(("silence", gap_blocks * rupert_model.BLOCK_SAMPLES - used))
+    items.append(("phase",))
+    return items
+
+
+# cases
+
+def case_tones(seed):
+    case = Case(
+        "tones",
+        "Tones of 30 MHz, 300 MHz (longer than the fit window, so its segment expires with a line and "
+        "the hop after it is judged against that line), 1 GHz, 2.24, 2.25 and 2.26 GHz (two crossings "
+        "per block at K = 2), "
+        "3 GHz (more crossings per block than slots, so OVERFLOW_COUNT rises and the crossing after "
+        "each dropped one has no valid interval), then 1 GHz again. Every crossing is expected exactly. "
+        "No template is armed.",
+        seed,
+    )
+    signal = Signal(seed, noise=2)
+    plan = [
+        (30 * MHZ, 1200),
+        (300 * MHZ, 2300),
+        (1000 * MHZ, 600),
+        (2240 * MHZ, 500),
+        (2250 * MHZ, 500),
+        (2260 * MHZ, 500),
+        (3000 * MHZ, 400),
+        (1000 * MHZ, 300),
+    ]
+    for hertz, blocks in plan:
+        signal.tone(hertz, blocks * rupert_model.BLOCK_SAMPLES)
+    case.blocks = signal.blocks()
+    case.setup = setup_list()
+    model = case.run()
+    assert model.overflow_count > 0
+    assert not model.triggers
+    assert model.closed[1].close_block - model.closed[1].origin > rupert_model.FIT_WINDOW_BLOCKS
+    case.notes.append("tones (MHz, blocks): " + ", ".join(f"{hertz // MHZ} {blocks}" for hertz, blocks in plan))
+    return case
+
+
+def fork(model):
+    """A copy of the model state without its result lists."""
+    kept = {name: getattr(model, name) for name in ("trend", "log", "triggers", "crossings", "closed", "solves")}
+    for name in kept:
+        setattr(model, name, [])
+    duplicate = copy.deepcopy(model)
+    for name, value in kept.items():
+        setattr(model, name, value)
+    return duplicate
+
+
+def place_hop(model, signal, fed, position, current, following, change, sample):
+    """Runs a trial frequency change; returns the segment it closed, if it was the only one."""
+    trial_signal = signal.fork(fed)
+    trial_signal.tone(current, change * 16 + sample - position)
+    trial_signal.tone(following, 80 * 16)
+    trial = fork(model)
+    for samples in trial_signal.blocks(fed, change + 80):
+        trial.step(samples)
+    closed = [segment for segment in trial.closed if segment.close_block >= change]
+    if len(closed) != 1 or len(trial.closed) > 2:
+        return None
+    return closed[0]
+
+
+def case_hops(seed):
+    case = Case(
+        "hops",
+        "Tone hops placed so that the hop block takes every offset of the 64-block solve period and "
+        "the frequency changes at every sample position of a block. The first hops are 300 MHz to "
+        "30 MHz and back (twice); the rest run among 300 MHz, 600 MHz, 1.6 GHz and 2.1 GHz, where two "
+        "crossings per block put some hops in slot 1. Every hop must give exactly one closed "
+        "segment. No template is armed.",
+        seed,
+    )
+    setup = setup_list()
+    frequencies = [value * MHZ for value in (300, 30, 300, 30, 300)]
+    cycle = [600, 300, 2100, 1600, 2100, 1600, 300, 1600, 600, 2100, 300, 1600]
+
+    signal = Signal(seed, noise=2)
+    model = rupert_model.Model()
+    for address, data in setup:
+        model.write_register(address, data)
+    position = 0
+    start_block = 0
+    fed = 0
+    hops = []
+    uncovered = set(range(64))
+    stride_order = [(5 + 29 * index) % 64 for index in range(64)]
+    hop = 0
+    while uncovered:
+        if hop + 1 >= len(frequencies):
+            frequencies.append(cycle[(len(frequencies) - 5) % len(cycle)] * MHZ)
+        current = frequencies[hop]
+        following = frequencies[hop + 1]
+        target_offset = next(offset for offset in stride_order if offset in uncovered)
+        preferred = (3 + 7 * hop) % 16
+        minimum = 420 if current == 30 * MHZ else 96
+        reach = 44 if following == 30 * MHZ else 6
+        target = start_block + minimum
+        target += (target_offset - target) % 64
+        accepted = None
+        fallback = None
+        samples_order = [preferred] + [value for value in range(16) if value != preferred]
+        for round_target in (target, target + 64, target + 128):
+            for sample in samples_order:
+                lowest = max(round_target - reach, start_block + minimum)
+                for change in range(round_target, lowest - 1, -1):
+                    found = place_hop(model, signal, fed, position, current, following, change, sample)
+                    if found is None:
+                        continue
+                    if found.close_block == round_target:
+                        accepted = (change, sample, found)
+                        break
+                    if fallback is None and found.close_block % 64 in uncovered:
+                        fallback = (change, sample, found)
+                if accepted is not None:
+                    break
+            if accepted is None:
+                accepted = fallback
+            if accepted is not None:
+                break
+        if accepted is None:
+            raise RuntimeError(f"hop {hop} could not be placed")
+        change, sample, found = accepted
+        if abs(found.f_start - code(current)) > 40:
+            raise RuntimeError(f"hop {hop} closes a segment that is not the {current // MHZ} MHz tone")
+        uncovered.discard(found.close_block % 64)
+        hop += 1
+        signal.tone(current, change * 16 + sample - position)
+        position = change * 16 + sample
+        for samples in signal.blocks(fed, change):
+            model.step(samples)
+        fed = change
+        start_block = found.close_block
+        hops.append(accepted)
+    hop_count = hop
+    signal.tone(frequencies[hop_count], 200 * 16)
+    case.blocks = signal.blocks()
+    case.setup = setup
+    model = case.run()
+
+    assert len(model.closed) == hop_count
+    offsets = {segment.close_block % 64 for segment in model.closed}
+    assert offsets == set(range(64))
+    for (change, sample, found), segment in zip(hops, model.closed):
+        assert segment.close_block == found.close_block
+    slots = sorted({segment.hop_slot for segment in model.closed})
+    positions = sorted({segment.hop_k for segment in model.closed})
+    case.notes.append("hop block offsets covered: all 64")
+    case.notes.append(f"hop crossing slots: {slots}")
+    case.notes.append(f"hop crossing sample positions: {positions}")
+    case.notes.append("frequency changes (block, sample, MHz before, MHz after):")
+    for hop, (change, sample, found) in enumerate(hops):
+        case.notes.append(
+            f"  {change} {sample} {frequencies[hop] // MHZ} {frequencies[hop + 1] // MHZ} "
+            f"-> hop block {found.close_block} slot {found.hop_slot} k {found.hop_k}"
+        )
+    return case
+
+
+def slope_items(start_hertz, slopes, blocks, shift=0):
+    """Chirps with target slope20 values, alternating between two start frequencies."""
+    items = []
+    for index, target in enumerate(slopes):
+        hertz = start_hertz[(index + shift) % len(start_hertz)]
+        items.append(("chirp", hertz, target, blocks * rupert_model.BLOCK_SAMPLES))
+    return items
+
+
+def case_overlap(seed):
+    case = Case(
+        "overlap",
+        "Template slope20 100, 109, 200 with TOL_SLOPE = 10 and the other tolerances at their maximum, "
+        "so only slopes decide. Part 1: live 100, 109, 200 straight after the stream start; the first "
+        "segment has start_valid = 0 and is not compared, so nothing fires although the three would "
+        "match. A lineless tail then runs past the fit window and is discarded. Part 2: live 100, 100, "
+        "100, 200 (the template's first two entries both match 100, so this is A A B against A A A B) "
+        "must fire exactly once, at the 200 segment, which also shows that the tail did not disable the "
+        "compare. A 1.5 GHz tone that matches no entry follows. Part 3: live 100, 118, 109, 200 must "
+        "not fire (118 matches entry 1 but not entry 0, so no live prefix reaches entry 2).",
+        seed,
+    )
+    setup = setup_list(template_len=3, **SLOPE_ONLY)
+    starts = [600 * MHZ, 900 * MHZ]
+    chirp_blocks = 256
+    items = slope_items(starts, [100, 109, 200], chirp_blocks)
+    items += lineless_tail(300 * MHZ, 2350)
+    items += slope_items(starts, [100, 100, 100, 200], chirp_blocks)
+    items += [("tone", 1500 * MHZ, 256 * 16)]
+    items += slope_items(starts, [100, 118, 109, 200], chirp_blocks)
+    items += [("tone", 1500 * MHZ, 200 * 16)]
+    items = tune_chirps(seed, setup, items)
+    signal = Signal(seed)
+    build(signal, items)
+    signal.pad_to_block()
+    case.blocks = signal.blocks()
+    case.setup = setup
+    case.template = [
+        rupert_model.encode_entry(100, chirp_blocks * 256, code(600 * MHZ)),
+        rupert_model.encode_entry(109, chirp_blocks * 256, code(900 * MHZ)),
+        rupert_model.encode_entry(200, chirp_blocks * 256, code(600 * MHZ)),
+    ]
+    model = case.run()
+
+    slopes = [segment.slope20 for segment in model.closed]
+    assert slopes[:3] == [100, 109, 200], slopes
+    assert slopes[3:7] == [100, 100, 100, 200], slopes
+    assert slopes[8:12] == [100, 118, 109, 200], slopes
+    assert not model.closed[0].start_valid and not model.closed[0].compared
+    assert [segment.fired for segment in model.closed].count(True) == 1
+    assert model.closed[6].fired
+    assert len(model.triggers) == 1
+    case.notes.append("closed segments (hop block, slope20, start_valid, matched entry 0, fired):")
+    for segment in model.closed:
+        case.notes.append(
+            f"  {segment.close_block} {segment.slope20} {int(segment.start_valid)} "
+            f"{int(segment.matched_first)} {int(segment.fired)}"
+        )
+    return case
+
+
+def case_learn(seed):
+    case = Case(
+        "learn",
+        "Learn mode (CTRL.learn = 1 in the setup list) with TOL_SLOPE = 10 and the other tolerances at "
+        "their maximum. A 1.4 GHz lead-in (the first segment, start_valid = 0, not learned) is followed "
+        "by chirps of slope20 100, 115 and 200, which become entries 0 to 2, and a lineless tail that "
+        "runs past the fit window. The bench writes CTRL = 0 at the block in learn_stop.hex, inside the "
+        "quiet stretch, which arms the three entries (expect_template.hex). The same sequence then "
+        "plays again and fires at its 200 segment, and a sequence 100, 107, 115, 200 fires once more "
+        "(107 matches entries 0 and 1, and only the live prefix vector keeps both). The CTRL write "
+        "also restarts the trend and log counts, so expect_trend.hex and expect_log.hex hold only what "
+        "was written after the learn stop.",
+        seed,
+    )
+    setup = setup_list(learn=True, **SLOPE_ONLY)
+    starts = [600 * MHZ, 900 * MHZ]
+    chirp_blocks = 256
+    lead = [("phase",), ("tone", 1400 * MHZ, 192 * 16)]
+    sequence = lead + slope_items(starts, [100, 115, 200], chirp_blocks)
+    tail = lineless_tail(300 * MHZ, 2368)
+    items = sequence + tail + sequence + slope_items(starts, [100, 107, 115, 200], chirp_blocks, shift=1)
+    items += [("tone", 1400 * MHZ, 200 * 16)]
+    items = tune_chirps(seed, setup, items)
+    signal = Signal(seed)
+    starts_at = build(signal, items)
+    signal.pad_to_block()
+    case.blocks = signal.blocks()
+    case.setup = setup
+    tail_start = starts_at[len(sequence)] // rupert_model.BLOCK_SAMPLES
+    replay_start = starts_at[len(sequence) + len(tail)] // rupert_model.BLOCK_SAMPLES
+    assert replay_start % 64 == 0
+    case.learn_stop = tail_start + 100
+    model = case.run()
+
+    learned = [rupert_model.decode_entry(word)[0] for word in model.template[: model.template_len]]
+    assert learned == [100, 115, 200], learned
+    slopes = [segment.slope20 for segment in model.closed]
+    assert slopes[1:4] == [100, 115, 200], slopes
+    assert slopes[5:8] == [100, 115, 200], slopes
+    assert slopes[8:12] == [100, 107, 115, 200], slopes
+    first_pass = [segment for segment in model.closed if segment.close_block < case.learn_stop]
+    assert [segment.learned for segment in first_pass] == [False, True, True, True]
+    later = [segment.close_block for segment in model.closed if segment.close_block > case.learn_stop]
+    assert later[0] > case.learn_stop + 2000
+    assert len(model.triggers) == 2
+    assert model.closed[7].fired and model.closed[11].fired
+    assert model.template[:2] == [
+        rupert_model.encode_entry(segment.slope20, segment.duration, segment.f_start) for segment in model.closed[5:7]
+    ]
+    case.notes.append("closed segments (hop block, slope20, duration, f_start, learned, fired):")
+    for segment in model.closed:
+        case.notes.append(
+            f"  {segment.close_block} {segment.slope20} {segment.duration} {segment.f_start} "
+            f"{int(segment.learned)} {int(segment.fired)}"
+        )
+    return case
+
+
+def case_readout(seed):
+    case = Case(
+        "readout",
+        "A 1.1 GHz lead-in, then 32 identical chirps C (1.3 to 1.5 GHz, 128 blocks each, each starting "
+        "at a frame start), a 1.8 GHz tone D, and further traffic. The template is C C C D, taken from "
+        "the model's own segments, with the default tolerances. After n chirps a restart at entry 0 "
+        "would leave the match at entry ((n - 1) mod 3) + 1 = 2, so it would never fire; the live "
+        "prefix vector fires exactly once, when D closes. The trigger freezes the trend and log "
+        "memories, so the bench reads all 1,024 trend words and 512 log words over the ring while "
+        "traffic goes on, and the written entries must equal the tails of expect_trend.hex and "
+        "expect_log.hex (the log holds fewer than 512 segments, so only LOG_NEXT words are defined).",
+        seed,
+    )
+    signal = Signal(seed, noise=2)
+    signal.tone(1100 * MHZ, 192 * 16)
+    for _ in range(32):
+        signal.sweep(1300 * MHZ, 1500 * MHZ, 128 * 16)
+    signal.tone(1800 * MHZ, 256 * 16)
+    signal.sweep(1200 * MHZ, 1000 * MHZ, 256 * 16)
+    signal.tone(2000 * MHZ, 256 * 16)
+    signal.sweep(1300 * MHZ, 1500 * MHZ, 128 * 16)
+    signal.tone(1800 * MHZ, 256 * 16)
+    signal.tone(1100 * MHZ, 256 * 16)
+    case.blocks = signal.blocks()
+
+    probe = rupert_model.run_stream(case.blocks, setup_list(), [])
+    chirps = probe.closed[1:33]
+    tone = probe.closed[33]
+    case.template = [
+        rupert_model.encode_entry(segment.slope20, segment.duration, segment.f_start)
+        for segment in chirps[10:13] + [tone]
+    ]
+    case.setup = setup_list(template_len=4)
+    model = case.run()
+    assert len(model.triggers) == 1
+    assert model.closed[33].fired
+    assert model.frozen
+    assert len(model.trend) > rupert_model.TREND_WORDS
+    case.notes.append(f"template from closed segments 11, 12, 13 (chirps C) and 33 (tone D)")
+    return case
+
+
+def case_workload(seed):
+    case = Case(
+        "workload",
+        "Sustained radar traffic between 1.25 and 2.1 GHz, so every block carries one or two crossings. "
+        "One repetition is A B A C: A a chirp 1.25 to 1.45 GHz (300 blocks), B a 2 GHz tone (200 "
+        "blocks), C a chirp 2.1 to 1.7 GHz (260 blocks). After a lead-in come 8 repetitions, the "
+        "sequence A B A B A C, and 7 more repetitions. The template is the model's own four segments of "
+        "the third repetition, with the default tolerances. Every repetition fires once when its C "
+        "closes (the vector clears after each trigger), and A B A B A C fires once, at its C. The "
+        "first trigger freezes the trend and log memories.",
+        seed,
+    )
+    signal = Signal(seed, noise=2)
+    repetition = [
+        ("sweep", 1250 * MHZ, 1450 * MHZ, 300 * 16),
+        ("tone", 2000 * MHZ, 200 * 16),
+        ("sweep", 1250 * MHZ, 1450 * MHZ, 300 * 16),
+        ("sweep", 2100 * MHZ, 1700 * MHZ, 260 * 16),
+    ]
+    inserted = repetition[:2] + repetition
+    items = [("tone", 1300 * MHZ, 200 * 16)] + repetition * 8 + inserted + repetition * 7
+    items += [("tone", 1300 * MHZ, 200 * 16)]
+    build(signal, items)
+    case.blocks = signal.blocks()
+
+    probe = rupert_model.run_stream(case.blocks, setup_list(), [])
+    reference = probe.closed[9:13]
+    case.template = [
+        rupert_model.encode_entry(segment.slope20, segment.duration, segment.f_start) for segment in reference
+    ]
+    case.setup = setup_list(template_len=4)
+    model = case.run()
+    segments = len(items) - 1
+    assert len(model.closed) == segments, len(model.closed)
+    fired = [index for index, segment in enumerate(model.closed) if segment.fired]
+    expected = [4 + 4 * index for index in range(8)] + [38] + [42 + 4 * index for index in range(7)]
+    assert fired == expected, fired
+    assert len(model.triggers) == 16
+    crossings_per_block = len(model.crossings) / len(case.blocks)
+    case.notes.append(f"crossings per block: {crossings_per_block:.2f}")
+    case.notes.append("template from closed segments 9 to 12 (third repetition)")
+    return case
+
+
+def case_notemplate(seed):
+    case = Case(
+        "notemplate",
+        "TEMPLATE_LEN is never written, so it stays 0 and nothing is compared, although the template "
+        "memory is loaded with three entries that match both pulse trains (taken from the second). A 700 MHz "
+        "lead-in (start_valid = 0) and a train of three segments (chirp up, tone, chirp down) are "
+        "followed by a lineless tail that runs past the fit window and is discarded; a second, equal "
+        "train must then be segmented normally. No trigger may fire and no log word may show a match.",
+        seed,
+    )
+    signal = Signal(seed, noise=2)
+    train = [
+        ("phase",),
+        ("tone", 700 * MHZ, 192 * 16),
+        ("sweep", 400 * MHZ, 500 * MHZ, 256 * 16),
+        ("tone", 1000 * MHZ, 256 * 16),
+        ("sweep", 800 * MHZ, 600 * MHZ, 256 * 16),
+    ]
+    items = train + lineless_tail(300 * MHZ, 2368) + train + [("tone", 700 * MHZ, 200 * 16)]
+    build(signal, items)
+    case.blocks = signal.blocks()
+    probe = rupert_model.run_stream(case.blocks, setup_list(template_len=0), [])
+    case.template = [
+        rupert_model.encode_entry(segment.slope20, segment.duration, segment.f_start) for segment in probe.closed[5:8]
+    ]
+    armed = rupert_model.run_stream(case.blocks, setup_list(template_len=3), case.template)
+    assert [index for index, segment in enumerate(armed.closed) if segment.fired] == [3, 7]
+    case.setup = setup_list()
+    model = case.run()
+    assert not model.triggers
+    assert len(model.closed) == 8
+    assert not any(segment.matched_first for segment in model.closed)
+    assert [segment.start_valid for segment in model.closed] == [False] + [True] * 7
+    case.notes.append("the same stream with TEMPLATE_LEN = 3 would fire twice, at closed segments 3 and 7")
+    return case
+
+
+CASES = {
+    "workload": (case_workload, 101),
+    "learn": (case_learn, 102),
+    "hops": (case_hops, 103),
+    "tones": (case_tones, 104),
+    "overlap": (case_overlap, 105),
+    "readout": (case_readout, 106),
+    "notemplate": (case_notemplate, 107),
+}
+
+
+def write_readme(root, cases):
+    lines = [
+        "Test cases",
+        "==========",
+        "",
+        "Every file below this directory is generated by ``python3 model/gen_cases.py`` from the",
+        "reference model (``model/rupert_model.py``) with fixed seeds. Do not edit them by hand; change",
+        "the generator and run it again. ``python3 model/rupert_model.py tests/cases/*/`` runs the model",
+        "on the committed files and checks that the expectations still agree.",
+        "",
+        "All files hold one lower-case hex value per line. Blocks are numbered from 0, block 0 is the",
+        "first block of a frame and carries ``first``, and block times are taken as T(b) = b.",
+        "``expect_trend.hex`` and ``expect_log.hex`` hold the entries written to the trend and log",
+        "memories since the last restart of their counts (the stream start, or a write of 0 to",
+        "``CTRL.freeze``), so line *i* is entry number *i*; writing stops at a freeze.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - case",
+        "     - blocks",
+        "     - crossings",
+        "     - segments",
+        "     - triggers",
+        "     - content",
+    ]
+    for case in cases:
+        lines += [
+            f"   * - ``{case.name}``",
+            f"     - {len(case.blocks)}",
+            f"     - {len(case.model.crossings)}",
+            f"     - {len(case.model.closed)}",
+            f"     - {len(case.model.triggers)}",
+            f"     - {case.summary.split('. ')[0]}.",
+        ]
+    with open(os.path.join(root, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    default_output = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    parser.add_argument("--output", default=default_output)
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    arguments = parser.parse_args()
+    built = []
+    for name in arguments.cases:
+        function, seed = CASES[name]
+        case = function(seed)
+        case.write(arguments.output)
+        built.append(case)
+        print(f"{name}: {len(case.blocks)} blocks, {len(case.model.triggers)} triggers")
+    if set(arguments.cases) == set(CASES):
+        order = {name: index for index, name in enumerate(CASES)}
+        write_readme(arguments.output, sorted(built, key=lambda case: order[case.name]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,592 @@
+#!/usr/bin/env python3
+"""Bit-exact reference model of the Rupert-TRG datapath, one aligned block at a time."""
+
+import collections
+import os
+import sys
+
+CROSSING_SLOTS = 2
+BLOCK_SAMPLES = 16
+FRAME_BLOCKS = 64
+TEMPLATE_ENTRIES = 1024
+FIT_WINDOW_BLOCKS = 2048
+SOLVE_LATENCY_BLOCKS = 60
+RESIDUAL_LAG_BLOCKS = 4
+MIN_LINE_CROSSINGS = 8
+MIN_LINE_SPAN_BLOCKS = 32
+
+STAMP_MASK = (1 << 48) - 1
+INTERVAL_LIMIT = 1 << 20
+DURATION_MAX = (1 << 28) - 1
+LOG_DURATION_MAX = (1 << 24) - 1
+TREND_WORDS = 1024
+LOG_WORDS = 512
+
+SUM_WIDTHS = {
+    "s0": (13, False),
+    "s1": (33, True),
+    "s2": (29, False),
+    "s3": (52, False),
+    "s4": (49, True),
+}
+
+REG_CTRL = 0x01
+REG_THR_HIGH = 0x03
+REG_THR_LOW = 0x04
+REG_HOP_TOL = 0x05
+REG_TOL_SLOPE = 0x06
+REG_TOL_DURATION = 0x07
+REG_TOL_FREQ = 0x08
+REG_TEMPLATE_LEN = 0x09
+
+
+def sign_extend(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def fits(value, bits, signed):
+    if signed:
+        return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
+    return 0 <= value < (1 << bits)
+
+
+def encode_entry(slope20, duration, f_start):
+    return ((slope20 & 0xFFFFF) << 44) | ((duration & DURATION_MAX) << 16) | (f_start & 0xFFFF)
+
+
+def decode_entry(word):
+    slope20 = sign_extend(word >> 44, 20)
+    duration = (word >> 16) & DURATION_MAX
+    f_start = word & 0xFFFF
+    return slope20, duration, f_start
+
+
+def unpack_block(word):
+    return [sign_extend(word >> (10 * k), 10) for k in range(BLOCK_SAMPLES)]
+
+
+def pack_block(samples):
+    word = 0
+    for k, sample in enumerate(samples):
+        word |= (sample & 0x3FF) << (10 * k)
+    return word
+
+
+def solve_line(sums, origin, t16_start):
+    """Exact solver arithmetic; returns (a, b, slope20, f_start)."""
+    s0, s1, s2, s3, s4 = sums
+    det = s0 * s3 - s1 * s1
+    num = s0 * s4 - s1 * s2
+    quotient = (abs(num) << 24) // det
+    b = saturate(quotient if num >= 0 else -quotient, 28)
+    x = (s2 << 24) - b * s1
+    quotient = (abs(x) >> 16) // s0
+    a = saturate(quotient if x >= 0 else -quotient, 32)
+    p = (b * (t16_start - 256 * origin)) >> 16
+    f_start = max(0, min(0xFFFF, (a + p) >> 8))
+    slope20 = b >> 8
+    return a, b, slope20, f_start
+
+
+Crossing = collections.namedtuple(
+    "Crossing", "block slot k t_abs t16 interval interval_valid f"
+)
+
+Line = collections.namedtuple("Line", "valid segment origin a b slope20 f_start")
+
+INVALID_LINE = Line(False, 0, 0, 0, 0, 0, 0)
+
+ClosedSegment = collections.namedtuple(
+    "ClosedSegment",
+    "number origin close_block hop_slot hop_k t16_start t16_hop slope20 "
+    "duration f_start start_valid compared matched_first fired learned log_word",
+)
+
+
+class Segment:
+    def __init__(self, number, origin, t16_start, start_valid):
+        self.number = number
+        self.origin = origin
+        self.t16_start = t16_start
+        self.start_valid = start_valid
+        self.sums = [0, 0, 0, 0, 0]
+        self.first_block = None
+        self.last_block = None
+
+    def add(self, crossing, t):
+        f = crossing.f
+        self.sums[0] += 1
+        self.sums[1] += t
+        self.sums[2] += f
+        self.sums[3] += t * t
+        self.sums[4] += t * f
+        if self.first_block is None:
+            self.first_block = crossing.block
+        self.last_block = crossing.block
+        for value, (bits, signed) in zip(self.sums, SUM_WIDTHS.values()):
+            if not fits(value, bits, signed):
+                raise OverflowError("segment sum exceeds its width")
+
+
+class Model:
+    def __init__(self):
+        # register reset values
+        self.thr_high = 64
+        self.thr_low = -64
+        self.hop_tol = 256
+        self.tol_slope = 256
+        self.tol_duration = 64
+        self.tol_freq = 64
+        self.template_len = 0
+        self.template = [0] * TEMPLATE_ENTRIES
+        self.learning = False
+        self.learn_count = 0
+
+        # crossing detection and intervals
+        self.armed = False
+        self.last_sample = 0
+        self.previous_stamp = None
+        self.dropped_since_previous = False
+        self.overflow_count = 0
+
+        # fit
+        self.segment = None
+        self.segment_number = 0xFF
+        self.next_start_valid = False
+        self.line = INVALID_LINE
+        self.line_history = collections.deque([INVALID_LINE] * RESIDUAL_LAG_BLOCKS)
+        self.pending = None
+
+        # compare
+        self.live = 0
+        self.trig_count = 0
+
+        # trend and log
+        self.frozen = False
+        self.trend_count = 0
+        self.log_count = 0
+        self.trend_wrapped = False
+        self.log_wrapped = False
+
+        # results, since the last count restart where noted
+        self.trend = []
+        self.log = []
+        self.triggers = []
+        self.crossings = []
+        self.closed = []
+        self.solves = []
+        self.block_index = 0
+        self.max_residual_time = 0
+
+    # register writes over the ring
+
+    def write_register(self, address, data):
+        data &= 0xFFFF
+        if address == REG_CTRL:
+            self._write_ctrl(data)
+        elif address == REG_THR_HIGH:
+            self.thr_high = sign_extend(data, 10)
+        elif address == REG_THR_LOW:
+            self.thr_low = sign_extend(data, 10)
+        elif address == REG_HOP_TOL:
+            self.hop_tol = data
+        elif address == REG_TOL_SLOPE:
+            self.tol_slope = data
+        elif address == REG_TOL_DURATION:
+            self.tol_duration = data
+        elif address == REG_TOL_FREQ:
+            self.tol_freq = data
+        elif address == REG_TEMPLATE_LEN:
+            if not self.learning:
+                length = data & 0x7FF
+                if length > TEMPLATE_ENTRIES:
+                    raise ValueError("TEMPLATE_LEN above 1024")
+                self._arm(length)
+
+    def _write_ctrl(self, data):
+        learn = data & 1
+        freeze = (data >> 1) & 1
+        if learn:
+            self.learning = True
+            self.learn_count = 0
+            self.template_len = 0
+        elif self.learning:
+            self._end_learning()
+        if freeze:
+            self.frozen = True
+        else:
+            # a write of 0 to the freeze bit restarts both counts, frozen or not
+            self.frozen = False
+            self.trend_count = 0
+            self.log_count = 0
+            self.trend_wrapped = False
+            self.log_wrapped = False
+            self.trend = []
+            self.log = []
+
+    def _end_learning(self):
+        self.learning = False
+        self._arm(self.learn_count)
+
+    def _arm(self, length):
+        self.template_len = length
+        self.live = 0
+
+    def load_template(self, entries):
+        for index, word in enumerate(entries):
+            self.template[index] = word
+
+    # template compare
+
+    def _match(self, record, index):
+        slope20, duration, f_start = decode_entry(self.template[index])
+        return (
+            abs(record[0] - slope20) <= self.tol_slope
+            and abs(record[1] - duration) <= 16 * self.tol_duration
+            and abs(record[2] - f_start) <= self.tol_freq
+        )
+
+    def _compare(self, record):
+        length = self.template_len
+        live = 0
+        for index in range(length):
+            if not self._match(record, index):
+                continue
+            if index == 0 or (self.live >> (index - 1)) & 1:
+                live |= 1 << index
+        fired = bool((live >> (length - 1)) & 1)
+        matched_first = bool(live & 1)
+        self.live = 0 if fired else live
+        return matched_first, fired
+
+    # one aligned block
+
+    def step(self, samples, first=None, frame_pos=None, block_time=None):
+        index = self.block_index
+        if first is None:
+            first = index == 0
+        if frame_pos is None:
+            frame_pos = index % FRAME_BLOCKS
+        if block_time is None:
+            block_time = index
+        self.block_index += 1
+        crossings = self._detect(samples, first, block_time, index)
+        flags = self._residuals(crossings)
+        closed = self._accumulate(crossings, flags, first, frame_pos, block_time, index)
+        self._trend_and_log(crossings, closed)
+
+    def _detect(self, samples, first, block_time, index):
+        if first:
+            self.armed = False
+            self.previous_stamp = None
+            self.dropped_since_previous = False
+        armed = self.armed
+        previous = self.last_sample
+        fired = []
+        for k, sample in enumerate(samples):
+            high = sample >= self.thr_high
+            low = sample <= self.thr_low
+            if armed and high:
+                fired.append((k, sample, previous))
+            armed = low or (armed and not high)
+            previous = sample
+        self.armed = armed
+        self.last_sample = samples[-1]
+
+        crossings = []
+        for slot, (k, sample, before) in enumerate(fired[:CROSSING_SLOTS]):
+            n = sample - self.thr_high
+            d = sample - before
+            frac = (256 * n) // d
+            t_abs = (block_time * 4096 + 256 * k - frac) & STAMP_MASK
+            interval = 0
+            valid = False
+            if self.previous_stamp is not None and not self.dropped_since_previous:
+                interval = (t_abs - self.previous_stamp) & STAMP_MASK
+                valid = interval < INTERVAL_LIMIT
+            f = min(0xFFFF, (1 << 25) // interval) if valid else 0
+            self.previous_stamp = t_abs
+            self.dropped_since_previous = False
+            crossings.append(Crossing(index, slot, k, t_abs, t_abs >> 4, interval, valid, f))
+        if len(fired) > CROSSING_SLOTS:
+            self.dropped_since_previous = True
+            self.overflow_count = min(0xFFFF, self.overflow_count + 1)
+        self.crossings.extend(crossings)
+        return crossings
+
+    def _residuals(self, crossings):
+        # the residual pipeline reads the line three cycles ahead of A
+        line = self.line_history[0]
+        flags = []
+        for crossing in crossings:
+            flag = False
+            if crossing.interval_valid and line.valid:
+                t_rel = crossing.t16 - 256 * line.origin
+                self.max_residual_time = max(self.max_residual_time, abs(t_rel))
+                predicted = line.a + ((line.b * t_rel) >> 16)
+                residual = 256 * crossing.f - predicted
+                flag = residual > 256 * self.hop_tol or residual < -256 * self.hop_tol
+            flags.append((flag, line.segment))
+        return flags
+
+    def _open(self, block_time, crossings, start_valid):
+        valid = [crossing for crossing in crossings if crossing.interval_valid]
+        self.segment_number = (self.segment_number + 1) & 0xFF
+        segment = Segment(self.segment_number, block_time, valid[0].t16 if valid else 0, start_valid)
+        for crossing in valid:
+            segment.add(crossing, crossing.t16 - 256 * block_time)
+        return segment
+
+    def _accumulate(self, crossings, flags, first, frame_pos, block_time, index):
+        segment = self.segment
+        line = self.line
+        has_line = segment is not None and line.valid and line.segment == segment.number
+        expired = segment is not None and block_time - segment.origin >= FIT_WINDOW_BLOCKS
+        invalidate = False
+        closed = None
+
+        if first:
+            # step 1, then step 5
+            self.segment = None
+            self.live = 0
+            invalidate = True
+            self.next_start_valid = False
+            if any(crossing.interval_valid for crossing in crossings):
+                self.segment = self._open(block_time, crossings, False)
+        elif segment is not None and expired and not has_line:
+            # step 2
+            self.segment = None
+            self.live = 0
+            invalidate = True
+            self.next_start_valid = True
+        else:
+            hop = None
+            if segment is not None and has_line:
+                for slot, crossing in enumerate(crossings):
+                    flag, flag_segment = flags[slot]
+                    if crossing.interval_valid and flag and flag_segment == segment.number:
+                        hop = slot
+                        break
+            if hop is not None:
+                # step 3
+                crossing = crossings[hop]
+                duration = min(DURATION_MAX, crossing.t16 - segment.t16_start)
+                closed = {
+                    "segment": segment,
+                    "crossing": crossing,
+                    "slope20": line.slope20,
+                    "duration": duration,
+                    "f_start": line.f_start,
+                }
+                self.segment_number = (self.segment_number + 1) & 0xFF
+                new_segment = Segment(self.segment_number, block_time, crossing.t16, True)
+                for after in crossings[hop + 1:]:
+                    if after.interval_valid:
+                        new_segment.add(after, after.t16 - 256 * block_time)
+                self.segment = new_segment
+                invalidate = True
+            elif segment is not None and not expired:
+                # step 4
+                for crossing in crossings:
+                    if crossing.interval_valid:
+                        segment.add(crossing, crossing.t16 - 256 * segment.origin)
+            elif segment is None:
+                # step 5
+                if any(crossing.interval_valid for crossing in crossings):
+                    self.segment = self._open(block_time, crossings, self.next_start_valid)
+
+        # line register at the end of A(b)
+        if invalidate:
+            self.line = INVALID_LINE
+        if self.pending is not None and self.pending[0] == index:
+            _, number, result = self.pending
+            self.pending = None
+            if not invalidate and self.segment is not None and self.segment.number == number:
+                self.line = result
+
+        # solve snapshot
+        segment = self.segment
+        if (
+            frame_pos == FRAME_BLOCKS - 1
+            and segment is not None
+            and block_time - segment.origin < FIT_WINDOW_BLOCKS
+        ):
+            self._snapshot(segment, index)
+
+        self.line_history.popleft()
+        self.line_history.append(self.line)
+        return closed
+
+    def _snapshot(self, segment, index):
+        sums = tuple(segment.sums)
+        accepted = (
+            sums[0] >= MIN_LINE_CROSSINGS
+            and segment.last_block - segment.first_block >= MIN_LINE_SPAN_BLOCKS
+            and sums[0] * sums[3] - sums[1] * sums[1] > 0
+        )
+        if not accepted:
+            return
+        a, b, slope20, f_start = solve_line(sums, segment.origin, segment.t16_start)
+        result = Line(True, segment.number, segment.origin, a, b, slope20, f_start)
+        self.pending = (index + SOLVE_LATENCY_BLOCKS, segment.number, result)
+        self.solves.append((index, segment.number, sums, a, b, slope20, f_start))
+
+    def _trend_and_log(self, crossings, closed):
+        fired = False
+        hop_slot = None
+        if closed is not None:
+            hop_slot = closed["crossing"].slot
+            fired = self._close(closed)
+        for crossing in crossings:
+            if not self.frozen:
+                self.trend.append((crossing.t_abs, crossing.f))
+                self.trend_count += 1
+                if self.trend_count == TREND_WORDS:
+                    self.trend_wrapped = True
+                self.trend_count %= TREND_WORDS
+            if fired and crossing.slot == hop_slot:
+                self.frozen = True
+
+    def _close(self, closed):
+        segment = closed["segment"]
+        crossing = closed["crossing"]
+        record = (closed["slope20"], closed["duration"], closed["f_start"])
+        compared = False
+        matched_first = False
+        fired = False
+        learned = False
+        if segment.start_valid:
+            if self.learning:
+                self.template[self.learn_count] = encode_entry(*record)
+                self.learn_count += 1
+                learned = True
+                if self.learn_count == TEMPLATE_ENTRIES:
+                    self._end_learning()
+            elif self.template_len:
+                compared = True
+                matched_first, fired = self._compare(record)
+        word = (
+            (record[2] << 48)
+            | ((record[0] & 0xFFFFF) << 28)
+            | (min(LOG_DURATION_MAX, record[1] >> 4) << 4)
+            | (int(segment.start_valid) << 3)
+            | (int(fired) << 2)
+            | (int(learned) << 1)
+            | int(matched_first)
+        )
+        self.closed.append(
+            ClosedSegment(
+                segment.number, segment.origin, crossing.block, crossing.slot, crossing.k,
+                segment.t16_start, crossing.t16, record[0], record[1], record[2],
+                segment.start_valid, compared, matched_first, fired, learned, word,
+            )
+        )
+        if not self.frozen:
+            self.log.append(word)
+            self.log_count += 1
+            if self.log_count == LOG_WORDS:
+                self.log_wrapped = True
+            self.log_count %= LOG_WORDS
+        if fired:
+            self.trig_count = min(0xFFFF, self.trig_count + 1)
+            self.triggers.append((crossing.block, crossing.t16 & 0xFFFFFFFF))
+        return fired
+
+
+# case files
+
+END_SETUP = 0xFFFFFF
+END_WORD = 0xFFFFFFFFFFFFFFFF
+END_TREND = (1 << 128) - 1
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle.read().split()]
+
+
+def read_list(path, end):
+    values = read_hex(path)
+    if end not in values:
+        raise ValueError(f"{path}: no end line")
+    return values[: values.index(end)]
+
+
+def run_stream(blocks, setup, template, learn_stop=None):
+    """Runs sample blocks after the ring has written the template and the setup list."""
+    model = Model()
+    model.load_template(template)
+    for address, data in setup:
+        model.write_register(address, data)
+    for index, samples in enumerate(blocks):
+        if index == learn_stop:
+            model.write_register(REG_CTRL, 0)
+        model.step(samples)
+    return model
+
+
+def run_case(directory):
+    template = read_list(os.path.join(directory, "template.hex"), END_WORD)
+    setup = [(write >> 16, write & 0xFFFF) for write in read_list(os.path.join(directory, "setup.hex"), END_SETUP)]
+    learn_stop = None
+    learn_path = os.path.join(directory, "learn_stop.hex")
+    if os.path.exists(learn_path):
+        learn_stop = read_hex(learn_path)[0]
+    blocks = [unpack_block(word) for word in read_hex(os.path.join(directory, "blocks.hex"))]
+    return run_stream(blocks, setup, template, learn_stop)
+
+
+def expectations(model):
+    """Expected file contents as lists of integers, end lines included."""
+    return {
+        "expect_trig.hex": [(block << 32) | word for block, word in model.triggers] + [END_WORD],
+        "expect_trend.hex": [(t_abs << 16) | f for t_abs, f in model.trend] + [END_TREND],
+        "expect_log.hex": list(model.log) + [END_WORD],
+    }
+
+
+def check_case(directory):
+    model = run_case(directory)
+    failures = []
+    for name, expected in expectations(model).items():
+        if read_hex(os.path.join(directory, name)) != expected:
+            failures.append(name)
+    template_path = os.path.join(directory, "expect_template.hex")
+    if os.path.exists(template_path):
+        learned = model.template[: model.template_len] + [END_WORD]
+        if read_hex(template_path) != learned:
+            failures.append("expect_template.hex")
+    return model, failures
+
+
+def main(arguments):
+    if not arguments:
+        print("usage: rupert_model.py CASE_DIRECTORY...")
+        return 2
+    status = 0
+    for directory in arguments:
+        model, failures = check_case(directory)
+        summary = (
+            f"{directory}: blocks {model.block_index} crossings {len(model.crossings)} "
+            f"segments {len(model.closed)} triggers {len(model.triggers)} "
+            f"overflow {model.overflow_count}"
+        )
+        if failures:
+            print(f"FAIL {summary} mismatch in {', '.join(failures)}")
+            status = 1
+        else:
+            print(f"PASS {summary}")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
