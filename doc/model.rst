@@ -89,16 +89,14 @@ regenerated.
    * - topic
      - reading in the model
    * - freeze on a trigger
-     - The hop crossing that fired is the last crossing written to the trend
-       memory. Crossings in later slots of the same block and in later
-       blocks are not written. The segment that fired is written to the log
-       with bit 2 set. Triggers still fire and count while frozen.
+     - A trigger on hop block b freezes after the crossings of block b + 6,
+       which are already in the trend writer when ``trig_valid`` rises. The
+       segment that fired is written to the log with bit 2 set. Triggers
+       still fire and count while frozen.
    * - ``CTRL`` writes
-     - Every write of ``CTRL`` with bit 1 clear releases the memories and
-       restarts ``TREND_NEXT``, ``LOG_NEXT`` and both wrapped flags, also
-       when nothing was frozen. A write of ``CTRL.learn = 0`` therefore
-       restarts the counts, and the expected trend and log files hold only
-       the entries written since the last restart.
+     - Both bits act only on a change of state. Writing ``learn = 1`` while
+       learning does not restart learning, and writing ``freeze = 0`` when
+       nothing is frozen leaves ``TREND_NEXT`` and ``LOG_NEXT`` alone.
    * - learning stop
      - The write of ``CTRL = 0`` takes effect before ``A`` of the block in
        ``learn_stop.hex``. The case keeps the stream quiet around it, so the

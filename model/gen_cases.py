@@ -496,8 +496,7 @@ def case_learn(seed):
         "quiet stretch, which arms the three entries (expect_template.hex). The same sequence then "
         "plays again and fires at its 200 segment, and a sequence 100, 107, 115, 200 fires once more "
         "(107 matches entries 0 and 1, and only the live prefix vector keeps both). The CTRL write "
-        "also restarts the trend and log counts, so expect_trend.hex and expect_log.hex hold only what "
-        "was written after the learn stop.",
+        "leaves the trend and log counts alone, because nothing is frozen at that point.",
         seed,
     )
     setup = setup_list(learn=True, **SLOPE_ONLY)

@@ -21,6 +21,7 @@ DURATION_MAX = (1 << 28) - 1
 LOG_DURATION_MAX = (1 << 24) - 1
 TREND_WORDS = 1024
 LOG_WORDS = 512
+TRIGGER_FREEZE_BLOCKS = 6
 
 SUM_WIDTHS = {
     "s0": (13, False),
@@ -172,6 +173,7 @@ class Model:
 
         # trend and log
         self.frozen = False
+        self.freeze_after_block = None
         self.trend_count = 0
         self.log_count = 0
         self.trend_wrapped = False
@@ -213,19 +215,21 @@ class Model:
                 self._arm(length)
 
     def _write_ctrl(self, data):
+        # both bits act only on a change of state, because every CTRL write carries both
         learn = data & 1
         freeze = (data >> 1) & 1
-        if learn:
+        if learn and not self.learning:
             self.learning = True
             self.learn_count = 0
             self.template_len = 0
-        elif self.learning:
+        elif not learn and self.learning:
             self._end_learning()
-        if freeze:
+        if freeze and not self.frozen:
             self.frozen = True
-        else:
-            # a write of 0 to the freeze bit restarts both counts, frozen or not
+            self.freeze_after_block = None
+        elif not freeze and self.frozen:
             self.frozen = False
+            self.freeze_after_block = None
             self.trend_count = 0
             self.log_count = 0
             self.trend_wrapped = False
@@ -282,7 +286,7 @@ class Model:
         crossings = self._detect(samples, first, block_time, index)
         flags = self._residuals(crossings)
         closed = self._accumulate(crossings, flags, first, frame_pos, block_time, index)
-        self._trend_and_log(crossings, closed)
+        self._trend_and_log(crossings, closed, index)
 
     def _detect(self, samples, first, block_time, index):
         if first:
@@ -440,12 +444,12 @@ class Model:
         self.pending = (index + SOLVE_LATENCY_BLOCKS, segment.number, result)
         self.solves.append((index, segment.number, sums, a, b, slope20, f_start))
 
-    def _trend_and_log(self, crossings, closed):
-        fired = False
-        hop_slot = None
+    def _trend_and_log(self, crossings, closed, index):
+        # a trigger on hop block b freezes after the crossings of block b + 6,
+        # which are already in the trend writer when trig_valid rises
         if closed is not None:
-            hop_slot = closed["crossing"].slot
-            fired = self._close(closed)
+            if self._close(closed) and not self.frozen and self.freeze_after_block is None:
+                self.freeze_after_block = index + TRIGGER_FREEZE_BLOCKS
         for crossing in crossings:
             if not self.frozen:
                 self.trend.append((crossing.t_abs, crossing.f))
@@ -453,8 +457,9 @@ class Model:
                 if self.trend_count == TREND_WORDS:
                     self.trend_wrapped = True
                 self.trend_count %= TREND_WORDS
-            if fired and crossing.slot == hop_slot:
-                self.frozen = True
+        if self.freeze_after_block is not None and index >= self.freeze_after_block:
+            self.frozen = True
+            self.freeze_after_block = None
 
     def _close(self, closed):
         segment = closed["segment"]

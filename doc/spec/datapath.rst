@@ -337,6 +337,11 @@ of log SRAM ``g mod 2``:
 
 A trigger or a write of 1 to ``CTRL.freeze`` freezes both memories: later
 crossings and segments are not written, and ``TREND_NEXT`` and ``LOG_NEXT``
-stop. A write of 0 to ``CTRL.freeze`` releases them and restarts both
-counts at 0. The ring can then read every entry as a consistent record, the
+stop. A trigger on hop block ``b`` freezes after the crossings of block
+``b+6``, which are already in the trend writer when ``trig_valid`` rises,
+and after the log word of the segment that fired. A write of 0 to
+``CTRL.freeze`` releases a frozen memory and restarts both counts at 0.
+Both bits of ``CTRL`` act only on a change of state, because every write
+carries both: writing ``learn = 1`` while learning does not restart it, and
+writing ``freeze = 0`` while nothing is frozen changes nothing. The ring can then read every entry as a consistent record, the
 newest one just below ``TREND_NEXT`` and ``LOG_NEXT``.
