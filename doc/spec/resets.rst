@@ -22,3 +22,56 @@ reset synchronizer in its own domain, which ``scan_mode`` bypasses. Only the
 synchronizer flops have asynchronous pins. Everything else takes a
 synchronous reset from the synchronizer output, because ASAP7 has no scan
 flop with an asynchronous reset. The SRAMs are not cleared by any reset.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - low for at least
+   * - ``core_rst_n``
+     - 30 ns (three ``ring_clk`` periods)
+   * - ``ring_rst_n``
+     - 10 ns (one ``ring_clk`` period)
+
+The core reset is the longer one because the ring node must see it. The node
+samples the core's reset state (the output of the core reset synchronizer)
+through its own two-flop synchronizer. If a core reset slipped between two
+ring clock edges while the node's request was high, the core would come out
+of reset waiting for the request to fall and the node would wait for an
+acknowledge, and neither would move again. The synchronizer's first flop is
+sure to capture a level only if it lasts a whole ring period plus the flop's
+setup and hold window and the 300 ps setup uncertainty of ``ring_clk``, about
+10.4 ns. The core synchronizer holds the level for one or two core cycles
+after the pin rises, which only helps. We ask for three periods, which leaves
+two periods of margin. The rest of the logic on ``core_rst_n`` needs far
+less: the core reset synchronizer holds the core in reset for at least two
+``core_clk`` edges, and 30 ns spans sixteen ``rx_clkn`` periods for each
+lane's write reset.
+
+The ring reset synchronizer asserts ``ring_reset`` as soon as the pin falls
+and releases it on the second ``ring_clk`` edge after the pin rises, so the
+node sees at least two reset edges however short the pulse. The handshake
+needs no extra length, because the node's next request cannot rise before
+the core has answered the fall of the old one (see Register ring). One period
+is asked for so that the pulse is well above the minimum pulse width of the
+synchronizer's asynchronous clear.
+
+Reset of one domain alone
+-------------------------
+
+A core reset leaves the ring running. Packets keep passing the node, and a
+transfer that the core reset overlaps is answered with opcode 0x9. While the
+core is in reset, the node answers every request with 0x9, so no transfer is
+accepted by a core in reset and none is left waiting. After the reset the
+registers hold their reset values and the first transfer completes normally.
+
+A ring reset leaves the core running. During the reset and for two
+``ring_clk`` cycles after ``ring_rst_n`` rises, the node takes and forwards
+nothing, so packets that pass it then are lost, and a packet that the reset
+cuts may leave as a fragment. A transfer in progress loses its response, but
+the core completes the access if it has seen the request. A request that
+arrives in the first cycle after the reset is taken and waits, if needed,
+until the core has finished that access.
