@@ -22,7 +22,7 @@ writes to them are ignored. A read-only register ignores writes.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``learn``, bit 1 ``freeze`` (reads 1 while frozen, also after a trigger)
+     - bit 0 ``learn`` (reads 1 while learning), bit 1 ``freeze`` (reads 1 while frozen, also after a trigger); each bit acts only when the written value differs from the value read back
    * - 0x02
      - ``STATUS``
      - R
@@ -62,7 +62,7 @@ writes to them are ignored. A read-only register ignores writes.
      - ``TEMPLATE_LEN``
      - RW
      - 0
-     - template length ``P``, 0 to 1,024; a write arms the template
+     - template length ``P``, 0 to 1,024 (a larger value is taken as 1,024); a write arms the template, and is ignored while learning
    * - 0x0A
      - ``LEARN_COUNT``
      - R
@@ -102,7 +102,7 @@ writes to them are ignored. A read-only register ignores writes.
      - ``MEM_SELECT``
      - RW
      - 0
-     - SRAM 0 to 3 template, 4 to 7 trend, 8 and 9 log
+     - SRAM 0 to 3 template, 4 to 7 trend, 8 and 9 log; a command for 10 to 15 completes at once and reads 0
    * - 0x21
      - ``MEM_ADDR``
      - RW
@@ -112,7 +112,7 @@ writes to them are ignored. A read-only register ignores writes.
      - ``MEM_CMD``
      - RW
      - 0
-     - write 1 reads the word into ``MEM_DATA``, 2 writes ``MEM_DATA`` to it; bit 0 reads 1 while busy
+     - write 1 reads the word into ``MEM_DATA``, 2 writes ``MEM_DATA`` to it; other values do nothing; reads 0, because the write is acknowledged only when the access is done
    * - 0x24 to 0x27
      - ``MEM_DATA0`` to ``MEM_DATA3``
      - RW

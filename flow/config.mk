@@ -1,0 +1,81 @@
+# ORFS settings for rupert_trg on asap7
+
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+
+export DESIGN_NAME = rupert_trg
+export DESIGN_NICKNAME = rupert_trg
+export PLATFORM = asap7
+
+# sources
+RTL_FILES ?= $(PROJECT_ROOT)/rtl/rupert_pkg.sv \
+             $(filter-out %/rupert_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# The flow's SDC leaves scan_en free, so that repair also
+# sees the shift paths. Sign-off holds it by case analysis in each mode.
+export SCAN_ENABLE_FREE = 1
+
+# SRAM macro
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# synthesis, then the scan swap (scan_swap.tcl) on its netlist
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# The stock adder map (FAx1, HAxp5) is slower at this clock than ABC's own
+# structures, so the map is left empty on purpose.
+export ADDER_MAP_FILE =
+
+# DONT_USE_CELLS is passed on make's command line by flow.mk, because the
+# platform overwrites it; the list there bars DFFHQx4, which has no scan twin.
+
+# corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
+# floorplan: core size from the measured cell area, pins, SRAM rows, taps, grid
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export CORE_TARGET_UTILIZATION = 56
+export CORE_TARGET_ASPECT = 1.4
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_CHANNEL = 10.0
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export SCAN_CHAINS = 8
+
+# synchronizer names in the flat netlist
+export SYNC_FIRST_STAGES ?= *first_q*
+export GRAY_SYNC_FIRST_STAGES ?= *g_pointer_sync*first_q*
+export GRAY_SYNC_BIT_SUFFIX ?= g_pointer_sync.*$$
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# routing: signals stop at M7, the grid goes on to M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

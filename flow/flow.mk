@@ -1,0 +1,96 @@
+# Implementation targets, included by the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := build/flow
+FLOW_WORK := $(CURDIR)/$(FLOW_BUILD)
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/rupert_trg/base
+FLOW_STAGES := $(FLOW_BUILD)/results
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+THREADS ?= 4
+NUM_CORES ?= $(THREADS)
+FLOW_CPUS ?= 0-$(shell n=$$(nproc); c=$(NUM_CORES); [ $$c -le $$n ] || c=$$n; echo $$((c - 1)))
+
+# The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
+# DFFHQx4 is barred because it has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# sources: rtl/*.sv, package first, unless RTL_FILES names others
+FLOW_RTL = $(if $(RTL_FILES),$(RTL_FILES),rtl/rupert_pkg.sv $(filter-out rtl/rupert_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PROJECT_ROOT=$(CURDIR) \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	RTL_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))" \
+	RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl \
+	RUN_LOG_NAME_STEM=1_2_scan_swap \
+	$(ORFS_EXTRA)
+
+# Stage inputs, by content
+SYNTH_INPUTS = $(FLOW_RTL) constraints/func.sdc flow/config.mk flow/scan_swap.tcl
+FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v flow/config.mk \
+	flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
+	flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb constraints/func.sdc flow/config.mk \
+	flow/place.tcl flow/scan_stitch.tcl
+
+# A stage runs again only when the hash of its inputs and settings differs
+# from the one recorded at its last good run.
+# $(1) stage, $(2) input files, $(3) ORFS targets, $(4) result
+define run_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@signature=$$(cat $(2) | sha256sum | cut -d' ' -f1)-$$(echo '$(FLOW_DONT_USE) $(FLOW_RTL)' | sha256sum | cut -c1-12); \
+	if [ -f $(4) ] && [ "$$signature" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(4)"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1) && \
+	  $(ORFS) $(3) && \
+	  echo "$$signature" > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place check-floorplan floorplan-check check-floorplan-fails ci-place early
+
+synth:
+	$(call run_stage,synth,$(SYNTH_INPUTS),clean_synth do-yosys-canonicalize do-yosys run do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
+	@cp $(FLOW_RESULTS)/1_2_yosys_plain.v $(FLOW_STAGES)/1_synth.v
+	@cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAGES)/1_synth_scan.v
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),clean_floorplan do-floorplan,$(FLOW_RESULTS)/2_floorplan.odb)
+	@cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAGES)/2_floorplan.odb
+
+place: floorplan
+	$(call run_stage,place,$(PLACE_INPUTS),clean_place do-place,$(FLOW_RESULTS)/3_place.odb)
+	@cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAGES)/3_3_place_gp.odb
+	@cp $(FLOW_RESULTS)/3_place.odb $(FLOW_STAGES)/3_place.odb
+
+# floorplan and scan targets on the placed database
+FLOORPLAN_CHECK = taskset -c $(FLOW_CPUS) openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan floorplan-check: place
+	CHECK_ODB=$(FLOW_STAGES)/3_place.odb CHECK_CONFIG=flow/config.mk $(FLOORPLAN_CHECK)
+
+# The check must fail on a configuration whose top routing layer is wrong.
+check-floorplan-fails: place
+	@mkdir -p $(FLOW_BUILD)/tests
+	sed 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(FLOW_BUILD)/tests/config_wrong_layer.mk
+	@if CHECK_ODB=$(FLOW_STAGES)/3_place.odb CHECK_CONFIG=$(FLOW_BUILD)/tests/config_wrong_layer.mk \
+	    $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/tests/check_wrong_layer.log 2>&1; then \
+	  echo "FAIL: check_floorplan passed a configuration with MAX_ROUTING_LAYER = M8"; exit 1; \
+	elif grep -Eq "^MISS +max_routing_layer" $(FLOW_BUILD)/tests/check_wrong_layer.log; then \
+	  echo "PASS: check_floorplan rejects MAX_ROUTING_LAYER = M8"; \
+	else \
+	  echo "FAIL: check_floorplan failed for another reason"; cat $(FLOW_BUILD)/tests/check_wrong_layer.log; exit 1; \
+	fi
+
+# the sign-off command's early checks on the placed database
+early: place
+	signoff run signoff/rupert_trg.toml --early $(FLOW_STAGES)/3_place.odb
+
+# CI: synthesis through placement without the stage timing reports, then the
+# checks; CI runs the sign-off command's early checks on the same database after this.
+ci-place: ORFS_EXTRA = SKIP_REPORT_METRICS=1
+ci-place: check-floorplan check-floorplan-fails
