@@ -80,15 +80,16 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=learn",
       "+test=hops",
       "+test=tones",
       "+test=overlap",
-      "+test=readout",
       "+test=notemplate",
+      "+test=readout",
+      "+test=registers",
       "+test=resets",
       "+test=lanes"
     ],

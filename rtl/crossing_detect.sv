@@ -160,8 +160,8 @@ module crossing_detect
   end
 
   // crossing count before each sample, saturating at K + 1
-  logic [LEVELS-1:0] count_prefix [N];
-  logic [LEVELS-1:0] count_next [N];
+  logic [N-1:0][LEVELS-1:0] count_prefix;
+  logic [N-1:0][LEVELS-1:0] count_next;
   logic [LEVELS-1:0] count_before [N];
   logic [LEVELS-1:0] count_total;
 
@@ -217,9 +217,9 @@ module crossing_detect
 
   // samples at and before each pick, the carried last sample first
   logic [W-1:0] sample_1 [N+1];
-  logic [W-1:0] pick_current [K];
-  logic [W-1:0] pick_previous [K];
-  logic [3:0]   pick_index [K];
+  logic [K-1:0][W-1:0] pick_current;
+  logic [K-1:0][W-1:0] pick_previous;
+  logic [K-1:0][3:0] pick_index;
 
   always_comb begin
     sample_1[0] = last_sample;
@@ -245,9 +245,9 @@ module crossing_detect
   logic [W-1:0]             thr_high_2;
   logic [K-1:0]             slot_valid_2;
   logic                     dropped_2;
-  logic [W-1:0]             current_2 [K];
-  logic [W-1:0]             previous_2 [K];
-  logic [3:0]               index_2 [K];
+  logic [K-1:0][W-1:0] current_2;
+  logic [K-1:0][W-1:0] previous_2;
+  logic [K-1:0][3:0] index_2;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -1,0 +1,1865 @@
+// Rupert-TRG top-level testbench
+module rupert_trg_tb;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import rupert_pkg::*;
+
+  localparam int MAX_TRIGGERS = 4096;
+  localparam int MAX_CROSSINGS = 131072;
+  localparam int MAX_SEGMENTS = 16384;
+  localparam int MAX_SETUP = 4096;
+  localparam int MAX_TEMPLATE = 1024;
+  localparam int EDGE_HISTORY = 8192;
+  localparam int RING_TIMEOUT = 600;
+
+  // The specification's minimum reset lengths.
+  localparam real CORE_RESET_MIN_PS = 30000.0;
+  localparam real RING_RESET_MIN_PS = 10000.0;
+
+  // Wander amplitude inside the specification's tolerance of 1.5 ns, and
+  // a drift well past the early-lane margin.
+  localparam real WANDER_INSIDE_PS = 650.0;
+  localparam real DRIFT_PAST_PS = 4500.0;
+
+  // clocks and resets
+  real         core_period_ps;
+  real         core_period_nominal_ps;
+  real         ring_period_ps;
+  logic        core_clk;
+  logic        ring_clk;
+  logic        core_rst_n;
+  logic        ring_rst_n;
+  logic        timebase_sync;
+
+  // lanes
+  logic        rx_clk0, rx_clk1, rx_clk2, rx_clk3;
+  logic [79:0] lane0_data, lane1_data, lane2_data, lane3_data;
+  logic        lane0_marker, lane1_marker, lane2_marker, lane3_marker;
+  logic        lane0_lock, lane1_lock, lane2_lock, lane3_lock;
+
+  // ring
+  logic [15:0] ring_in_data;
+  logic        ring_in_valid;
+  logic [15:0] ring_out_data;
+  logic        ring_out_valid;
+
+  // scan, held off
+  logic        scan_en;
+  logic        scan_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  // trigger
+  logic        trig_valid;
+  logic [31:0] trig_word;
+
+  lane_driver #(.LANE(0)) u_lane0 (.rx_clk(rx_clk0), .data(lane0_data), .marker(lane0_marker), .lock(lane0_lock));
+  lane_driver #(.LANE(1)) u_lane1 (.rx_clk(rx_clk1), .data(lane1_data), .marker(lane1_marker), .lock(lane1_lock));
+  lane_driver #(.LANE(2)) u_lane2 (.rx_clk(rx_clk2), .data(lane2_data), .marker(lane2_marker), .lock(lane2_lock));
+  lane_driver #(.LANE(3)) u_lane3 (.rx_clk(rx_clk3), .data(lane3_data), .marker(lane3_marker), .lock(lane3_lock));
+
+  ring_master u_ring (
+    .ring_clk  (ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .in_data   (ring_in_data),
+    .in_valid  (ring_in_valid),
+    .out_data  (ring_out_data),
+    .out_valid (ring_out_valid)
+  );
+
+  rupert_trg dut (
+    .rx_clk0       (rx_clk0),
+    .rx_clk1       (rx_clk1),
+    .rx_clk2       (rx_clk2),
+    .rx_clk3       (rx_clk3),
+    .lane0_data    (lane0_data),
+    .lane0_marker  (lane0_marker),
+    .lane0_lock    (lane0_lock),
+    .lane1_data    (lane1_data),
+    .lane1_marker  (lane1_marker),
+    .lane1_lock    (lane1_lock),
+    .lane2_data    (lane2_data),
+    .lane2_marker  (lane2_marker),
+    .lane2_lock    (lane2_lock),
+    .lane3_data    (lane3_data),
+    .lane3_marker  (lane3_marker),
+    .lane3_lock    (lane3_lock),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .timebase_sync (timebase_sync),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_data  (ring_in_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_out_data (ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .trig_valid    (trig_valid),
+    .trig_word     (trig_word)
+  );
+
+  // run state
+  string       test_name;
+  string       case_root;
+  string       case_name;
+  int          errors;
+  real         watchdog_limit_ps;
+  bit          clocks_ready;
+
+  // case data; the top bit of each line marks a line the file did not fill
+  logic [24:0]  setup_list [0:MAX_SETUP-1];
+  int           setup_count;
+  logic [64:0]  template_list [0:MAX_TEMPLATE];
+  int           template_count;
+  logic [64:0]  expect_trig [0:MAX_TRIGGERS-1];
+  int           trig_expected;
+  logic [128:0] expect_trend [0:MAX_CROSSINGS-1];
+  int           trend_expected;
+  logic [64:0]  expect_log [0:MAX_SEGMENTS-1];
+  int           log_expected;
+  int           block_count;
+  int           case_words;
+  logic [9:0]   idle_sample;
+  bit           learn_in_setup;
+
+  // core cycles and triggers
+  longint      core_cycle;
+  real         core_edge_ps [0:EDGE_HISTORY-1];
+  bit          monitor_on;
+  bit          core_reset_before;
+  int          trigger_mode;
+  int          triggers_seen;
+  int          triggers_since_reset;
+  bit          offset_known;
+  logic [31:0] trigger_offset;
+  int          latency_max;
+  int          latency_worst;
+  longint      first_trigger_cycle;
+  longint      last_trigger_cycle;
+  longint      first_trigger_block;
+  longint      last_trigger_block;
+  real         rate_samples;
+  real         rate_cycles;
+
+  // outcomes of resets during transfers, by side and direction
+  int          error_responses [2][2];
+  int          lost_responses [2][2];
+
+  // ring access state
+  int          memory_select;
+  int          memory_reads;
+  int          pause_at_read;
+  bit          lanes_paused;
+
+  localparam int TRIGGERS_NONE = 0;
+  localparam int TRIGGERS_CHECKED = 1;
+  localparam int TRIGGERS_IGNORED = 2;
+
+  // reporting
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %s: %s (%0t ps)", test_name, message, $time);
+    errors++;
+    if (errors + u_ring.errors >= 5) begin
+      $display("BENCH FAIL %s: stopped after %0d failed checks", test_name, errors + u_ring.errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0t ps] %s", $time, message);
+  endfunction
+
+  task automatic finish_run();
+    repeat (20) @(posedge ring_clk);
+    if (errors + u_ring.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d failed checks", test_name, errors + u_ring.errors);
+    end
+    $finish;
+  endtask
+
+  // clocks
+  // Edges accumulate, so the period can change between two edges.
+  initial begin
+    real edge_ps;
+    core_clk = 1'b0;
+    wait (clocks_ready);
+    edge_ps = 3000.0;
+    forever begin
+      edge_ps = edge_ps + core_period_ps / 2.0;
+      #(edge_ps - $realtime);
+      core_clk = !core_clk;
+    end
+  end
+
+  initial begin
+    real edge_ps;
+    longint half;
+    ring_clk = 1'b0;
+    wait (clocks_ready);
+    half = 0;
+    forever begin
+      half++;
+      edge_ps = 3700.0 + real'(half) * ring_period_ps / 2.0;
+      #(edge_ps - $realtime);
+      ring_clk = !ring_clk;
+    end
+  end
+
+  // watchdog
+  initial begin
+    watchdog_limit_ps = 200.0e6;
+    forever begin
+      #1000000;
+      if ($realtime > watchdog_limit_ps) begin
+        $display("BENCH FAIL %s: watchdog at %0t ps", test_name, $time);
+        $finish;
+      end
+    end
+  end
+
+  function automatic void extend_watchdog(input real from_now_ps);
+    watchdog_limit_ps = $realtime + from_now_ps;
+  endfunction
+
+  // trigger monitor
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_edge_ps[int'(core_cycle % EDGE_HISTORY)] = $realtime;
+    if (monitor_on && !core_rst_n && core_reset_before && trig_valid) begin
+      fail("trig_valid high while the core is in reset");
+    end
+    core_reset_before = !core_rst_n;
+    if (monitor_on && trig_valid) begin
+      take_trigger(trig_word);
+    end
+  end
+
+  function automatic real pins_time_of_block(input longint block_number);
+    real latest;
+    real lane_time [4];
+    longint case_word;
+    case_word = block_number >> 1;
+    lane_time[0] = u_lane0.word_time(case_word);
+    lane_time[1] = u_lane1.word_time(case_word);
+    lane_time[2] = u_lane2.word_time(case_word);
+    lane_time[3] = u_lane3.word_time(case_word);
+    latest = 0.0;
+    for (int n = 0; n < 4; n++) begin
+      if (lane_time[n] < 0.0) begin
+        return -1.0;
+      end
+      if (lane_time[n] > latest) begin
+        latest = lane_time[n];
+      end
+    end
+    return latest;
+  endfunction
+
+  // Latency runs from the first core edge after the block's last lane word
+  // is at the pins to the edge that samples trig_valid high.
+  function automatic void take_trigger(input logic [31:0] word);
+    logic [31:0] expected_word;
+    longint      hop_block;
+    real         pins_ps;
+    longint      start_cycle;
+    int          latency;
+    triggers_since_reset++;
+    if (trigger_mode == TRIGGERS_NONE) begin
+      fail($sformatf("false trigger, trig_word %h", word));
+      return;
+    end
+    if (trigger_mode != TRIGGERS_CHECKED) begin
+      return;
+    end
+    if (triggers_seen >= trig_expected) begin
+      fail($sformatf("extra trigger %0d, trig_word %h, the case expects %0d", triggers_seen, word, trig_expected));
+      triggers_seen++;
+      return;
+    end
+    hop_block = longint'(expect_trig[triggers_seen][63:32]);
+    expected_word = expect_trig[triggers_seen][31:0];
+    if (!offset_known) begin
+      trigger_offset = word - expected_word;
+      offset_known = 1'b1;
+      if (trigger_offset[7:0] != 8'h00) begin
+        fail($sformatf("trigger 0 word %h against %h differs below the block time", word, expected_word));
+      end
+    end else if (word - expected_word != trigger_offset) begin
+      fail($sformatf("trigger %0d word %h, expected %h with T0 offset %h", triggers_seen, word,
+                     expected_word + trigger_offset, trigger_offset));
+    end
+    pins_ps = pins_time_of_block(hop_block);
+    if (pins_ps < 0.0) begin
+      fail($sformatf("trigger %0d for block %0d before its lane words were driven", triggers_seen, hop_block));
+    end else begin
+      start_cycle = core_cycle;
+      while (start_cycle > core_cycle - EDGE_HISTORY + 2 && core_edge_ps[int'((start_cycle - 1) % EDGE_HISTORY)] > pins_ps) begin
+        start_cycle--;
+      end
+      latency = int'(core_cycle - start_cycle);
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      if (latency > latency_worst) begin
+        latency_worst = latency;
+      end
+    end
+    if (triggers_seen == 0) begin
+      first_trigger_cycle = core_cycle;
+      first_trigger_block = hop_block;
+    end
+    last_trigger_cycle = core_cycle;
+    last_trigger_block = hop_block;
+    triggers_seen++;
+  endfunction
+
+  // Register and memory operations run in one process, because the
+  // simulator copies a task body into every caller.
+  localparam int OP_WRITE = 0;
+  localparam int OP_READ = 1;
+  localparam int OP_EXPECT = 2;
+  localparam int OP_MEM_READ = 3;
+  localparam int OP_MEM_WRITE = 4;
+
+  bit          op_pending;
+  int          op_kind;
+  int          op_select;
+  logic [7:0]  op_address;
+  logic [63:0] op_value;
+  string       op_what;
+  logic [63:0] op_result;
+
+  task automatic ring_op(input int kind, input int select, input logic [7:0] address, input logic [63:0] value,
+                         input string what, output logic [63:0] result);
+    op_kind = kind;
+    op_select = select;
+    op_address = address;
+    op_value = value;
+    op_what = what;
+    op_pending = 1'b1;
+    wait (!op_pending);
+    result = op_result;
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [15:0] value);
+    logic [63:0] result;
+    ring_op(OP_WRITE, 0, address, 64'(value), "", result);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [15:0] value);
+    logic [63:0] result;
+    ring_op(OP_READ, 0, address, '0, "", result);
+    value = result[15:0];
+  endtask
+
+  task automatic expect_reg(input logic [7:0] address, input logic [15:0] expected, input string what);
+    logic [63:0] result;
+    ring_op(OP_EXPECT, 0, address, 64'(expected), what, result);
+  endtask
+
+  task automatic mem_read(input int select, input int address, output logic [63:0] value);
+    ring_op(OP_MEM_READ, select, 8'(address), '0, "", value);
+  endtask
+
+  task automatic mem_write(input int select, input int address, input logic [63:0] value);
+    logic [63:0] result;
+    ring_op(OP_MEM_WRITE, select, 8'(address), value, "", result);
+  endtask
+
+  // single transfers with their response checks
+  task automatic serve_write(input logic [7:0] address, input logic [15:0] value);
+    bit          responded;
+    logic [3:0]  opcode;
+    logic [15:0] data;
+    u_ring.transfer(1'b1, address, value, RING_TIMEOUT, responded, opcode, data);
+    if (!responded) begin
+      fail($sformatf("write of %h to %h got no response", value, address));
+    end else if (opcode != 4'h8) begin
+      fail($sformatf("write of %h to %h answered with opcode %h", value, address, opcode));
+    end else if (data != 16'h0) begin
+      fail($sformatf("write response to %h carries %h, expected 0", address, data));
+    end
+  endtask
+
+  task automatic serve_read(input logic [7:0] address, output logic [15:0] value);
+    bit          responded;
+    logic [3:0]  opcode;
+    logic [15:0] data;
+    u_ring.transfer(1'b0, address, 16'h0, RING_TIMEOUT, responded, opcode, data);
+    value = data;
+    if (!responded) begin
+      fail($sformatf("read of %h got no response", address));
+      value = '0;
+    end else if (opcode != 4'h8) begin
+      fail($sformatf("read of %h answered with opcode %h", address, opcode));
+    end
+  endtask
+
+  initial begin
+    logic [15:0] part;
+    op_pending = 1'b0;
+    op_kind = 0;
+    op_select = 0;
+    op_address = '0;
+    op_value = '0;
+    op_what = "";
+    op_result = '0;
+    forever begin
+      wait (op_pending);
+      op_result = '0;
+      case (op_kind)
+        OP_WRITE: begin
+          serve_write(op_address, op_value[15:0]);
+        end
+        OP_READ, OP_EXPECT: begin
+          serve_read(op_address, part);
+          op_result = 64'(part);
+          if (op_kind == OP_EXPECT && part !== op_value[15:0]) begin
+            fail($sformatf("%s: register %h reads %h, expected %h", op_what, op_address, part, op_value[15:0]));
+          end
+        end
+        OP_MEM_READ: begin
+          memory_reads++;
+          if (memory_reads == pause_at_read) begin
+            pause_lanes();
+          end
+          if (op_select != memory_select) begin
+            serve_write(REG_MEM_SELECT, 16'(op_select));
+            memory_select = op_select;
+          end
+          serve_write(REG_MEM_ADDR, 16'(op_address));
+          serve_write(REG_MEM_CMD, 16'h0001);
+          for (int i = 0; i < 4; i++) begin
+            serve_read(8'(REG_MEM_DATA0 + i), part);
+            op_result[16*i +: 16] = part;
+          end
+        end
+        default: begin
+          for (int i = 0; i < 4; i++) begin
+            serve_write(8'(REG_MEM_DATA0 + i), op_value[16*i +: 16]);
+          end
+          if (op_select != memory_select) begin
+            serve_write(REG_MEM_SELECT, 16'(op_select));
+            memory_select = op_select;
+          end
+          serve_write(REG_MEM_ADDR, 16'(op_address));
+          serve_write(REG_MEM_CMD, 16'h0002);
+        end
+      endcase
+      op_pending = 1'b0;
+    end
+  end
+
+  // case files
+  task automatic load_case(input string name);
+    string directory;
+    int    high;
+    int    low;
+    int    value;
+    directory = {case_root, "/", name};
+    case_name = name;
+    note($sformatf("case %s", directory));
+
+    u_lane0.load_blocks({directory, "/blocks.hex"});
+    u_lane1.load_blocks({directory, "/blocks.hex"});
+    u_lane2.load_blocks({directory, "/blocks.hex"});
+    u_lane3.load_blocks({directory, "/blocks.hex"});
+    block_count = u_lane0.block_count;
+    case_words = (block_count + 1) / 2;
+    if (block_count == 0) begin
+      fail({directory, "/blocks.hex is missing or empty"});
+    end
+
+    for (int i = 0; i < MAX_SETUP; i++) begin
+      setup_list[i] = {1'b1, 24'h0};
+    end
+    $readmemh({directory, "/setup.hex"}, setup_list);
+    setup_count = 0;
+    while (setup_count < MAX_SETUP && !setup_list[setup_count][24] && setup_list[setup_count][23:0] != 24'hffffff) begin
+      setup_count++;
+    end
+    if (setup_count >= MAX_SETUP || setup_list[setup_count][24]) begin
+      fail({directory, "/setup.hex is missing or has no end line"});
+    end
+
+    for (int i = 0; i <= MAX_TEMPLATE; i++) begin
+      template_list[i] = {1'b1, 64'h0};
+    end
+    $readmemh({directory, "/template.hex"}, template_list);
+    template_count = 0;
+    while (template_count < MAX_TEMPLATE && !template_list[template_count][64] && template_list[template_count][63:0] != '1) begin
+      template_count++;
+    end
+    if (template_list[template_count][64] || template_list[template_count][63:0] != '1) begin
+      fail({directory, "/template.hex is missing or has no end line"});
+    end
+
+    for (int i = 0; i < MAX_TRIGGERS; i++) begin
+      expect_trig[i] = {1'b1, 64'h0};
+    end
+    $readmemh({directory, "/expect_trig.hex"}, expect_trig);
+    trig_expected = 0;
+    while (trig_expected < MAX_TRIGGERS - 1 && !expect_trig[trig_expected][64] && expect_trig[trig_expected][63:0] != '1) begin
+      trig_expected++;
+    end
+    if (expect_trig[trig_expected][64]) begin
+      fail({directory, "/expect_trig.hex is missing or has no end line"});
+    end
+
+    for (int i = 0; i < MAX_CROSSINGS; i++) begin
+      expect_trend[i] = {1'b1, 128'h0};
+    end
+    $readmemh({directory, "/expect_trend.hex"}, expect_trend);
+    trend_expected = 0;
+    while (trend_expected < MAX_CROSSINGS - 1 && !expect_trend[trend_expected][128] && expect_trend[trend_expected][127:0] != '1) begin
+      trend_expected++;
+    end
+    if (expect_trend[trend_expected][128]) begin
+      fail({directory, "/expect_trend.hex is missing or has no end line"});
+    end
+
+    for (int i = 0; i < MAX_SEGMENTS; i++) begin
+      expect_log[i] = {1'b1, 64'h0};
+    end
+    $readmemh({directory, "/expect_log.hex"}, expect_log);
+    log_expected = 0;
+    while (log_expected < MAX_SEGMENTS - 1 && !expect_log[log_expected][64] && expect_log[log_expected][63:0] != '1) begin
+      log_expected++;
+    end
+    if (expect_log[log_expected][64]) begin
+      fail({directory, "/expect_log.hex is missing or has no end line"});
+    end
+
+    // Idle words sit between the thresholds, so they neither arm nor fire.
+    high = 64;
+    low = -64;
+    learn_in_setup = 1'b0;
+    for (int i = 0; i < setup_count; i++) begin
+      value = int'($signed(setup_list[i][9:0]));
+      if (setup_list[i][23:16] == REG_THR_HIGH) begin
+        high = value;
+      end
+      if (setup_list[i][23:16] == REG_THR_LOW) begin
+        low = value;
+      end
+      if (setup_list[i][23:16] == REG_CTRL) begin
+        learn_in_setup = setup_list[i][0];
+      end
+    end
+    if (high - low < 2) begin
+      fail($sformatf("thresholds %0d and %0d leave no idle level", high, low));
+    end
+    idle_sample = 10'((high + low) >>> 1);
+    u_lane0.idle_sample = idle_sample;
+    u_lane1.idle_sample = idle_sample;
+    u_lane2.idle_sample = idle_sample;
+    u_lane3.idle_sample = idle_sample;
+    note($sformatf("%0d blocks, %0d setup writes, %0d template entries, %0d triggers, %0d crossings, %0d segments",
+                   block_count, setup_count, template_count, trig_expected, trend_expected, log_expected));
+  endtask
+
+  // Template entries go in bank by bank to save MEM_SELECT writes.
+  task automatic configure_case();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int i = bank; i < template_count; i += 4) begin
+        mem_write(bank, i >> 2, template_list[i][63:0]);
+      end
+    end
+    for (int i = 0; i < setup_count; i++) begin
+      reg_write(setup_list[i][23:16], setup_list[i][15:0]);
+    end
+  endtask
+
+  // lane control
+  function automatic void set_lane_timing(input int lane, input real phase_ps, input real amplitude_ps,
+                                          input real period_edges);
+    case (lane)
+      0: begin
+        u_lane0.phase_ps = phase_ps;
+        u_lane0.wander_amplitude_ps = amplitude_ps;
+        u_lane0.wander_period_edges = period_edges;
+      end
+      1: begin
+        u_lane1.phase_ps = phase_ps;
+        u_lane1.wander_amplitude_ps = amplitude_ps;
+        u_lane1.wander_period_edges = period_edges;
+      end
+      2: begin
+        u_lane2.phase_ps = phase_ps;
+        u_lane2.wander_amplitude_ps = amplitude_ps;
+        u_lane2.wander_period_edges = period_edges;
+      end
+      default: begin
+        u_lane3.phase_ps = phase_ps;
+        u_lane3.wander_amplitude_ps = amplitude_ps;
+        u_lane3.wander_period_edges = period_edges;
+      end
+    endcase
+  endfunction
+
+  function automatic void set_skews(input int skew0, input int skew1, input int skew2, input int skew3);
+    u_lane0.skew_words = skew0;
+    u_lane1.skew_words = skew1;
+    u_lane2.skew_words = skew2;
+    u_lane3.skew_words = skew3;
+  endfunction
+
+  function automatic void set_block_limit(input int limit);
+    u_lane0.block_limit = limit;
+    u_lane1.block_limit = limit;
+    u_lane2.block_limit = limit;
+    u_lane3.block_limit = limit;
+  endfunction
+
+  task automatic dropout(input int lane);
+    case (lane)
+      0: u_lane0.begin_dropout();
+      1: u_lane1.begin_dropout();
+      2: u_lane2.begin_dropout();
+      default: u_lane3.begin_dropout();
+    endcase
+  endtask
+
+  task automatic relock(input int lane);
+    case (lane)
+      0: u_lane0.end_dropout(8);
+      1: u_lane1.end_dropout(8);
+      2: u_lane2.end_dropout(8);
+      default: u_lane3.end_dropout(8);
+    endcase
+  endtask
+
+  // All four lanes drop and relock with new skews, as after a PHY retrain.
+  task automatic retrain_lanes(input int skew0, input int skew1, input int skew2, input int skew3);
+    for (int n = 0; n < 4; n++) begin
+      dropout(n);
+    end
+    #200000;
+    core_period_ps = core_period_nominal_ps;
+    set_skews(skew0, skew1, skew2, skew3);
+    for (int n = 0; n < 4; n++) begin
+      relock(n);
+    end
+    lanes_paused = 1'b0;
+  endtask
+
+  // Long ring readouts run with the lane clocks stopped and the core clock
+  // at a third of its rate, which cuts the simulation time about fourfold.
+  // The core still answers a falling ring request well within the node's
+  // 20 ns window. The next stream restores the clocks.
+  task automatic pause_lanes();
+    for (int n = 0; n < 4; n++) begin
+      dropout(n);
+    end
+    lanes_paused = 1'b1;
+    core_period_ps = 3.0 * core_period_nominal_ps;
+  endtask
+
+  function automatic longint newest_word();
+    longint newest;
+    newest = u_lane0.last_word;
+    if (u_lane1.last_word > newest) newest = u_lane1.last_word;
+    if (u_lane2.last_word > newest) newest = u_lane2.last_word;
+    if (u_lane3.last_word > newest) newest = u_lane3.last_word;
+    return newest;
+  endfunction
+
+  function automatic longint oldest_word();
+    longint oldest;
+    oldest = u_lane0.last_word;
+    if (u_lane1.last_word < oldest) oldest = u_lane1.last_word;
+    if (u_lane2.last_word < oldest) oldest = u_lane2.last_word;
+    if (u_lane3.last_word < oldest) oldest = u_lane3.last_word;
+    return oldest;
+  endfunction
+
+  // case block at the pins of the latest lane, or -1 before the case
+  function automatic longint block_at_pins_oldest();
+    return 2 * (oldest_word() - u_lane0.case_start);
+  endfunction
+
+  function automatic longint block_at_pins_newest();
+    return 2 * (newest_word() - u_lane0.case_start) + 1;
+  endfunction
+
+  // resets
+  // The reset pins start high and fall at 1 ns, so the synchronizers see
+  // an asserting edge even from a random start.
+  task automatic reset_all();
+    monitor_on = 1'b0;
+    #1000;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #100000;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    after_core_reset();
+    repeat (8) @(posedge core_clk);
+    @(negedge core_clk);
+    timebase_sync = 1'b1;
+    @(negedge core_clk);
+    timebase_sync = 1'b0;
+    monitor_on = 1'b1;
+  endtask
+
+  function automatic void after_core_reset();
+    memory_select = 0;
+    triggers_since_reset = 0;
+  endfunction
+
+  task automatic wait_status(input logic [15:0] mask, input logic [15:0] value, input real timeout_ps,
+                             input string what, output bit reached);
+    logic [15:0] status;
+    real deadline;
+    deadline = $realtime + timeout_ps;
+    reached = 1'b0;
+    while (!reached && $realtime < deadline) begin
+      reg_read(REG_STATUS, status);
+      reached = (status & mask) == value;
+    end
+    if (!reached) begin
+      fail($sformatf("%s: STATUS %h after %0.1f us", what, status, timeout_ps / 1.0e6));
+    end
+  endtask
+
+  task automatic wait_aligned(input real timeout_ps, input string what);
+    bit reached;
+    wait_status(16'h00F1, 16'h00F1, timeout_ps, what, reached);
+  endtask
+
+  // stream
+  task automatic start_stream();
+    longint first_word;
+    if (lanes_paused) begin
+      core_period_ps = core_period_nominal_ps;
+      for (int n = 0; n < 4; n++) begin
+        relock(n);
+      end
+      lanes_paused = 1'b0;
+      wait_aligned(30.0e6, "alignment after a readout with the lanes stopped");
+    end
+    first_word = ((newest_word() + 64) / 32 + 1) * 32;
+    u_lane0.start_case(first_word);
+    u_lane1.start_case(first_word);
+    u_lane2.start_case(first_word);
+    u_lane3.start_case(first_word);
+  endtask
+
+  function automatic bit stream_done(input int words);
+    return u_lane0.case_words_driven >= words && u_lane1.case_words_driven >= words &&
+           u_lane2.case_words_driven >= words && u_lane3.case_words_driven >= words;
+  endfunction
+
+  task automatic wait_stream_words(input int words);
+    while (!stream_done(words)) begin
+      repeat (32) @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_block_at_pins(input longint block_number);
+    while (block_at_pins_oldest() < block_number) begin
+      repeat (16) @(posedge core_clk);
+    end
+  endtask
+
+  function automatic void begin_checked_pass();
+    trigger_mode = TRIGGERS_CHECKED;
+    triggers_seen = 0;
+    offset_known = 1'b0;
+    trigger_offset = '0;
+    latency_max = -1;
+  endfunction
+
+  task automatic end_checked_pass(input string pass);
+    repeat (400) @(posedge core_clk);
+    trigger_mode = TRIGGERS_NONE;
+    if (triggers_seen != trig_expected) begin
+      fail($sformatf("%s: %0d triggers, the case expects %0d", pass, triggers_seen, trig_expected));
+    end
+    if (triggers_seen > 1 && last_trigger_cycle > first_trigger_cycle) begin
+      rate_samples += 16.0 * real'(last_trigger_block - first_trigger_block);
+      rate_cycles += real'(last_trigger_cycle - first_trigger_cycle);
+    end
+    if (latency_max >= 0) begin
+      note($sformatf("%s: %0d triggers, worst latency %0d core cycles", pass, triggers_seen, latency_max));
+    end
+  endtask
+
+  task automatic play_case(input string pass, input int trend_limit, input int log_limit);
+    extend_watchdog(real'(block_count) * core_period_ps + 400.0e6);
+    begin_checked_pass();
+    start_stream();
+    wait_stream_words(case_words);
+    end_checked_pass(pass);
+    expect_reg(REG_TRIG_COUNT, 16'(triggers_since_reset), {pass, " TRIG_COUNT"});
+    if (trend_limit > 0 || log_limit > 0) begin
+      pause_lanes();
+      check_records_after_pass(pass, trend_limit, log_limit);
+    end
+  endtask
+
+  // number of expected crossings in blocks up to the given one
+  function automatic int crossings_up_to(input longint block_number);
+    int count;
+    count = 0;
+    while (count < trend_expected && crossing_block(count) <= block_number) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic longint crossing_block(input int index);
+    logic [47:0] stamp;
+    stamp = expect_trend[index][63:16];
+    return longint'((stamp + 48'd255) >> 12);
+  endfunction
+
+  // After a pass, trend and log are frozen by the case's first trigger,
+  // or by a ring write once the stream has ended.
+  task automatic check_records_after_pass(input string pass, input int trend_limit, input int log_limit);
+    logic [15:0] status;
+    logic [15:0] control;
+    logic [47:0] stamp_offset;
+    reg_read(REG_STATUS, status);
+    reg_read(REG_CTRL, control);
+    if (trig_expected > 0) begin
+      if (!status[1] || !control[1]) begin
+        fail($sformatf("%s: not frozen after a trigger (STATUS %h, CTRL %h)", pass, status, control));
+      end
+    end else begin
+      if (status[1]) begin
+        fail($sformatf("%s: frozen with no trigger (STATUS %h)", pass, status));
+      end
+      reg_write(REG_CTRL, 16'h0002);
+      expect_reg(REG_CTRL, 16'h0002, {pass, " CTRL after freeze"});
+      reg_read(REG_STATUS, status);
+      if (!status[1]) begin
+        fail($sformatf("%s: STATUS %h not frozen after the freeze write", pass, status));
+      end
+    end
+    stamp_offset = 48'({trigger_offset[31:8], 12'h000});
+    check_trend(pass, trend_expected, trend_expected, trend_limit, offset_known, stamp_offset);
+    check_log(pass, log_expected, log_expected, log_limit);
+  endtask
+
+  // The newest entry is found from TREND_NEXT within the given range of
+  // counts, and the entries read must be the model's crossings just before it.
+  task automatic check_trend(input string pass, input int count_low, input int count_high, input int limit,
+                             input bit offset_given, input logic [47:0] offset_in);
+    logic [15:0] next;
+    logic [15:0] status;
+    logic [63:0] entry;
+    logic [63:0] expected;
+    logic [47:0] stamp_offset;
+    int          count;
+    int          first;
+    int          newest;
+    reg_read(REG_TREND_NEXT, next);
+    reg_read(REG_STATUS, status);
+    count = -1;
+    for (int c = count_low; c <= count_high && count < 0; c++) begin
+      if ((c % 1024) == int'(next)) begin
+        count = c;
+      end
+    end
+    if (count < 0) begin
+      fail($sformatf("%s: TREND_NEXT %0d fits no count from %0d to %0d", pass, next, count_low, count_high));
+      return;
+    end
+    if (status[8] != (count >= 1024)) begin
+      fail($sformatf("%s: trend wrapped bit %0d with %0d crossings written", pass, status[8], count));
+    end
+    if (count == 0) begin
+      return;
+    end
+    first = count - ((count < 1024) ? count : 1024);
+    if (count - first > limit) begin
+      first = count - limit;
+    end
+    stamp_offset = offset_in;
+    newest = count - 1;
+    mem_read(4 + newest % 4, (newest >> 2) % 256, entry);
+    if (!offset_given) begin
+      stamp_offset = entry[63:16] - expect_trend[newest][63:16];
+      if (stamp_offset[11:0] != 12'h000) begin
+        fail($sformatf("%s: newest crossing %h against %h differs below the block time", pass, entry,
+                       expect_trend[newest][63:0]));
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int c = first; c < count; c++) begin
+        if (c % 4 == bank) begin
+          mem_read(4 + bank, (c >> 2) % 256, entry);
+          expected = {expect_trend[c][63:16] + stamp_offset, expect_trend[c][15:0]};
+          if (entry !== expected) begin
+            fail($sformatf("%s: trend crossing %0d (bank %0d word %0d) reads %h, expected %h", pass, c, bank,
+                           (c >> 2) % 256, entry, expected));
+          end
+        end
+      end
+    end
+    note($sformatf("%s: trend crossings %0d to %0d checked", pass, first, count - 1));
+  endtask
+
+  task automatic check_log(input string pass, input int count_low, input int count_high, input int limit);
+    logic [15:0] next;
+    logic [15:0] status;
+    logic [63:0] entry;
+    logic [63:0] newest_entry;
+    int          count;
+    int          first;
+    reg_read(REG_LOG_NEXT, next);
+    reg_read(REG_STATUS, status);
+    count = -1;
+    for (int c = count_high; c >= count_low && count < 0; c--) begin
+      if ((c % 512) == int'(next)) begin
+        if (c == 0) begin
+          count = 0;
+        end else begin
+          mem_read(8 + (c - 1) % 2, ((c - 1) >> 1) % 256, newest_entry);
+          if (newest_entry === expect_log[c - 1][63:0] || count_low == count_high) begin
+            count = c;
+          end
+        end
+      end
+    end
+    if (count < 0) begin
+      fail($sformatf("%s: LOG_NEXT %0d fits no count from %0d to %0d", pass, next, count_low, count_high));
+      return;
+    end
+    if (status[9] != (count >= 512)) begin
+      fail($sformatf("%s: log wrapped bit %0d with %0d segments written", pass, status[9], count));
+    end
+    first = count - ((count < 512) ? count : 512);
+    if (count - first > limit) begin
+      first = count - limit;
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int g = first; g < count; g++) begin
+        if (g % 2 == bank) begin
+          mem_read(8 + bank, (g >> 1) % 256, entry);
+          if (entry !== expect_log[g][63:0]) begin
+            fail($sformatf("%s: log segment %0d reads %h, expected %h", pass, g, entry, expect_log[g][63:0]));
+          end
+        end
+      end
+    end
+    note($sformatf("%s: log segments %0d to %0d checked", pass, first, count - 1));
+  endtask
+
+  // Freeze, then release: both counts restart at 0.
+  task automatic release_records(input string pass);
+    reg_write(REG_CTRL, 16'h0002);
+    reg_write(REG_CTRL, 16'h0000);
+    expect_reg(REG_TREND_NEXT, 16'h0000, {pass, " TREND_NEXT after release"});
+    expect_reg(REG_LOG_NEXT, 16'h0000, {pass, " LOG_NEXT after release"});
+  endtask
+
+  // bring-up shared by every run
+  task automatic bring_up(input string name);
+    load_case(name);
+    reset_all();
+    configure_case();
+    wait_aligned(30.0e6, "alignment after reset");
+  endtask
+
+  // workload: zero skew, then four words of skew after a retrain
+  task automatic run_workload();
+    int latency_zero;
+    int latency_four;
+    bring_up(case_name);
+    play_case("skew 0", 32, 16);
+    latency_zero = latency_max;
+    release_records("skew 0");
+    retrain_lanes(0, 4, 2, 1);
+    wait_aligned(30.0e6, "alignment after retrain to four words of skew");
+    play_case("skew 4", 32, 16);
+    latency_four = latency_max;
+    note($sformatf("worst trigger latency: %0d cycles at zero skew, %0d at four words", latency_zero, latency_four));
+    if (latency_zero < 0 || latency_four < 0) begin
+      fail("no trigger to measure the latency on");
+    end
+    if (rate_cycles <= 0.0) begin
+      fail("no throughput measurement");
+    end else begin
+      $display("FIGURE samples_per_cycle %0.3f", rate_samples / rate_cycles);
+    end
+    $display("FIGURE trigger_latency_cycles %0d", latency_worst);
+    $display("FIGURE cycles %0d", core_cycle);
+  endtask
+
+  // one pass with the case's expectations
+  task automatic run_case_check();
+    logic [15:0] status;
+    bring_up(case_name);
+    if (template_count == 0 && !learn_in_setup) begin
+      bit armed_write;
+      armed_write = 1'b0;
+      for (int i = 0; i < setup_count; i++) begin
+        if (setup_list[i][23:16] == REG_TEMPLATE_LEN && setup_list[i][15:0] != 0) begin
+          armed_write = 1'b1;
+        end
+      end
+      if (!armed_write) begin
+        reg_read(REG_STATUS, status);
+        if (status[3]) begin
+          fail($sformatf("armed with no template (STATUS %h)", status));
+        end
+        expect_reg(REG_TEMPLATE_LEN, 16'h0000, "TEMPLATE_LEN with no template");
+      end
+    end
+    play_case(case_name, 128, 64);
+  endtask
+
+  // Learning stops by a ring write at the case's stop block; the learned
+  // template is read back, and the rest of the stream fires against it.
+  task automatic run_learn();
+    logic [15:0] status;
+    logic [63:0] entry;
+    logic [32:0] stop_line [0:1];
+    logic [64:0] learned [0:MAX_TEMPLATE];
+    int          learned_count;
+    longint      stop_block;
+    string       directory;
+    directory = {case_root, "/", case_name};
+    stop_line[0] = {1'b1, 32'h0};
+    stop_line[1] = {1'b1, 32'h0};
+    $readmemh({directory, "/learn_stop.hex"}, stop_line);
+    if (stop_line[0][32]) begin
+      fail({directory, "/learn_stop.hex is missing"});
+      return;
+    end
+    stop_block = longint'(stop_line[0][31:0]);
+    for (int i = 0; i <= MAX_TEMPLATE; i++) begin
+      learned[i] = {1'b1, 64'h0};
+    end
+    $readmemh({directory, "/expect_template.hex"}, learned);
+    learned_count = 0;
+    while (learned_count < MAX_TEMPLATE && !learned[learned_count][64] && learned[learned_count][63:0] != '1) begin
+      learned_count++;
+    end
+    if (learned[learned_count][64]) begin
+      fail({directory, "/expect_template.hex is missing or has no end line"});
+      return;
+    end
+
+    bring_up(case_name);
+    if (!learn_in_setup) begin
+      fail("the learn case does not start learning in its setup list");
+    end
+    reg_read(REG_STATUS, status);
+    if (!status[2] || status[3]) begin
+      fail($sformatf("STATUS %h after CTRL.learn was written", status));
+    end
+    expect_reg(REG_TEMPLATE_LEN, 16'h0000, "TEMPLATE_LEN while learning");
+
+    extend_watchdog(real'(block_count) * core_period_ps + 400.0e6);
+    begin_checked_pass();
+    start_stream();
+    wait_block_at_pins(stop_block);
+    reg_write(REG_CTRL, 16'h0000);
+    note($sformatf("learning stopped at block %0d (%0d requested)", block_at_pins_oldest(), stop_block));
+    expect_reg(REG_LEARN_COUNT, 16'(learned_count), "LEARN_COUNT at the learn stop");
+    expect_reg(REG_TEMPLATE_LEN, 16'(learned_count), "TEMPLATE_LEN at the learn stop");
+    reg_read(REG_STATUS, status);
+    if (status[2] || !status[3]) begin
+      fail($sformatf("STATUS %h after learning ended with %0d entries", status, learned_count));
+    end
+    wait_stream_words(case_words);
+    end_checked_pass("learned template");
+    expect_reg(REG_TRIG_COUNT, 16'(triggers_since_reset), "TRIG_COUNT");
+
+    for (int i = 0; i < learned_count; i++) begin
+      mem_read(i % 4, i >> 2, entry);
+      if (entry !== learned[i][63:0]) begin
+        fail($sformatf("learned entry %0d reads %h, expected %h", i, entry, learned[i][63:0]));
+      end
+    end
+    note($sformatf("%0d learned entries read back", learned_count));
+    pause_lanes();
+    check_records_after_pass("learned template", 48, 64);
+  endtask
+
+  // The trigger freezes trend and log, and the whole record is read while
+  // the case keeps streaming. A second pass freezes by a ring write.
+  task automatic run_readout();
+    longint freeze_block;
+    longint block_before;
+    longint block_after;
+    int     trend_low;
+    int     trend_high;
+    bring_up(case_name);
+    extend_watchdog(real'(block_count) * core_period_ps + 3.0e9);
+    begin_checked_pass();
+    u_lane0.loop_case = 1'b1;
+    u_lane1.loop_case = 1'b1;
+    u_lane2.loop_case = 1'b1;
+    u_lane3.loop_case = 1'b1;
+    start_stream();
+    wait_stream_words(case_words);
+    end_checked_pass("readout");
+    trigger_mode = TRIGGERS_IGNORED;
+    pause_at_read = memory_reads + 32;
+    check_records_after_pass("readout", 1024, 512);
+    u_lane0.loop_case = 1'b0;
+    u_lane1.loop_case = 1'b0;
+    u_lane2.loop_case = 1'b0;
+    u_lane3.loop_case = 1'b0;
+    trigger_mode = TRIGGERS_NONE;
+    release_records("readout");
+
+    retrain_lanes(2, 1, 0, 3);
+    wait_aligned(30.0e6, "alignment before the freeze under traffic");
+    freeze_block = block_count / 2;
+    if (trig_expected > 0 && longint'(expect_trig[0][63:32]) - 200 < freeze_block) begin
+      freeze_block = longint'(expect_trig[0][63:32]) - 200;
+    end
+    if (freeze_block < 100) begin
+      fail("the readout case is too short for a freeze under traffic");
+      return;
+    end
+    extend_watchdog(real'(block_count) * core_period_ps + 1.0e9);
+    begin_checked_pass();
+    start_stream();
+    wait_block_at_pins(freeze_block);
+    block_before = block_at_pins_oldest();
+    reg_write(REG_CTRL, 16'h0002);
+    block_after = block_at_pins_newest();
+    if (triggers_seen > 0) begin
+      fail("a trigger came before the freeze under traffic");
+    end
+    trend_low = crossings_up_to(block_before - 64);
+    trend_high = crossings_up_to(block_after);
+    note($sformatf("frozen by the ring between blocks %0d and %0d", block_before, block_after));
+    check_trend("freeze under traffic", trend_low, trend_high, 32, 1'b0, '0);
+    check_log("freeze under traffic", 0, log_expected, 8);
+    wait_stream_words(case_words);
+    end_checked_pass("freeze under traffic");
+  endtask
+
+  // registers, memories and ring forwarding
+  // With traffic running, counts that the stream moves are left out.
+  task automatic check_reset_values(input string what, input bit traffic);
+    logic [15:0] status;
+    expect_reg(REG_ID, 16'h5254, what);
+    expect_reg(REG_CTRL, 16'h0000, what);
+    expect_reg(REG_THR_HIGH, 16'h0040, what);
+    expect_reg(REG_THR_LOW, 16'hffc0, what);
+    expect_reg(REG_HOP_TOL, 16'h0100, what);
+    expect_reg(REG_TOL_SLOPE, 16'h0100, what);
+    expect_reg(REG_TOL_DURATION, 16'h0040, what);
+    expect_reg(REG_TOL_FREQ, 16'h0040, what);
+    expect_reg(REG_TEMPLATE_LEN, 16'h0000, what);
+    expect_reg(REG_LEARN_COUNT, 16'h0000, what);
+    if (!traffic) begin
+      expect_reg(REG_TREND_NEXT, 16'h0000, what);
+      expect_reg(REG_LOG_NEXT, 16'h0000, what);
+    end
+    expect_reg(REG_TRIG_COUNT, 16'h0000, what);
+    expect_reg(REG_MEM_SELECT, 16'h0000, what);
+    expect_reg(REG_MEM_ADDR, 16'h0000, what);
+    expect_reg(REG_MEM_CMD, 16'h0000, what);
+    for (int i = 0; i < 4; i++) begin
+      expect_reg(8'(REG_MEM_DATA0 + i), 16'h0000, what);
+    end
+    reg_read(REG_STATUS, status);
+    if (status[3:1] != 3'b000 || (!traffic && status[9:8] != 2'b00)) begin
+      fail($sformatf("%s: STATUS %h after reset", what, status));
+    end
+  endtask
+
+  task automatic check_write_read(input logic [7:0] address, input logic [15:0] value, input logic [15:0] expected);
+    reg_write(address, value);
+    expect_reg(address, expected, $sformatf("write %h", value));
+  endtask
+
+  task automatic run_registers();
+    logic [15:0] status;
+    logic [63:0] entry;
+    logic [63:0] pattern;
+    logic [15:0] words [$];
+    logic [15:0] expected [$];
+    bit          first_answered;
+    bit          second_answered;
+    bit          node_was_busy;
+    logic [15:0] first_data;
+    logic [15:0] second_data;
+    int          addresses [3];
+    reset_all();
+    pause_lanes();
+    check_reset_values("reset value", 1'b0);
+    expect_reg(REG_OVERFLOW_COUNT, 16'h0000, "reset value");
+
+    // read-write registers and sign extension
+    check_write_read(REG_THR_HIGH, 16'h01ff, 16'h01ff);
+    check_write_read(REG_THR_HIGH, 16'h0200, 16'hfe00);
+    check_write_read(REG_THR_HIGH, 16'h7d55, 16'h0155);
+    check_write_read(REG_THR_LOW, 16'h0188, 16'h0188);
+    check_write_read(REG_THR_LOW, 16'h0388, 16'hff88);
+    check_write_read(REG_HOP_TOL, 16'h0123, 16'h0123);
+    check_write_read(REG_HOP_TOL, 16'h00ab, 16'h00ab);
+    check_write_read(REG_TOL_SLOPE, 16'h0155, 16'h0155);
+    check_write_read(REG_TOL_SLOPE, 16'h00aa, 16'h00aa);
+    check_write_read(REG_TOL_DURATION, 16'h0033, 16'h0033);
+    check_write_read(REG_TOL_DURATION, 16'h004c, 16'h004c);
+    check_write_read(REG_TOL_FREQ, 16'h0066, 16'h0066);
+    check_write_read(REG_TOL_FREQ, 16'h0019, 16'h0019);
+    check_write_read(REG_MEM_SELECT, 16'h0009, 16'h0009);
+    check_write_read(REG_MEM_SELECT, 16'h0006, 16'h0006);
+    check_write_read(REG_MEM_ADDR, 16'h00ab, 16'h00ab);
+    check_write_read(REG_MEM_ADDR, 16'h0054, 16'h0054);
+    memory_select = 6;
+    for (int i = 0; i < 4; i++) begin
+      check_write_read(8'(REG_MEM_DATA0 + i), 16'ha5c3 ^ 16'(i * 16'h1111), 16'ha5c3 ^ 16'(i * 16'h1111));
+      check_write_read(8'(REG_MEM_DATA0 + i), 16'h5a3c ^ 16'(i * 16'h0101), 16'h5a3c ^ 16'(i * 16'h0101));
+    end
+
+    // read-only and unused addresses
+    reg_write(REG_ID, 16'h0000);
+    expect_reg(REG_ID, 16'h5254, "ID after a write");
+    reg_write(REG_TRIG_COUNT, 16'h0005);
+    expect_reg(REG_TRIG_COUNT, 16'h0000, "TRIG_COUNT after a write");
+    reg_write(REG_LANE_LOSS_COUNT, 16'h0007);
+    reg_write(REG_LEARN_COUNT, 16'h0003);
+    expect_reg(REG_LEARN_COUNT, 16'h0000, "LEARN_COUNT after a write");
+    reg_write(REG_TREND_NEXT, 16'h0011);
+    expect_reg(REG_TREND_NEXT, 16'h0000, "TREND_NEXT after a write");
+    reg_write(REG_LOG_NEXT, 16'h0012);
+    expect_reg(REG_LOG_NEXT, 16'h0000, "LOG_NEXT after a write");
+    reg_write(REG_OVERFLOW_COUNT, 16'h0013);
+    expect_reg(REG_OVERFLOW_COUNT, 16'h0000, "OVERFLOW_COUNT after a write");
+    reg_write(8'h23, 16'hbeef);
+    reg_write(8'h11, 16'hbeef);
+    reg_write(8'hff, 16'hbeef);
+    expect_reg(8'h23, 16'h0000, "unused address");
+    expect_reg(8'h11, 16'h0000, "unused address");
+    expect_reg(8'h1f, 16'h0000, "unused address");
+    expect_reg(8'h28, 16'h0000, "unused address");
+    expect_reg(8'h80, 16'h0000, "unused address");
+    expect_reg(8'hff, 16'h0000, "unused address");
+    expect_reg(REG_MEM_DATA3, 16'h5a3c ^ 16'h0303, "MEM_DATA3 after a write to an unused address");
+
+    // every SRAM through MEM_CMD
+    addresses[0] = 0;
+    addresses[1] = 8'h5a;
+    addresses[2] = 8'hff;
+    for (int select = 0; select < 10; select++) begin
+      foreach (addresses[i]) begin
+        pattern = {16'(select), 16'(addresses[i]), 16'h9e37 ^ 16'(select * 16'h0707), 16'h79b9 ^ 16'(i * 16'h1234)};
+        mem_write(select, addresses[i], pattern);
+        expect_reg(REG_MEM_CMD, 16'h0000, "MEM_CMD after a write command");
+      end
+    end
+    for (int select = 9; select >= 0; select--) begin
+      foreach (addresses[i]) begin
+        pattern = {16'(select), 16'(addresses[i]), 16'h9e37 ^ 16'(select * 16'h0707), 16'h79b9 ^ 16'(i * 16'h1234)};
+        mem_read(select, addresses[i], entry);
+        if (entry !== pattern) begin
+          fail($sformatf("SRAM %0d word %h reads %h, written %h", select, addresses[i], entry, pattern));
+        end
+      end
+    end
+    expect_reg(REG_MEM_CMD, 16'h0000, "MEM_CMD after a read command");
+
+    // arming, freeze and learning
+    reg_write(REG_TEMPLATE_LEN, 16'h0003);
+    expect_reg(REG_TEMPLATE_LEN, 16'h0003, "TEMPLATE_LEN write");
+    reg_read(REG_STATUS, status);
+    if (!status[3]) begin
+      fail($sformatf("not armed after a TEMPLATE_LEN write (STATUS %h)", status));
+    end
+    reg_write(REG_CTRL, 16'h0002);
+    expect_reg(REG_CTRL, 16'h0002, "CTRL freeze");
+    reg_read(REG_STATUS, status);
+    if (!status[1]) begin
+      fail($sformatf("STATUS %h not frozen", status));
+    end
+    reg_write(REG_CTRL, 16'h0001);
+    reg_read(REG_STATUS, status);
+    if (!status[2] || status[1] || status[3]) begin
+      fail($sformatf("STATUS %h after learning started", status));
+    end
+    expect_reg(REG_TEMPLATE_LEN, 16'h0000, "TEMPLATE_LEN when learning starts");
+    reg_write(REG_TEMPLATE_LEN, 16'h0005);
+    expect_reg(REG_TEMPLATE_LEN, 16'h0000, "TEMPLATE_LEN written while learning");
+    reg_write(REG_CTRL, 16'h0000);
+    reg_read(REG_STATUS, status);
+    if (status[2] || status[3]) begin
+      fail($sformatf("STATUS %h after learning ended with no entries", status));
+    end
+    expect_reg(REG_TEMPLATE_LEN, 16'h0000, "TEMPLATE_LEN after an empty learning");
+    reg_write(REG_TEMPLATE_LEN, 16'h0400);
+    expect_reg(REG_TEMPLATE_LEN, 16'h0400, "TEMPLATE_LEN of 1,024");
+    reg_write(REG_TEMPLATE_LEN, 16'h0000);
+
+    // packets for other nodes
+    words = '{16'h2103};
+    expected = '{16'h2003};
+    u_ring.send_through(words, expected);
+    words = '{16'h1303, 16'h0077};
+    expected = '{16'h1203, 16'h0077};
+    u_ring.send_through(words, expected);
+    words = '{16'h1f01, 16'h0003};
+    expected = '{16'h1e01, 16'h0003};
+    u_ring.send_through(words, expected);
+    words = '{16'h8003, 16'hcafe};
+    expected = '{16'h8003, 16'hcafe};
+    u_ring.send_through(words, expected);
+    words = '{16'h9000, 16'h0000};
+    expected = '{16'h9000, 16'h0000};
+    u_ring.send_through(words, expected);
+    words = '{16'ha512, 16'h1111, 16'h2222};
+    expected = '{16'ha512, 16'h1111, 16'h2222};
+    u_ring.send_through(words, expected);
+    words = '{16'hf0ff};
+    expected = '{16'hf0ff};
+    u_ring.send_through(words, expected);
+    expect_reg(REG_THR_HIGH, 16'h0155, "THR_HIGH after writes addressed to other nodes");
+    expect_reg(REG_CTRL, 16'h0000, "CTRL after writes addressed to other nodes");
+
+    words = '{16'h3005, 16'h0001};
+    expected = '{16'h3005, 16'h0001};
+    u_ring.send_through(words, expected);
+
+    // a write header without its data word is ignored
+    words = '{16'h1003};
+    expected.delete();
+    u_ring.send_alone(words);
+    expect_reg(REG_THR_HIGH, 16'h0155, "THR_HIGH after a write header with no data");
+
+    // MEM_SELECT beyond the SRAMs, and MEM_CMD values that start nothing
+    reg_write(REG_MEM_SELECT, 16'h000c);
+    memory_select = 12;
+    reg_write(REG_MEM_ADDR, 16'h0001);
+    reg_write(REG_MEM_CMD, 16'h0001);
+    for (int i = 0; i < 4; i++) begin
+      expect_reg(8'(REG_MEM_DATA0 + i), 16'h0000, "MEM_DATA after a read of SRAM 12");
+    end
+    mem_write(3, 8'h44, 64'h0123_4567_89ab_cdef);
+    reg_write(8'(REG_MEM_DATA0), 16'h1111);
+    reg_write(REG_MEM_CMD, 16'h0003);
+    reg_write(REG_MEM_CMD, 16'h0000);
+    mem_read(3, 8'h44, entry);
+    if (entry !== 64'h0123_4567_89ab_cdef) begin
+      fail($sformatf("SRAM 3 word 44 reads %h after MEM_CMD values 3 and 0", entry));
+    end
+
+    // second request while the first is in progress
+    u_ring.busy_request(REG_ID, REG_THR_LOW, first_answered, first_data, node_was_busy, second_answered, second_data);
+    if (!first_answered || first_data !== 16'h5254) begin
+      fail($sformatf("first of two close reads answered %0d with %h", first_answered, first_data));
+    end
+    if (!node_was_busy && (!second_answered || second_data !== 16'hff88)) begin
+      fail("second read after a finished first read was not answered");
+    end
+    if (!node_was_busy) begin
+      note("the node finished the first read within two idle cycles, so the drop was not exercised");
+    end
+    expect_reg(REG_ID, 16'h5254, "read after the dropped request");
+  endtask
+
+  // resets
+  task automatic pulse_core_reset(input real length_ps);
+    core_rst_n = 1'b0;
+    #(length_ps);
+    core_rst_n = 1'b1;
+    after_core_reset();
+  endtask
+
+  task automatic pulse_ring_reset(input real length_ps);
+    ring_rst_n = 1'b0;
+    #(length_ps);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic expect_recovered(input string what);
+    bit          responded;
+    logic [3:0]  opcode;
+    logic [15:0] data;
+    u_ring.transfer(1'b0, REG_ID, 16'h0, RING_TIMEOUT, responded, opcode, data);
+    if (!responded || opcode != 4'h8 || data !== 16'h5254) begin
+      fail($sformatf("%s: first transfer after the reset answered %0d, opcode %h, data %h", what, responded,
+                     opcode, data));
+    end
+  endtask
+
+  // A reset lands in the given ring cycle of a transfer, counted from its header.
+  task automatic reset_in_transfer(input bit core_side, input bit write, input int offset, input real length_ps);
+    bit          responded;
+    logic [3:0]  opcode;
+    logic [15:0] data;
+    logic [15:0] value;
+    string       what;
+    what = $sformatf("%s reset in cycle %0d of a %s", core_side ? "core" : "ring", offset, write ? "write" : "read");
+    reg_write(REG_THR_HIGH, 16'h0055);
+    fork
+      u_ring.transfer(write, REG_THR_HIGH, 16'h0033, 300, responded, opcode, data);
+      begin
+        @(posedge ring_in_valid);
+        repeat (offset) @(posedge ring_clk);
+        #($urandom_range(500, 9500));
+        if (core_side) begin
+          pulse_core_reset(length_ps);
+        end else begin
+          pulse_ring_reset(length_ps);
+        end
+      end
+    join
+    if (responded && opcode == 4'h9) begin
+      error_responses[core_side][write]++;
+    end
+    if (!responded) begin
+      lost_responses[core_side][write]++;
+    end
+    if (responded) begin
+      if (opcode == 4'h9) begin
+        if (!core_side) begin
+          fail({what, ": error response with no core reset"});
+        end
+        if (data !== 16'h0000) begin
+          fail($sformatf("%s: error response carries %h", what, data));
+        end
+      end else if (opcode != 4'h8) begin
+        fail($sformatf("%s: response opcode %h", what, opcode));
+      end else if (write && data !== 16'h0000) begin
+        fail($sformatf("%s: write response carries %h", what, data));
+      end else if (!write && data !== 16'h0055 && !(core_side && data === 16'h0040)) begin
+        fail($sformatf("%s: read returned %h as valid data", what, data));
+      end
+    end else if (core_side) begin
+      fail({what, ": no response"});
+    end
+    wait (core_rst_n && ring_rst_n);
+    @(posedge ring_clk);
+    expect_recovered(what);
+    reg_read(REG_THR_HIGH, value);
+    if (core_side && value !== 16'h0040 && !(write && value === 16'h0033)) begin
+      fail($sformatf("%s: THR_HIGH reads %h afterwards", what, value));
+    end
+    if (!core_side && !write && value !== 16'h0055) begin
+      fail($sformatf("%s: THR_HIGH reads %h afterwards", what, value));
+    end
+    if (!core_side && write && value !== 16'h0033 && (responded || value !== 16'h0055)) begin
+      fail($sformatf("%s: THR_HIGH reads %h afterwards", what, value));
+    end
+  endtask
+
+  task automatic access_after_reset(input bit core_side, input string what);
+    bit          responded;
+    logic [3:0]  opcode;
+    logic [15:0] data;
+    u_ring.transfer(1'b0, REG_ID, 16'h0, RING_TIMEOUT, responded, opcode, data);
+    if (!responded) begin
+      fail({what, ": access in the first ring cycle after the reset got no response"});
+    end else if (opcode == 4'h9 && core_side && data === 16'h0000) begin
+      note({what, ": first access answered with an error"});
+    end else if (opcode != 4'h8 || data !== 16'h5254) begin
+      fail($sformatf("%s: access in the first ring cycle after the reset answered opcode %h data %h", what, opcode, data));
+    end
+    expect_recovered(what);
+  endtask
+
+  task automatic run_resets();
+    int          transfer_cycles;
+    logic [15:0] value;
+    logic [15:0] loss_before;
+    bit          responded;
+    logic [3:0]  opcode;
+    logic [15:0] data;
+    bring_up(case_name);
+    extend_watchdog(3.0e9);
+    trigger_mode = TRIGGERS_IGNORED;
+    start_stream();
+
+    // each reset alone in mid-traffic
+    repeat (1500) @(posedge core_clk);
+    #($urandom_range(0, 900));
+    pulse_core_reset(CORE_RESET_MIN_PS);
+    access_after_reset(1'b1, "core reset in traffic");
+    check_reset_values("after a core reset in traffic", 1'b1);
+    wait_aligned(30.0e6, "alignment after a core reset in traffic");
+
+    configure_case();
+    reg_read(REG_LANE_LOSS_COUNT, loss_before);
+    fork
+      u_ring.transfer(1'b0, REG_THR_HIGH, 16'h0, 300, responded, opcode, data);
+      begin
+        @(posedge ring_in_valid);
+        repeat (2) @(posedge ring_clk);
+        #3000;
+        pulse_ring_reset(RING_RESET_MIN_PS);
+      end
+    join
+    if (responded) begin
+      fail($sformatf("transfer answered %h across a ring reset", opcode));
+    end
+    @(posedge ring_clk);
+    access_after_reset(1'b0, "ring reset in traffic");
+    expect_reg(REG_LANE_LOSS_COUNT, loss_before, "LANE_LOSS_COUNT across a ring reset");
+    reg_read(REG_STATUS, value);
+    if (!value[0]) begin
+      fail($sformatf("a ring reset disturbed the lanes (STATUS %h)", value));
+    end
+
+    // a reset in each ring cycle of a read and of a write
+    reg_read(REG_ID, value);
+    transfer_cycles = int'(u_ring.response_cycle - u_ring.request_cycle) + 3;
+    note($sformatf("a read takes %0d ring cycles from header to response", transfer_cycles - 3));
+    for (int side = 0; side < 2; side++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int offset = 0; offset <= transfer_cycles; offset++) begin
+          reset_in_transfer(side == 0, write == 1, offset, side == 0 ? CORE_RESET_MIN_PS : RING_RESET_MIN_PS);
+        end
+      end
+    end
+
+    for (int write = 0; write < 2; write++) begin
+      if (error_responses[1][write] == 0) begin
+        fail($sformatf("no core reset during a %s was answered with an error", write ? "write" : "read"));
+      end
+      if (lost_responses[0][write] == 0) begin
+        fail($sformatf("no ring reset during a %s dropped its response", write ? "write" : "read"));
+      end
+    end
+    note($sformatf("core resets in a transfer: %0d and %0d error responses (read, write); ring resets: %0d and %0d dropped",
+                   error_responses[1][0], error_responses[1][1], lost_responses[0][0], lost_responses[0][1]));
+
+    // minimum-length resets from a random state, alone and together
+    configure_case();
+    wait_aligned(30.0e6, "alignment before the random-start resets");
+    for (int trial = 0; trial < 3; trial++) begin
+      repeat ($urandom_range(200, 3000)) @(posedge core_clk);
+      #($urandom_range(0, 9999));
+      if (trial == 0) begin
+        pulse_core_reset(CORE_RESET_MIN_PS);
+      end else if (trial == 1) begin
+        pulse_ring_reset(RING_RESET_MIN_PS);
+      end else begin
+        fork
+          pulse_core_reset(CORE_RESET_MIN_PS);
+          begin
+            #($urandom_range(0, 20000));
+            pulse_ring_reset(RING_RESET_MIN_PS);
+          end
+        join
+      end
+      @(posedge ring_clk);
+      expect_recovered($sformatf("random-start reset %0d", trial));
+      if (trial != 1) begin
+        check_reset_values($sformatf("after random-start reset %0d", trial), 1'b1);
+        wait_aligned(30.0e6, "alignment after a random-start reset");
+        configure_case();
+      end
+    end
+
+    // full function afterwards, from a fresh alignment
+    retrain_lanes(0, 3, 1, 2);
+    wait_aligned(30.0e6, "alignment before the final pass");
+    release_records("after resets");
+    trigger_mode = TRIGGERS_NONE;
+    repeat (2000) @(posedge core_clk);
+    play_case("after resets", 16, 8);
+  endtask
+
+  // lane faults
+  function automatic void set_drift(input int lane, input real target_ps, input real step_ps);
+    case (lane)
+      0: begin
+        u_lane0.drift_target_ps = target_ps;
+        u_lane0.drift_step_ps = step_ps;
+      end
+      1: begin
+        u_lane1.drift_target_ps = target_ps;
+        u_lane1.drift_step_ps = step_ps;
+      end
+      2: begin
+        u_lane2.drift_target_ps = target_ps;
+        u_lane2.drift_step_ps = step_ps;
+      end
+      default: begin
+        u_lane3.drift_target_ps = target_ps;
+        u_lane3.drift_step_ps = step_ps;
+      end
+    endcase
+  endfunction
+
+  function automatic int nibble(input logic [15:0] value, input int lane);
+    return int'(value[4*lane +: 4]);
+  endfunction
+
+  // The stream ends 90 blocks after the first trigger's hop block, so no
+  // later segment can close, and the fault lands before that hop: any
+  // trigger in such a pass is false.
+  task automatic fault_pass(input string what, input int lane, input int kind, input longint hop_block);
+    logic [15:0] loss_before;
+    logic [15:0] loss_after;
+    longint      fault_block;
+    int          words;
+    reg_read(REG_LANE_LOSS_COUNT, loss_before);
+    set_block_limit(int'(hop_block) + 90);
+    words = int'((hop_block + 90) / 2) + 1;
+    trigger_mode = TRIGGERS_NONE;
+    extend_watchdog(real'(hop_block) * core_period_ps + 400.0e6);
+    start_stream();
+    if (kind == 2) begin
+      fault_block = hop_block - 300;
+    end else begin
+      fault_block = hop_block - 1100;
+    end
+    wait_block_at_pins(fault_block < 0 ? 0 : fault_block);
+    case (kind)
+      0: set_drift(lane, -DRIFT_PAST_PS, 8.0);
+      1: set_drift(lane, DRIFT_PAST_PS, 8.0);
+      default: begin
+        dropout(lane);
+        #300000;
+        set_lane_timing(lane, real'($urandom_range(0, 1700)), WANDER_INSIDE_PS, 3100.0);
+        relock(lane);
+      end
+    endcase
+    wait_stream_words(words);
+    repeat (400) @(posedge core_clk);
+    reg_read(REG_LANE_LOSS_COUNT, loss_after);
+    if (loss_after == loss_before) begin
+      fail($sformatf("%s: LANE_LOSS_COUNT stayed at %0d", what, loss_before));
+    end
+    if (kind != 2) begin
+      dropout(lane);
+      set_drift(lane, 0.0, 8.0);
+      #100000;
+      relock(lane);
+    end
+    set_block_limit(1 << 30);
+    wait_aligned(30.0e6, {what, ": alignment after the relock"});
+    note($sformatf("%s: LANE_LOSS_COUNT %0d to %0d, no trigger", what, loss_before, loss_after));
+  endtask
+
+  task automatic run_lanes();
+    logic [15:0] loss;
+    logic [15:0] loss_now;
+    logic [15:0] status;
+    logic [15:0] occupancy;
+    longint      hop_block;
+    real         relock_ps;
+    bring_up(case_name);
+    if (trig_expected == 0) begin
+      fail("the lanes run needs a case with a trigger");
+      return;
+    end
+    hop_block = longint'(expect_trig[0][63:32]);
+
+    // four words of skew with wander inside the tolerance: no loss
+    retrain_lanes(0, 4, 2, 1);
+    wait_aligned(30.0e6, "alignment at four words of skew");
+    reg_read(REG_LANE_LOSS_COUNT, loss);
+    extend_watchdog(real'(block_count) * core_period_ps + 400.0e6);
+    begin_checked_pass();
+    start_stream();
+    while (!stream_done(case_words)) begin
+      reg_read(REG_OCCUPANCY, occupancy);
+      for (int n = 0; n < 4; n++) begin
+        if (nibble(occupancy, n) > 8) begin
+          fail($sformatf("OCCUPANCY %h: lane %0d above 8", occupancy, n));
+        end
+      end
+      if (nibble(occupancy, 0) - nibble(occupancy, 1) < 2 || nibble(occupancy, 0) - nibble(occupancy, 1) > 6) begin
+        fail($sformatf("OCCUPANCY %h does not show four words between lanes 0 and 1", occupancy));
+      end
+      reg_read(REG_STATUS, status);
+      if ((status & 16'h00F1) != 16'h00F1) begin
+        fail($sformatf("STATUS %h while the lanes wander inside the tolerance", status));
+      end
+    end
+    end_checked_pass("four words of skew");
+    expect_reg(REG_LANE_LOSS_COUNT, loss, "LANE_LOSS_COUNT with wander inside the tolerance");
+    expect_reg(REG_TRIG_COUNT, 16'(triggers_since_reset), "TRIG_COUNT");
+    pause_lanes();
+    check_records_after_pass("four words of skew", 32, 16);
+    release_records("four words of skew");
+
+    // wander past the tolerance, early lane and late lane, and a dropout
+    fault_pass("early lane past the tolerance", 0, 0, hop_block);
+    fault_pass("late lane past the tolerance", 1, 1, hop_block);
+    fault_pass("dropout and relock", 2, 2, hop_block);
+
+    // a lane locked 1% fast stays out
+    reg_read(REG_LANE_LOSS_COUNT, loss);
+    u_lane3.fast = 1'b1;
+    #3000000;
+    reg_read(REG_LANE_LOSS_COUNT, loss_now);
+    if (loss_now != loss + 1) begin
+      fail($sformatf("1%% fast lane: LANE_LOSS_COUNT %0d to %0d, expected one loss", loss, loss_now));
+    end
+    for (int i = 0; i < 10; i++) begin
+      #1000000;
+      reg_read(REG_STATUS, status);
+      if (status[7] || status[0]) begin
+        fail($sformatf("1%% fast lane readmitted (STATUS %h)", status));
+      end
+    end
+    expect_reg(REG_LANE_LOSS_COUNT, loss + 16'd1, "LANE_LOSS_COUNT with a lane 1% fast");
+    dropout(3);
+    #100000;
+    relock(3);
+    wait_aligned(30.0e6, "alignment after the fast lane is retrained");
+
+    // A requalified lane becomes usable at its own marker, so the search
+    // starts after the earlier lanes' markers have passed.
+    for (int trial = 0; trial < 3; trial++) begin
+      int lane;
+      lane = (trial == 0) ? 2 : ((trial == 1) ? 1 : 3);
+      reg_read(REG_LANE_LOSS_COUNT, loss);
+      while (u_lane0.last_word % 32 != 3 + trial) begin
+        @(posedge core_clk);
+      end
+      dropout(lane);
+      #20000;
+      relock(lane);
+      relock_ps = $realtime;
+      wait_aligned(30.0e6, $sformatf("realignment after lane %0d relocked", lane));
+      note($sformatf("realigned %0.2f us after lane %0d relocked", ($realtime - relock_ps) / 1.0e6, lane));
+      if ($realtime - relock_ps > 6.0e6) begin
+        fail($sformatf("realignment after lane %0d relocked took %0.2f us", lane, ($realtime - relock_ps) / 1.0e6));
+      end
+      #2000000;
+      reg_read(REG_STATUS, status);
+      if ((status & 16'h00F1) != 16'h00F1) begin
+        fail($sformatf("STATUS %h after the realignment of lane %0d", status, lane));
+      end
+      expect_reg(REG_LANE_LOSS_COUNT, loss + 16'd1, $sformatf("LANE_LOSS_COUNT after lane %0d relocked", lane));
+    end
+
+    // clean pass after all faults
+    // The fault passes left trend and log running and unfrozen. CTRL bits act
+    // only on a change of state, so a write of 0 leaves both counts alone; a
+    // freeze and a release then restart them.
+    reg_read(REG_TREND_NEXT, status);
+    if (status == 0) begin
+      fail("no crossings were written during the fault passes");
+    end
+    reg_write(REG_CTRL, 16'h0000);
+    expect_reg(REG_TREND_NEXT, status, "TREND_NEXT after CTRL.freeze written 0 while not frozen");
+    reg_write(REG_CTRL, 16'h0002);
+    reg_write(REG_CTRL, 16'h0000);
+    expect_reg(REG_TREND_NEXT, 16'h0000, "TREND_NEXT after a freeze and a release");
+    expect_reg(REG_LOG_NEXT, 16'h0000, "LOG_NEXT after a freeze and a release");
+    retrain_lanes(0, 4, 2, 1);
+    wait_aligned(30.0e6, "alignment before the last pass");
+    release_records("after lane faults");
+    play_case("after lane faults", 16, 8);
+  endtask
+
+  // test selection
+  initial begin
+    real period_ns;
+    errors = 0;
+    clocks_ready = 1'b0;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    timebase_sync = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    core_cycle = 0;
+    monitor_on = 1'b0;
+    core_reset_before = 1'b0;
+    trigger_mode = TRIGGERS_NONE;
+    triggers_seen = 0;
+    triggers_since_reset = 0;
+    offset_known = 1'b0;
+    trigger_offset = '0;
+    latency_max = -1;
+    latency_worst = -1;
+    first_trigger_cycle = 0;
+    last_trigger_cycle = 0;
+    first_trigger_block = 0;
+    last_trigger_block = 0;
+    rate_samples = 0.0;
+    rate_cycles = 0.0;
+    memory_select = 0;
+    for (int side = 0; side < 2; side++) begin
+      for (int write = 0; write < 2; write++) begin
+        error_responses[side][write] = 0;
+        lost_responses[side][write] = 0;
+      end
+    end
+    memory_reads = 0;
+    pause_at_read = -1;
+    lanes_paused = 1'b0;
+    block_count = 0;
+    case_words = 0;
+    setup_count = 0;
+    template_count = 0;
+    trig_expected = 0;
+    trend_expected = 0;
+    log_expected = 0;
+    idle_sample = '0;
+    learn_in_setup = 1'b0;
+    for (int i = 0; i < EDGE_HISTORY; i++) begin
+      core_edge_ps[i] = 0.0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case (test_name)
+        "lanes": case_name = "overlap";
+        "resets": case_name = "overlap";
+        default: case_name = test_name;
+      endcase
+    end
+    core_period_ps = 888.9;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_period_ps = period_ns * 1000.0;
+    end
+    ring_period_ps = 10000.0;
+    core_period_nominal_ps = core_period_ps;
+
+    // Lane clocks are frequency-locked to half the core clock.
+    for (int n = 0; n < 4; n++) begin
+      set_lane_timing(n, real'($urandom_range(0, 1700)), WANDER_INSIDE_PS, 2500.0 + 700.0 * n);
+    end
+    u_lane0.period_ps = 2.0 * core_period_ps;
+    u_lane1.period_ps = 2.0 * core_period_ps;
+    u_lane2.period_ps = 2.0 * core_period_ps;
+    u_lane3.period_ps = 2.0 * core_period_ps;
+    u_lane0.wander_phase = 0.0;
+    u_lane1.wander_phase = 1.7;
+    u_lane2.wander_phase = 3.1;
+    u_lane3.wander_phase = 4.6;
+    for (int n = 0; n < 4; n++) begin
+      u_lane0.origin_ps = 3000.0;
+      u_lane1.origin_ps = 3000.0;
+      u_lane2.origin_ps = 3000.0;
+      u_lane3.origin_ps = 3000.0;
+      relock(n);
+    end
+    clocks_ready = 1'b1;
+    note($sformatf("test %s, core clock %0.1f ps", test_name, core_period_ps));
+
+    case (test_name)
+      "workload": run_workload();
+      "learn": run_learn();
+      "readout": run_readout();
+      "registers": run_registers();
+      "resets": run_resets();
+      "lanes": run_lanes();
+      "hops", "tones", "overlap", "notemplate": run_case_check();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
