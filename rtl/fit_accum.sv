@@ -63,7 +63,6 @@ module fit_accum
 );
 
   localparam int COUNT_BITS = $clog2(K + 1);
-  localparam int AGE_BITS = 21;
   localparam int TERM_AGE_BITS = 12;
   localparam logic [TERM_AGE_BITS-1:0] TERM_AGE_LIMIT = TERM_AGE_BITS'(FIT_WINDOW_BLOCKS + 3);
 
@@ -76,16 +75,62 @@ module fit_accum
     logic [SUM_COUNT_BITS-1:0] count;
   } sums_t;
 
-  function automatic sums_t block_terms(input logic [COUNT_BITS-1:0] count, input logic signed [31:0] time_sum,
-                                        input logic [31:0] frequency_sum, input logic [31:0] square_sum,
-                                        input logic signed [31:0] product_sum);
-    sums_t terms;
-    terms.count = SUM_COUNT_BITS'(count);
-    terms.t = SUM_T_BITS'(time_sum);
-    terms.f = SUM_F_BITS'(frequency_sum);
-    terms.tt = SUM_TT_BITS'(square_sum);
-    terms.tf = SUM_TF_BITS'(product_sum);
+  // Terms of one block, block-relative and origin-relative, at the widths they can
+  // reach for K up to 3 and ages up to TERM_AGE_LIMIT.
+  localparam int BLOCK_T_BITS = 12;
+  localparam int BLOCK_F_BITS = 18;
+  localparam int BLOCK_TT_BITS = 18;
+  localparam int BLOCK_TF_BITS = 27;
+  localparam int ORIGIN_T_BITS = 22;
+  localparam int ORIGIN_TT_BITS = 41;
+  localparam int ORIGIN_TF_BITS = 38;
+
+  typedef struct packed {
+    logic signed [BLOCK_TF_BITS-1:0] tf;
+    logic [BLOCK_TT_BITS-1:0]        tt;
+    logic [BLOCK_F_BITS-1:0]         f;
+    logic signed [BLOCK_T_BITS-1:0]  t;
+    logic [COUNT_BITS-1:0]           count;
+  } block_terms_t;
+
+  typedef struct packed {
+    logic signed [ORIGIN_TF_BITS-1:0] tf;
+    logic [ORIGIN_TT_BITS-1:0]        tt;
+    logic [BLOCK_F_BITS-1:0]          f;
+    logic signed [ORIGIN_T_BITS-1:0]  t;
+    logic [COUNT_BITS-1:0]            count;
+  } origin_terms_t;
+
+  function automatic block_terms_t block_terms(input logic [COUNT_BITS-1:0] count, input logic signed [31:0] time_sum,
+                                               input logic [31:0] frequency_sum, input logic [31:0] square_sum,
+                                               input logic signed [31:0] product_sum);
+    block_terms_t terms;
+    terms.count = count;
+    terms.t = BLOCK_T_BITS'(time_sum);
+    terms.f = BLOCK_F_BITS'(frequency_sum);
+    terms.tt = BLOCK_TT_BITS'(square_sum);
+    terms.tf = BLOCK_TF_BITS'(product_sum);
     return terms;
+  endfunction
+
+  function automatic sums_t widen_block(input block_terms_t terms);
+    sums_t wide;
+    wide.count = SUM_COUNT_BITS'(terms.count);
+    wide.t = SUM_T_BITS'(terms.t);
+    wide.f = SUM_F_BITS'(terms.f);
+    wide.tt = SUM_TT_BITS'(terms.tt);
+    wide.tf = SUM_TF_BITS'(terms.tf);
+    return wide;
+  endfunction
+
+  function automatic sums_t widen_origin(input origin_terms_t terms);
+    sums_t wide;
+    wide.count = SUM_COUNT_BITS'(terms.count);
+    wide.t = SUM_T_BITS'(terms.t);
+    wide.f = SUM_F_BITS'(terms.f);
+    wide.tt = SUM_TT_BITS'(terms.tt);
+    wide.tf = SUM_TF_BITS'(terms.tf);
+    return wide;
   endfunction
 
   // stage 15: per-slot block-relative terms
@@ -160,7 +205,7 @@ module fit_accum
   logic [2*TERM_AGE_BITS-1:0] term_age_square;
   logic [31:0]              square_all;
   logic signed [31:0]       product_all;
-  sums_t                    suffix [K];
+  block_terms_t             suffix [K];
   logic [COUNT_BITS-1:0]    suffix_count;
   logic signed [31:0]       suffix_time;
   logic [31:0]              suffix_frequency;
@@ -194,7 +239,7 @@ module fit_accum
   logic                  tick16;
   logic [39:0]           time16;
   logic signed [8:0]     slot_time16 [K];
-  sums_t                 suffix16 [K];
+  block_terms_t          suffix16 [K];
   logic [8:0]            start16;
   logic [COUNT_BITS-1:0] count16;
   logic signed [11:0]    time_sum16;
@@ -215,8 +260,12 @@ module fit_accum
     first16 <= first15;
     tick16 <= tick15;
     time16 <= time15;
-    slot_time16 <= slot_time15;
-    suffix16 <= suffix;
+    for (int slot = 0; slot < K; slot++) begin
+      slot_time16[slot] <= slot_time15[slot];
+    end
+    for (int slot = 0; slot < K; slot++) begin
+      suffix16[slot] <= suffix[slot];
+    end
     start16 <= start15;
     count16 <= count15;
     time_sum16 <= time_sum15;
@@ -226,83 +275,87 @@ module fit_accum
     age_count16 <= term_age * count15;
     age_time16 <= $signed({1'b0, term_age}) * time_sum15;
     age_frequency16 <= term_age * frequency_sum15;
-    age_square16 <= term_age_square * count15;
+    age_square16 <= 26'(term_age_square) * 26'(count15);
   end
+
+  // stage 17 registers
+  logic                valid17;
+  logic                first17;
+  logic                tick17;
+  logic [39:0]         time17;
+  logic signed [8:0]   slot_time17 [K];
+  block_terms_t        suffix17 [K];
+  logic [8:0]          start17;
+  block_terms_t        all17;
+  origin_terms_t       origin17;
+  origin_terms_t       age_one17;
+  logic [31:0]         slot_stamp17 [K];
+  logic [29:0]         slot_duration17 [K];
 
   // stage 17: origin-relative terms for the predicted age (or age 2 after an opening
   // at the previous step), and for age 1
-  logic  opened_previous;
-  sums_t origin_terms;
-  sums_t age_one_terms;
-  sums_t all_terms;
+  logic          opened_previous;
+  origin_terms_t origin_terms;
+  origin_terms_t age_one_terms;
+  block_terms_t  all_terms;
 
   always_comb begin
-    logic [31:0]        count_shifted;
-    logic signed [47:0] time_shifted;
-    logic [47:0]        frequency_shifted;
-    logic [47:0]        square_shifted;
+    logic [ORIGIN_T_BITS-1:0]  count_shifted;
+    logic [ORIGIN_TT_BITS-1:0] time_shifted;
+    logic [ORIGIN_TF_BITS-1:0] frequency_shifted;
+    logic [ORIGIN_TT_BITS-1:0] square_shifted;
     if (opened_previous) begin
-      count_shifted = 32'(count16) << 9;
-      time_shifted = 48'(time_sum16) <<< 10;
-      frequency_shifted = 48'(frequency_sum16) << 9;
-      square_shifted = 48'(count16) << 18;
+      count_shifted = ORIGIN_T_BITS'(count16) << 9;
+      time_shifted = ORIGIN_TT_BITS'(time_sum16) <<< 10;
+      frequency_shifted = ORIGIN_TF_BITS'(frequency_sum16) << 9;
+      square_shifted = ORIGIN_TT_BITS'(count16) << 18;
     end else begin
-      count_shifted = 32'(age_count16) << 8;
-      time_shifted = 48'(age_time16) <<< 9;
-      frequency_shifted = 48'(age_frequency16) << 8;
-      square_shifted = 48'(age_square16) << 16;
+      count_shifted = ORIGIN_T_BITS'(age_count16) << 8;
+      time_shifted = ORIGIN_TT_BITS'(age_time16) <<< 9;
+      frequency_shifted = ORIGIN_TF_BITS'(age_frequency16) << 8;
+      square_shifted = ORIGIN_TT_BITS'(age_square16) << 16;
     end
     all_terms = block_terms(count16, 32'(time_sum16), 32'(frequency_sum16), square_sum16, product_sum16);
-    origin_terms = all_terms;
-    origin_terms.t = all_terms.t + SUM_T_BITS'(count_shifted);
-    origin_terms.tt = all_terms.tt + SUM_TT_BITS'(time_shifted) + SUM_TT_BITS'(square_shifted);
-    origin_terms.tf = all_terms.tf + SUM_TF_BITS'(frequency_shifted);
-    age_one_terms = all_terms;
-    age_one_terms.t = all_terms.t + (SUM_T_BITS'(count16) << 8);
-    age_one_terms.tt = all_terms.tt + (SUM_TT_BITS'(time_sum16) <<< 9) + (SUM_TT_BITS'(count16) << 16);
-    age_one_terms.tf = all_terms.tf + (SUM_TF_BITS'(frequency_sum16) << 8);
+    origin_terms.count = count16;
+    origin_terms.f = BLOCK_F_BITS'(frequency_sum16);
+    origin_terms.t = ORIGIN_T_BITS'(time_sum16) + count_shifted;
+    origin_terms.tt = ORIGIN_TT_BITS'(square_sum16) + time_shifted + square_shifted;
+    origin_terms.tf = ORIGIN_TF_BITS'(product_sum16) + frequency_shifted;
+    age_one_terms.count = count16;
+    age_one_terms.f = BLOCK_F_BITS'(frequency_sum16);
+    age_one_terms.t = ORIGIN_T_BITS'(time_sum16) + (ORIGIN_T_BITS'(count16) << 8);
+    age_one_terms.tt = ORIGIN_TT_BITS'(square_sum16) + (ORIGIN_TT_BITS'(time_sum16) <<< 9) + (ORIGIN_TT_BITS'(count16) << 16);
+    age_one_terms.tf = ORIGIN_TF_BITS'(product_sum16) + (ORIGIN_TF_BITS'(frequency_sum16) << 8);
   end
 
-  logic              valid17;
-  logic              first17;
-  logic              tick17;
-  logic [39:0]       time17;
-  logic signed [8:0] slot_time17 [K];
-  sums_t             suffix17 [K];
-  logic [8:0]        start17;
-  sums_t             all17;
-  sums_t             origin17;
-  sums_t             age_one17;
+  // stamp and duration of each slot's crossing, formed one stage ahead of the step
+  logic [31:0]         slot_stamp16 [K];
+  logic [29:0]         duration_base;
+  logic [29:0]         duration_step;
+  logic [29:0]         duration_continue [K];
+  logic [29:0]         duration_open [K];
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      valid17 <= 1'b0;
-    end else begin
-      valid17 <= valid16;
+  always_comb begin
+    for (int k = 0; k < K; k++) begin
+      slot_stamp16[k] = {time16[23:0], 8'h00} + 32'(slot_time16[k]);
+      duration_continue[k] = (valid17 ? duration_step : duration_base) + 30'(slot_time16[k]);
     end
-    first17 <= first16;
-    tick17 <= tick16;
-    time17 <= time16;
-    slot_time17 <= slot_time16;
-    suffix17 <= suffix16;
-    start17 <= start16;
-    all17 <= all_terms;
-    origin17 <= origin_terms;
-    age_one17 <= age_one_terms;
   end
 
   // accumulate step: segment state
   sums_t                sums_sum;
   sums_t                sums_carry;
-  logic [AGE_BITS-1:0]  age;
+  logic [10:0]          age;
+  logic [10:0]          age_next;
+  logic                 expired;
   logic                 start_valid;
   logic                 pending_start_valid;
   logic                 has_crossings;
   logic [10:0]          first_age;
   logic [10:0]          last_age;
+  logic [7:0]           seg_number_next;
 
   logic         has_line;
-  logic         expired;
   logic [K-1:0] slot_hop;
   logic         any_hop;
   int           hop_slot;
@@ -320,7 +373,6 @@ module fit_accum
   sums_t        compressed_carry;
 
   assign has_line = line_valid && line_segment == seg_number;
-  assign expired = age >= AGE_BITS'(FIT_WINDOW_BLOCKS - 1);
 
   always_comb begin
     any_hop = 1'b0;
@@ -344,15 +396,15 @@ module fit_accum
   assign line_invalidate = step_first || step_discard || step_hop;
 
   always_comb begin
-    load_terms = all17;
+    load_terms = widen_block(all17);
     load_start = start17;
     if (step_hop) begin
-      load_terms = suffix17[hop_slot];
+      load_terms = widen_block(suffix17[hop_slot]);
       load_start = slot_time17[hop_slot];
     end
     add_terms = '0;
     if (seg_open && !expired) begin
-      add_terms = opened_previous ? age_one17 : origin17;
+      add_terms = widen_origin(opened_previous ? age_one17 : origin17);
     end
     compressed_sum = sums_sum ^ sums_carry ^ add_terms;
     compressed_carry = (sums_sum & sums_carry) | (sums_sum & add_terms) | (sums_carry & add_terms);
@@ -381,14 +433,11 @@ module fit_accum
   end
 
   // segment number, origin, age and start
-  logic [10:0] block_age;
-
-  assign block_age = 11'(age) + 1'b1;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       seg_open <= 1'b0;
       seg_number <= '0;
+      seg_number_next <= 8'd1;
       pending_start_valid <= 1'b0;
       opened_previous <= 1'b0;
     end else begin
@@ -397,7 +446,8 @@ module fit_accum
         opened_previous <= open_new;
       end
       if (open_new) begin
-        seg_number <= seg_number + 1'b1;
+        seg_number <= seg_number_next;
+        seg_number_next <= seg_number_next + 1'b1;
       end
       if (step_first) begin
         pending_start_valid <= 1'b0;
@@ -407,22 +457,82 @@ module fit_accum
     end
   end
 
+  // The age counts steps since the opening and stops at the end of the fit window, where
+  // the segment expires. The duration base is 256 * (age + 1) - start at full width and
+  // stops once it is far beyond the saturating duration.
+  assign age_next = age + 1'b1;
+
   always_ff @(posedge clk) begin
     if (open_new) begin
       seg_origin <= time17;
       seg_start_offset <= load_start;
       start_valid <= step_hop || (step_open && pending_start_valid);
       age <= '0;
+      expired <= 1'b0;
+      duration_base <= 30'd256 - 30'($signed(load_start));
+      duration_step <= 30'd512 - 30'($signed(load_start));
       term_age <= TERM_AGE_BITS'(3);
       term_age_square <= (2*TERM_AGE_BITS)'(9);
     end else if (valid17) begin
-      if (age != '1) begin
-        age <= age + 1'b1;
+      if (!expired) begin
+        age <= age_next;
+        expired <= age_next == 11'(FIT_WINDOW_BLOCKS - 1);
+      end
+      if (!duration_base[29]) begin
+        duration_base <= duration_step;
+        duration_step <= duration_step + 30'd256;
       end
       if (term_age != TERM_AGE_LIMIT) begin
         term_age <= term_age + 1'b1;
         term_age_square <= term_age_square + (2*TERM_AGE_BITS)'({term_age, 1'b1});
       end
+    end
+  end
+
+  // duration of each slot's crossing when the block before it opens a segment
+  logic [8:0] open_start [K+1];
+
+  always_comb begin
+    for (int h = 0; h < K; h++) begin
+      open_start[h] = slot_time17[h];
+    end
+    open_start[K] = start17;
+  end
+
+  always_comb begin
+    logic signed [10:0] candidates [K+1][K];
+    for (int h = 0; h <= K; h++) begin
+      for (int k = 0; k < K; k++) begin
+        candidates[h][k] = 11'sd256 - 11'($signed(open_start[h])) + 11'(slot_time16[k]);
+      end
+    end
+    for (int k = 0; k < K; k++) begin
+      duration_open[k] = 30'(step_hop ? candidates[hop_slot][k] : candidates[K][k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid17 <= 1'b0;
+    end else begin
+      valid17 <= valid16;
+    end
+    first17 <= first16;
+    tick17 <= tick16;
+    time17 <= time16;
+    for (int slot = 0; slot < K; slot++) begin
+      slot_time17[slot] <= slot_time16[slot];
+    end
+    for (int slot = 0; slot < K; slot++) begin
+      suffix17[slot] <= suffix16[slot];
+    end
+    start17 <= start16;
+    all17 <= all_terms;
+    origin17 <= origin_terms;
+    age_one17 <= age_one_terms;
+    for (int k = 0; k < K; k++) begin
+      slot_stamp17[k] <= slot_stamp16[k];
+      slot_duration17[k] <= open_new ? duration_open[k] : duration_continue[k];
     end
   end
 
@@ -434,9 +544,9 @@ module fit_accum
       last_age <= '0;
     end else if (step_add && origin17.count != 0) begin
       has_crossings <= 1'b1;
-      last_age <= block_age;
+      last_age <= age_next;
       if (!has_crossings) begin
-        first_age <= block_age;
+        first_age <= age_next;
       end
     end
   end
@@ -464,17 +574,6 @@ module fit_accum
   assign snap_last_age = last_age;
 
   // closed segment record
-  logic [AGE_BITS+8:0] slot_duration [K];
-  logic [31:0]         slot_stamp [K];
-
-  always_comb begin
-    for (int k = 0; k < K; k++) begin
-      slot_duration[k] = {({1'b0, age} + 1'b1), 8'h00} + (AGE_BITS+9)'(slot_time17[k])
-                       - (AGE_BITS+9)'($signed(seg_start_offset));
-      slot_stamp[k] = {time17[23:0], 8'h00} + 32'(slot_time17[k]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       close_valid <= 1'b0;
@@ -486,10 +585,10 @@ module fit_accum
     if (step_hop) begin
       close_slope20 <= line_slope20;
       close_f_start <= line_f_start;
-      close_stamp <= slot_stamp[hop_slot];
+      close_stamp <= slot_stamp17[hop_slot];
       close_start_valid <= start_valid;
-      close_duration <= slot_duration[hop_slot] >= (AGE_BITS+9)'(2**ENTRY_DURATION_BITS - 1)
-                      ? '1 : slot_duration[hop_slot][ENTRY_DURATION_BITS-1:0];
+      close_duration <= slot_duration17[hop_slot] >= 30'(2**ENTRY_DURATION_BITS - 1)
+                      ? '1 : slot_duration17[hop_slot][ENTRY_DURATION_BITS-1:0];
     end
   end
 

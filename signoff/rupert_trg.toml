@@ -16,3 +16,9 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+
+# the four-state reset simulation must see a register that lost its reset
+[[fault]]
+patch = "tests/faults/trigger_valid_unreset.patch"
+command = "bash scripts/fourstate.sh"
+says = "FOURSTATE FAIL"
