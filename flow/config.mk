@@ -28,6 +28,12 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
 export SYNTH_ARGS = -noabc
+
+# The platform's speed script left ripple carry chains (MAJx2) on every wide
+# compare and add, 300 to 470 ps short of 888.9 ps before placement (run r03).
+# The area script restructures them and met the period at synthesis with
+# 10% more cells (run r04).
+export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
 
 # The stock adder map (FAx1, HAxp5) is slower at this clock than ABC's own

@@ -1,0 +1,50 @@
+Runs
+====
+
+One line per flow run that decided something. Slacks are from the flow's own
+reports at the stage reached (SS, 0.63 V, 100 C, estimated parasitics before
+routing). A record of each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - std cell area (um²)
+   * - ``r01`` (`r01-first-netlists.rst`)
+     - ``9b821e4``
+     - synthesis, K = 2
+     -
+     -
+     -
+     -
+     -
+     - 72,398
+     - 9,694
+   * - ``r02`` (`r01-first-netlists.rst`)
+     - ``2c6e831``
+     - synthesis, K = 3
+     -
+     -
+     -
+     -
+     -
+     - 82,966
+     - 11,050
+   * - ``r03`` (`r03-first-placement.rst`)
+     - ``9b821e4``
+     - detailed placement, K = 2
+     - -634.6
+     - -286.1
+     - -10.0
+     -
+     - 0
+     - 88,634
+     - 11,772
