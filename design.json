@@ -88,6 +88,7 @@
       "+test=tones",
       "+test=overlap",
       "+test=notemplate",
+      "+test=sequence",
       "+test=readout",
       "+test=registers",
       "+test=resets",

@@ -83,8 +83,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # Lockup latches exist once the chains are stitched, and carry only shift data.
 set lockups [get_cells -quiet scan_lockup_*]
 if { [llength $lockups] } {
-  # Shift data crossing between clocks is timed in shift.sdc; here SE is low and it is never taken.
-  set_false_path -from $lockups
+  # Shift data crossing between clocks is timed in shift.sdc; here SE is low and it is never taken, but the crossing keeps a bound.
+  set_max_delay 700.0 -ignore_clock_latency -from $lockups
+  # A lockup latch's output is not sampled in func, so its hold has no meaning here.
+  set_false_path -hold -from $lockups
 }
 
 # Resets are asynchronous and reach only reset synchronizers: release within a core cycle.
@@ -95,8 +97,8 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # Gray write pointers into core_clk
 set gray_launch [rupert_cells *u_lane_rx.write_gray_q*]
 set gray_first [rupert_cells *u_lane_rx.g_pointer_sync*.u_pointer_sync.first_q*]
-# Every Gray bit within 700 ps of launch, so the core never sees the pointer more than one code off.
-set_max_delay 700.0 -ignore_clock_latency -from $gray_launch -to $gray_first
+# Every Gray bit within 600 ps of launch, inside the specification's 700 ps, because the lanes' early margin of 1.5 ns assumes 600.
+set_max_delay 600.0 -ignore_clock_latency -from $gray_launch -to $gray_first
 # The two-flop synchronizer absorbs a hold miss of a Gray bit.
 set_false_path -hold -from $gray_launch -to $gray_first
 
@@ -110,8 +112,8 @@ set_false_path -hold -from $lock_launch -to $lock_first
 
 # lane buffer entries to the core read side
 set entries [rupert_cells *u_lane_rx.g_entry*entry_q*]
-# An entry is read a core cycle or more after its write, once its pointer has passed the synchronizer, and every read checks the lap bit; the bound keeps the entries near their reader.
-set_max_delay 700.0 -ignore_clock_latency -from $entries -to [get_clocks core_clk]
+# An entry is read a core cycle or more after its write and every read checks the lap bit half a cycle before and after; the lap window holds only if every entry bit reaches the read side within 300 ps.
+set_max_delay 300.0 -ignore_clock_latency -from $entries -to [get_clocks core_clk]
 # An entry does not change while it is read, so hold has no meaning here.
 set_false_path -hold -from $entries -to [get_clocks core_clk]
 

@@ -666,6 +666,55 @@ def case_notemplate(seed):
     return case
 
 
+def case_sequence(seed):
+    case = Case(
+        "sequence",
+        "A nine-entry template A A B A A B A A C with TOL_SLOPE = 10 and the other tolerances at their "
+        "maximum, so only slopes decide. Every chirp lasts 128 blocks from a frame start, so two compare "
+        "sweeps always run together, and the prefixes of the template overlap. After a 1.1 GHz lead-in "
+        "the stream A A B A A B A A B A A C must fire exactly once, at its C, although A A B A A B A A "
+        "was live one B earlier. The vector is then clear, so the following A A B A A C must not fire. "
+        "Every entry carries f_start = 218 (30 MHz), far below the chirps, which matches only through "
+        "the low edge of the frequency window saturating at 0.",
+        seed,
+    )
+    setup = setup_list(template_len=9, **SLOPE_ONLY)
+    chirp_samples = 128 * rupert_model.BLOCK_SAMPLES
+    slopes = {"A": 100, "B": 200, "C": 300}
+    starts = [600 * MHZ, 900 * MHZ]
+    stream = "AABAABAABAAC" + "AABAAC"
+    items = [("tone", 1100 * MHZ, 192 * 16)]
+    for index, name in enumerate(stream):
+        items.append(("chirp", starts[index % 2], slopes[name], chirp_samples))
+    items.append(("tone", 1500 * MHZ, 200 * 16))
+    signal = Signal(seed)
+    build(signal, items)
+    signal.pad_to_block()
+    case.blocks = signal.blocks()
+
+    probe = rupert_model.run_stream(case.blocks, setup_list(**SLOPE_ONLY), [])
+    chirps = probe.closed[1:1 + len(stream)]
+    assert len(chirps) == len(stream), len(probe.closed)
+    low_f_start = code(30 * MHZ)
+    case.template = [
+        rupert_model.encode_entry(segment.slope20, segment.duration, low_f_start)
+        for segment in chirps[:8] + [chirps[11]]
+    ]
+    case.setup = setup
+    model = case.run()
+    measured = [segment.slope20 for segment in model.closed[1:1 + len(stream)]]
+    assert all(abs(value - slopes[name]) <= 3 for value, name in zip(measured, stream)), measured
+    fired = [index for index, segment in enumerate(model.closed) if segment.fired]
+    assert fired == [12], fired
+    assert len(model.triggers) == 1
+    case.notes.append("closed segments (hop block, slope20, matched entry 0, fired):")
+    for segment in model.closed:
+        case.notes.append(
+            f"  {segment.close_block} {segment.slope20} {int(segment.matched_first)} {int(segment.fired)}"
+        )
+    return case
+
+
 CASES = {
     "workload": (case_workload, 101),
     "learn": (case_learn, 102),
@@ -674,6 +723,7 @@ CASES = {
     "overlap": (case_overlap, 105),
     "readout": (case_readout, 106),
     "notemplate": (case_notemplate, 107),
+    "sequence": (case_sequence, 108),
 }
 
 

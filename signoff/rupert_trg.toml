@@ -17,6 +17,22 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# scan ports: the tester's budget in both modes, 300 ps of a core cycle in func
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+against = "mean"
+
+# shift at 100 MHz: every port has 4 ns of the 10 ns cycle
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+against = "mean"
+
 # the four-state reset simulation must see a register that lost its reset
 [[fault]]
 patch = "tests/faults/trigger_valid_unreset.patch"

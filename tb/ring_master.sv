@@ -39,9 +39,10 @@ module ring_master (
   int          responses_total;
   logic [7:0]  request_address;
 
-  // packets expected to pass through the node
+  // packets expected to pass through the node, oldest first
   logic [15:0] forward_word [$];
   longint      forward_cycle [$];
+  int          forward_length [$];
   int          forwarded_packets;
 
   // ring reset history for the quiet-output check
@@ -93,6 +94,7 @@ module ring_master (
       end
       forward_word.delete();
       forward_cycle.delete();
+      forward_length.delete();
     end
     if (!ring_rst_n && reset_seen_0 && reset_seen_1 && out_valid) begin
       fail("ring_out_valid high while the ring node is in reset");
@@ -113,7 +115,16 @@ module ring_master (
   function automatic void take_packet();
     logic [3:0] opcode;
     opcode = packet[0][15:12];
-    if (forward_word.size() > 0) begin
+    if (waiting && (opcode == 4'h8 || opcode == 4'h9) && packet[0][11:0] == {4'h0, request_address}
+        && !(forward_word.size() > 0 && forward_word[0] === packet[0])) begin
+      response_header = packet[0];
+      response_data = (packet_length > 1) ? packet[1] : 16'hxxxx;
+      response_length = packet_length;
+      response_cycle = packet_cycle[0];
+      response_seen = 1'b1;
+      responses_total++;
+      waiting = 1'b0;
+    end else if (forward_word.size() > 0) begin
       take_forwarded();
     end else if (opcode == 4'h8 || opcode == 4'h9) begin
       if (!waiting) begin
@@ -137,7 +148,7 @@ module ring_master (
 
   function automatic void take_forwarded();
     int expected_length;
-    expected_length = forward_word.size();
+    expected_length = (forward_length.size() > 0) ? forward_length.pop_front() : forward_word.size();
     if (packet_length != expected_length) begin
       fail($sformatf("forwarded packet has %0d words, expected %0d", packet_length, expected_length));
     end
@@ -152,8 +163,10 @@ module ring_master (
         fail("the forwarding delay changed inside a packet");
       end
     end
-    forward_word.delete();
-    forward_cycle.delete();
+    for (int i = 0; i < expected_length && forward_word.size() > 0; i++) begin
+      void'(forward_word.pop_front());
+      void'(forward_cycle.pop_front());
+    end
     forwarded_packets++;
   endfunction
 
@@ -258,6 +271,7 @@ module ring_master (
   task automatic send_through(input logic [15:0] words [$], input logic [15:0] expected [$]);
     longint presented;
     wait_gap();
+    forward_length.push_back(words.size());
     for (int i = 0; i < words.size(); i++) begin
       send_word(words[i], i == words.size() - 1, presented);
       forward_word.push_back(expected[i]);
@@ -268,7 +282,97 @@ module ring_master (
       fail($sformatf("packet with header %h was not forwarded", words[0]));
       forward_word.delete();
       forward_cycle.delete();
+      forward_length.delete();
     end
+    wait_gap();
+  endtask
+
+  // A read to this node followed by packets for other nodes, each two idle
+  // cycles after the last. The response must go into one of the gaps, and the
+  // packets around it must leave whole, in order, two to four cycles late.
+  task automatic request_in_traffic(input logic [7:0] address, input int packets, output bit responded,
+                                    output logic [15:0] read_data);
+    longint      presented;
+    logic [15:0] header;
+    logic [3:0]  opcode;
+    int          length;
+    wait_gap();
+    waiting = 1'b1;
+    response_seen = 1'b0;
+    aborted = 1'b0;
+    request_address = address;
+    send_word({4'h2, 4'h0, address}, 1'b1, presented);
+    for (int p = 0; p < packets; p++) begin
+      @(posedge ring_clk);
+      length = 1 + p % 3;
+      case (p % 4)
+        0: opcode = 4'h2;
+        1: opcode = 4'h1;
+        2: opcode = 4'ha;
+        default: opcode = 4'h5;
+      endcase
+      header = {opcode, 4'(1 + p % 5), 8'(37 * p + 11)};
+      forward_length.push_back(length);
+      for (int i = 0; i < length; i++) begin
+        logic [15:0] word;
+        word = (i == 0) ? header : 16'(p * 16'h0101 + i * 16'h1111);
+        send_word(word, i == length - 1, presented);
+        if (i == 0 && (opcode == 4'h1 || opcode == 4'h2)) begin
+          word[11:8] = word[11:8] - 4'd1;
+        end
+        forward_word.push_back(word);
+        forward_cycle.push_back(presented);
+      end
+    end
+    for (int i = 0; i < 100 && (!response_seen || forward_word.size() > 0); i++) begin
+      @(posedge ring_clk);
+    end
+    responded = response_seen;
+    read_data = response_data;
+    if (response_seen && response_length != 2) begin
+      fail($sformatf("response %h in traffic has %0d words, expected 2", response_header, response_length));
+    end
+    if (forward_word.size() > 0) begin
+      fail($sformatf("%0d words of the packets around a response were not forwarded", forward_word.size()));
+      forward_word.delete();
+      forward_cycle.delete();
+      forward_length.delete();
+    end
+    waiting = 1'b0;
+    wait_gap();
+  endtask
+
+  // A read whose header is sampled at the given ring edge, as counted by the
+  // monitor; the call must come before the edge ahead of it.
+  task automatic read_at_edge(input longint sample_edge, input logic [7:0] address, input int timeout_cycles,
+                              output bit responded, output logic [3:0] opcode, output logic [15:0] read_data);
+    longint deadline;
+    while (cycle < sample_edge - 1) begin
+      @(posedge ring_clk);
+      #(DRIVE_DELAY_PS);
+    end
+    if (cycle != sample_edge - 1) begin
+      fail($sformatf("read for ring edge %0d could not be placed", sample_edge));
+    end
+    waiting = 1'b1;
+    response_seen = 1'b0;
+    aborted = 1'b0;
+    request_address = address;
+    in_valid = 1'b1;
+    in_data = {4'h2, 4'h0, address};
+    @(posedge ring_clk);
+    #(DRIVE_DELAY_PS);
+    in_valid = 1'b0;
+    in_data = 16'($urandom);
+    last_input_cycle = cycle - 1;
+    deadline = cycle + timeout_cycles;
+    while (!response_seen && !aborted && cycle < deadline) begin
+      @(posedge ring_clk);
+    end
+    responded = response_seen;
+    opcode = response_header[15:12];
+    read_data = response_data;
+    waiting = 1'b0;
     wait_gap();
   endtask
 

@@ -145,6 +145,17 @@ module rupert_trg_tb;
   real         rate_samples;
   real         rate_cycles;
 
+  // Time base as the ports define it: cleared while the core is in reset
+  // (the pin low and the two edges after it rises), zero at the edge after
+  // a timebase_sync that the core sees, else one more per cycle. Only the
+  // 24 bits that reach trig_word are kept.
+  int          reset_release_edges;
+  bit          timebase_sync_seen;
+  logic [23:0] timebase_model;
+  logic [23:0] timebase_history [0:EDGE_HISTORY-1];
+  bit          timebase_known;
+  int          trigger_depth;
+
   // outcomes of resets during transfers, by side and direction
   int          error_responses [2][2];
   int          lost_responses [2][2];
@@ -231,6 +242,17 @@ module rupert_trg_tb;
   always @(posedge core_clk) begin
     core_cycle++;
     core_edge_ps[int'(core_cycle % EDGE_HISTORY)] = $realtime;
+    if (!core_rst_n || reset_release_edges < 2) begin
+      timebase_model = '0;
+      timebase_sync_seen = 1'b0;
+    end else begin
+      timebase_model = timebase_sync_seen ? 24'd0 : timebase_model + 24'd1;
+      timebase_sync_seen = timebase_sync;
+    end
+    if (core_rst_n && reset_release_edges < 2) begin
+      reset_release_edges++;
+    end
+    timebase_history[int'(core_cycle % EDGE_HISTORY)] = timebase_model;
     if (monitor_on && !core_rst_n && core_reset_before && trig_valid) begin
       fail("trig_valid high while the core is in reset");
     end
@@ -238,6 +260,11 @@ module rupert_trg_tb;
     if (monitor_on && trig_valid) begin
       take_trigger(trig_word);
     end
+  end
+
+  always @(negedge core_rst_n) begin
+    reset_release_edges = 0;
+    timebase_known = 1'b1;
   end
 
   function automatic real pins_time_of_block(input longint block_number);
@@ -269,6 +296,8 @@ module rupert_trg_tb;
     real         pins_ps;
     longint      start_cycle;
     int          latency;
+    logic [23:0] block_time;
+    longint      load_cycle;
     triggers_since_reset++;
     if (trigger_mode == TRIGGERS_NONE) begin
       fail($sformatf("false trigger, trig_word %h", word));
@@ -308,6 +337,31 @@ module rupert_trg_tb;
       end
       if (latency > latency_worst) begin
         latency_worst = latency;
+      end
+
+      // The hop block's time, as trig_word gives it, must be the time base of
+      // a cycle between its lane words at the pins and the trigger, and the
+      // fixed pipeline behind the block register puts that cycle at the same
+      // depth before every trigger of a run.
+      block_time = 24'((word - expected_word) >> 8) + 24'(hop_block);
+      load_cycle = -1;
+      for (longint c = core_cycle - 1; c >= start_cycle && load_cycle < 0; c--) begin
+        if (timebase_history[int'(c % EDGE_HISTORY)] == block_time) begin
+          load_cycle = c;
+        end
+      end
+      if (!timebase_known) begin
+        fail("trigger before any core reset");
+      end else if (load_cycle < 0) begin
+        fail($sformatf("trigger %0d: block time %h of hop block %0d is not the time base of any cycle from its lane words to the trigger (%h to %h)",
+                       triggers_seen, block_time, hop_block, timebase_history[int'(start_cycle % EDGE_HISTORY)],
+                       timebase_history[int'((core_cycle - 1) % EDGE_HISTORY)]));
+      end else if (trigger_depth < 0) begin
+        trigger_depth = int'(core_cycle - load_cycle);
+        note($sformatf("block time of the hop block is the time base %0d cycles before the trigger", trigger_depth));
+      end else if (int'(core_cycle - load_cycle) != trigger_depth) begin
+        fail($sformatf("trigger %0d: block time %h is the time base %0d cycles before the trigger, earlier triggers %0d",
+                       triggers_seen, block_time, core_cycle - load_cycle, trigger_depth));
       end
     end
     if (triggers_seen == 0) begin
@@ -1364,14 +1418,58 @@ module rupert_trg_tb;
       note("the node finished the first read within two idle cycles, so the drop was not exercised");
     end
     expect_reg(REG_ID, 16'h5254, "read after the dropped request");
+
+    // a response placed among packets for other nodes
+    for (int trial = 0; trial < 3; trial++) begin
+      u_ring.request_in_traffic(trial == 1 ? REG_THR_LOW : REG_ID, 8 + 4 * trial, first_answered, first_data);
+      if (!first_answered || first_data !== (trial == 1 ? 16'hff88 : 16'h5254)) begin
+        fail($sformatf("read among passing packets answered %0d with %h", first_answered, first_data));
+      end
+    end
   endtask
 
   // resets
   task automatic pulse_core_reset(input real length_ps);
+    pulse_core_reset_sync(length_ps, 0);
+  endtask
+
+  // timebase_sync is high for exactly the given core edge after the pin rises
+  // (2 is the last edge in reset, 3 the first after it; 0 gives no pulse).
+  task automatic pulse_core_reset_sync(input real length_ps, input int sync_edge);
     core_rst_n = 1'b0;
     #(length_ps);
     core_rst_n = 1'b1;
     after_core_reset();
+    if (sync_edge >= 2) begin
+      repeat (sync_edge - 1) @(posedge core_clk);
+      #(core_period_ps / 2.0);
+      timebase_sync = 1'b1;
+      @(posedge core_clk);
+      #(core_period_ps / 2.0);
+      timebase_sync = 1'b0;
+    end
+  endtask
+
+  // The node takes nothing until the second ring edge after ring_rst_n rises
+  // has released its reset, so a request sampled at that edge is lost and one
+  // sampled at the next edge is the first that it takes.
+  task automatic request_after_ring_reset(input int sample_edge, input bit taken);
+    bit          responded;
+    logic [3:0]  opcode;
+    logic [15:0] data;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    u_ring.read_at_edge(u_ring.cycle + sample_edge, REG_ID, 80, responded, opcode, data);
+    if (taken && (!responded || opcode != 4'h8 || data !== 16'h5254)) begin
+      fail($sformatf("read sampled at ring edge %0d after the ring reset: response %0d, opcode %h, data %h",
+                     sample_edge, responded, opcode, data));
+    end
+    if (!taken && responded) begin
+      fail($sformatf("read sampled at ring edge %0d after the ring reset was taken (opcode %h, data %h)",
+                     sample_edge, opcode, data));
+    end
   endtask
 
   task automatic pulse_ring_reset(input real length_ps);
@@ -1504,6 +1602,10 @@ module rupert_trg_tb;
     @(posedge ring_clk);
     access_after_reset(1'b0, "ring reset in traffic");
     expect_reg(REG_LANE_LOSS_COUNT, loss_before, "LANE_LOSS_COUNT across a ring reset");
+    request_after_ring_reset(1, 1'b0);
+    request_after_ring_reset(2, 1'b0);
+    request_after_ring_reset(3, 1'b1);
+    expect_recovered("requests at the end of a ring reset");
     reg_read(REG_STATUS, value);
     if (!value[0]) begin
       fail($sformatf("a ring reset disturbed the lanes (STATUS %h)", value));
@@ -1543,8 +1645,9 @@ module rupert_trg_tb;
       end else if (trial == 1) begin
         pulse_ring_reset(RING_RESET_MIN_PS);
       end else begin
+        // timebase_sync in the last reset cycle must be ignored
         fork
-          pulse_core_reset(CORE_RESET_MIN_PS);
+          pulse_core_reset_sync(CORE_RESET_MIN_PS, 2);
           begin
             #($urandom_range(0, 20000));
             pulse_ring_reset(RING_RESET_MIN_PS);
@@ -1567,6 +1670,19 @@ module rupert_trg_tb;
     trigger_mode = TRIGGERS_NONE;
     repeat (2000) @(posedge core_clk);
     play_case("after resets", 16, 8);
+
+    // The pass above runs on the time base cleared by the last core reset.
+    // This one runs on a timebase_sync in the first cycle after a core reset,
+    // and its trigger must show the same depth.
+    retrain_lanes(1, 0, 2, 3);
+    repeat ($urandom_range(100, 1000)) @(posedge core_clk);
+    #($urandom_range(0, 900));
+    pulse_core_reset_sync(CORE_RESET_MIN_PS, 3);
+    @(posedge ring_clk);
+    expect_recovered("core reset with timebase_sync after it");
+    wait_aligned(30.0e6, "alignment after the core reset with timebase_sync");
+    configure_case();
+    play_case("after timebase_sync", 0, 0);
   endtask
 
   // lane faults
@@ -1698,8 +1814,17 @@ module rupert_trg_tb;
     if (loss_now != loss + 1) begin
       fail($sformatf("1%% fast lane: LANE_LOSS_COUNT %0d to %0d, expected one loss", loss, loss_now));
     end
-    for (int i = 0; i < 10; i++) begin
-      #1000000;
+    // Outside the search and the lockstep read a lane holds no word. It drops
+    // its head once a read shows it written, one word per cycle, while words
+    // arrive every other cycle, so no lane shows more than two words.
+    for (real until_ps = $realtime + 10.0e6; $realtime < until_ps; ) begin
+      reg_read(REG_OCCUPANCY, occupancy);
+      for (int n = 0; n < 4; n++) begin
+        if (nibble(occupancy, n) > 2) begin
+          fail($sformatf("OCCUPANCY %h: lane %0d holds %0d words while no lane searches", occupancy, n,
+                         nibble(occupancy, n)));
+        end
+      end
       reg_read(REG_STATUS, status);
       if (status[7] || status[0]) begin
         fail($sformatf("1%% fast lane readmitted (STATUS %h)", status));
@@ -1771,6 +1896,14 @@ module rupert_trg_tb;
     core_cycle = 0;
     monitor_on = 1'b0;
     core_reset_before = 1'b0;
+    reset_release_edges = 0;
+    timebase_sync_seen = 1'b0;
+    timebase_model = '0;
+    timebase_known = 1'b0;
+    trigger_depth = -1;
+    for (int i = 0; i < EDGE_HISTORY; i++) begin
+      timebase_history[i] = '0;
+    end
     trigger_mode = TRIGGERS_NONE;
     triggers_seen = 0;
     triggers_since_reset = 0;
@@ -1856,7 +1989,7 @@ module rupert_trg_tb;
       "registers": run_registers();
       "resets": run_resets();
       "lanes": run_lanes();
-      "hops", "tones", "overlap", "notemplate": run_case_check();
+      "hops", "tones", "overlap", "notemplate", "sequence": run_case_check();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
