@@ -36,7 +36,8 @@ Bench runs are named by their ``+test`` value.
      - serious
      - Replaced by the live-prefix vector (row S2), which finds every
        overlap.
-     - ``overlap``
+     - ``overlap``, ``readout`` (C C C D after 32 chirps C), ``sequence``;
+       ``tests/unit/compare``
    * - R4
      - A solve over one crossing divides by zero and the next crossing is
        flagged as a hop.
@@ -57,7 +58,7 @@ Bench runs are named by their ``+test`` value.
      - serious
      - Trend and log freeze on a trigger or a ring command until released.
        Registers give the next entry numbers.
-     - ``readout``
+     - ``readout`` (all 1,024 trend and 34 log words against the model)
    * - R7
      - A core reset during a ring read clears the acknowledge and the data
        while the ring's synchronizer still shows the acknowledge.
@@ -87,8 +88,8 @@ Bench runs are named by their ``+test`` value.
      - The cell estimate left out hold buffers, so the rule for K was
        unclear.
      - minor
-     - K is chosen from placed cell counts.
-     - first synthesis and placement (``runs/``)
+     - K is chosen from the cell counts at K = 2 and K = 3.
+     - runs ``r01``, ``r02`` and ``r03`` (``runs/``)
    * - S1
      - A segment that reaches the end of the fit window without a line stops
        accumulating and can never get one, so no hop, compare or trigger
@@ -96,7 +97,8 @@ Bench runs are named by their ``+test`` value.
      - serious
      - Such a segment is discarded, the compare state is cleared, and a new
        segment opens at the next crossing.
-     - ``notemplate``
+     - ``overlap`` and ``learn`` (a lineless tail, then a sequence that
+       fires), ``notemplate``
    * - S2
      - Prefix links are wrong for a compare with tolerance: template slopes
        100, 109, 200 against 100, 118, 109, 200 fire falsely, and 100, 115,
@@ -106,7 +108,8 @@ Bench runs are named by their ``+test`` value.
      - Every live prefix is tracked in a 1,024-bit vector, updated by sweeps
        that read four entries a cycle. The last three entries are held in
        registers, so the trigger never waits for a sweep.
-     - ``overlap``; ``tests/unit/compare``
+     - ``overlap`` (both tolerance cases), ``learn`` (100, 107, 115, 200),
+       ``sequence``; ``tests/unit/compare``
    * - S3
      - A realignment that starts between two lanes' markers loses a lane,
        whose requalification takes exactly 32 frames, so the search fails
@@ -129,4 +132,5 @@ Bench runs are named by their ``+test`` value.
        compared and can match a template entry it never met.
      - serious
      - A segment whose start was not seen is neither compared nor learned.
-     - ``notemplate``
+     - ``overlap`` (its first segment matches entry 0 and is not compared),
+       ``learn`` (the lead-in is not learned)

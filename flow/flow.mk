@@ -71,7 +71,7 @@ place: floorplan
 FLOORPLAN_CHECK = taskset -c $(FLOW_CPUS) openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan floorplan-check: place
-	CHECK_ODB=$(FLOW_STAGES)/3_place.odb CHECK_CONFIG=flow/config.mk $(FLOORPLAN_CHECK)
+	taskset -c $(FLOW_CPUS) python3 scripts/check_floorplan.py $(FLOW_STAGES)/3_place.odb flow/config.mk
 
 # The check must fail on a configuration whose top routing layer is wrong.
 check-floorplan-fails: place
@@ -90,7 +90,8 @@ check-floorplan-fails: place
 early: place
 	signoff run signoff/rupert_trg.toml --early $(FLOW_STAGES)/3_place.odb
 
-# CI: synthesis through placement without the stage timing reports, then the
-# checks; CI runs the sign-off command's early checks on the same database after this.
+# CI: synthesis through placement without the stage timing reports and the
+# check's own failure case; CI then runs the floorplan check and the sign-off
+# command's early checks on the same database.
 ci-place: ORFS_EXTRA = SKIP_REPORT_METRICS=1
-ci-place: check-floorplan check-floorplan-fails
+ci-place: check-floorplan-fails

@@ -3,25 +3,30 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-threads="${THREADS:-8}"
 passed=0
 failed=0
 failures=()
+
+record() {
+  local name="$1" status="$2" seconds="$3"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ok: $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAILED: $name ($seconds s)"
+    tail -n 40 "build/ci/$name.log"
+  fi
+}
 
 step() {
   local name="$1"
   shift
   echo "=== $name"
   local start=$SECONDS
-  if "$@" >"build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ok: $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAILED: $name ($((SECONDS - start)) s)"
-    tail -n 40 "build/ci/$name.log"
-  fi
+  "$@" >"build/ci/$name.log" 2>&1
+  record "$name" $? $((SECONDS - start))
 }
 
 # sign-off verdicts: PARTIAL is the best that --only and --early can give
@@ -29,18 +34,26 @@ verdict() {
   local log="$1"
   shift
   signoff run "$@" >"$log" 2>&1
-  local rc=$?
+  local status=$?
   tail -n 30 "$log"
-  [ $rc -eq 0 ] && grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)" "$log"
+  [ $status -eq 0 ] && grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)" "$log"
 }
 
+# the flow through placement runs on cores 0-7 beside the function checks
+echo "=== place (in the background)"
+place_start=$SECONDS
+make ci-place THREADS=8 FLOW_CPUS=0-7 >build/ci/place.log 2>&1 &
+place_pid=$!
+
 step model python3 model/test_model.py
-step units make units
-step signoff-function verdict build/ci/signoff-function.out signoff/rupert_trg.toml --only lock,design,bench
-step fourstate bash scripts/fourstate.sh
-step place make ci-place THREADS="$threads"
-step signoff-early verdict build/ci/signoff-early.out signoff/rupert_trg.toml --early build/flow/results/3_place.odb
+step units taskset -c 8-14 make units
+step signoff-function verdict build/ci/signoff-function.out signoff/rupert_trg.toml --only lock,design,bench,mutants -j 6
+step fourstate taskset -c 8-14 bash scripts/fourstate.sh
+
+wait $place_pid
+record place $? $((SECONDS - place_start))
 step floorplan python3 scripts/check_floorplan.py build/flow/results/3_place.odb
+step signoff-early verdict build/ci/signoff-early.out signoff/rupert_trg.toml --early build/flow/results/3_place.odb -j 6
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -23,7 +23,6 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
-against = "mean"
 
 # shift at 100 MHz: every port has 4 ns of the 10 ns cycle
 [[timing.port]]
@@ -31,7 +30,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-against = "mean"
 
 # the four-state reset simulation must see a register that lost its reset
 [[fault]]
