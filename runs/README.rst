@@ -48,3 +48,23 @@ routing). A record of each run is in the file named in the first column.
      - 0
      - 88,634
      - 11,772
+   * - ``r04`` (`r03-first-placement.rst`)
+     - ``d110046``
+     - synthesis, area script, K = 2
+     - +105.4 (ideal wires)
+     -
+     -
+     -
+     -
+     - 79,369
+     - 9,955
+   * - ``r05`` (`r05-placement-area-script.rst`)
+     - ``d110046``
+     - detailed placement, K = 2
+     - -343.4
+     - -56.2
+     - -1.2
+     -
+     - 0
+     - 93,063
+     - 11,807

@@ -26,16 +26,17 @@ another.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV | WNS -634.6 ps after placement (r03); see r05 | `runs/` |
-| lane clocks | 562.5 MHz | met after placement (r03, worst lane path +251 ps short only in core-clock logic) | `runs/` |
+| core clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV | WNS -343.4 ps, TNS -56.2 ns after placement (r05); not met | `runs/r05-placement-area-script.rst` |
+| lane clocks | 562.5 MHz | met after placement (r05) | `runs/` |
 | sustained throughput | 16 samples per core cycle | 16.000 | bench `workload`, `signoff --only bench` |
 | trigger latency | at most 43 core cycles | 30 (worst, zero and four words of skew) | bench `workload` |
+| mutants | 85% of 30, 70% of 20 in control | 25 of 30, 18 of 20 (listed in `signoff/pending`) | `signoff --only mutants` |
 | lane wander tolerance | architecture: at least ±1.5 ns | ±1.5 ns derived, with the Gray path held to 600 ps | `doc/spec/lanes.rst` |
-| crossing slots K | 2 to 3, nearest to 50,000 placed cells | K = 2: 72,398 cells at synthesis (K = 3: 82,966) | r01, r02 |
-| utilization | 56% | 58.2% after placement (r03) | `scripts/check_floorplan.tcl` |
-| aspect | about 1.4 | 1.393 | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 28% of cells | 16.8% at synthesis (r04) | synthesis report |
-| scan | 8 chains, balanced | 8 chains of 1,459 to 1,460 flops (r03) | `scripts/check_floorplan.tcl` |
+| crossing slots K | 2 to 3, nearest to 50,000 placed cells | K = 2: 72,398 cells at synthesis (K = 3: 82,966); 93,063 instances placed (r05) | r01, r02, r05 |
+| utilization | 56% | 57.9% after placement (r05) | `scripts/check_floorplan.py` |
+| aspect | about 1.4 | 1.403 (r05) | `scripts/check_floorplan.py` |
+| SLVT share | at most 28% of cells | 14.8% at synthesis (r05) | synthesis report |
+| scan | 8 chains, balanced to 5% | 8 chains of 1,473 to 1,475 flops (r05) | `scripts/check_floorplan.py` |
 | skew, insertion, IR drop, Gray bus spread | 80 ps, 350 ps, 3%, 150 ps / 700 ps | not measured yet (no clock tree or routing) | |
 
 ## Building and testing
