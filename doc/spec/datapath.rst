@@ -171,9 +171,10 @@ precedence:
    such crossing, and sums of all of them with ``t = t_blk``.
 
 The only one-cycle loop in the fit is ``sums <= hop ? terms_after_hop :
-sums + terms_all``, a 3:2 compressor and a multiplexer behind a registered
-hop mask. The segment's "has a line" state is the line register's valid bit
-and its segment number matching the open segment.
+sums + terms_all``, a 4:2 compressor and a multiplexer behind a registered
+hop mask. The terms reach the loop in carry-save form too, so the compressor
+takes four inputs. The segment's "has a line" state is the line register's
+valid bit and its segment number matching the open segment.
 
 Lines and the solver
 --------------------

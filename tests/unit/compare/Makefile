@@ -10,9 +10,11 @@ TESTS := overlap tolerance extremes short clears random full learn count
 all: compare trend
 
 $(BUILD)/compare/Vcompare_tb: compare_tb.sv clock_gate_model.sv sram_model.sv $(RTL)
+	mkdir -p $(BUILD)/compare
 	$(VERILATOR) --Mdir $(BUILD)/compare --top-module compare_tb -o Vcompare_tb $(RTL) clock_gate_model.sv sram_model.sv compare_tb.sv
 
 $(BUILD)/trend/Vtrend_log_tb: trend_log_tb.sv $(ROOT)/rtl/rupert_pkg.sv $(ROOT)/rtl/trend_log.sv
+	mkdir -p $(BUILD)/trend
 	$(VERILATOR) --Mdir $(BUILD)/trend --top-module trend_log_tb -o Vtrend_log_tb $(ROOT)/rtl/rupert_pkg.sv $(ROOT)/rtl/trend_log.sv trend_log_tb.sv
 
 compare: $(BUILD)/compare/Vcompare_tb

@@ -1,6 +1,6 @@
 # Unit testbench of fit_residual, fit_accum and fit_solve
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/fit2/tb
+BUILD := $(ROOT)/build/fit3/tb
 SOURCES := $(ROOT)/rtl/rupert_pkg.sv $(ROOT)/rtl/fit_residual.sv $(ROOT)/rtl/fit_accum.sv \
            $(ROOT)/rtl/fit_solve.sv fit_tb.sv
 SEED ?= 1
@@ -16,5 +16,6 @@ test: build
 build: $(BUILD)/Vfit_tb
 
 $(BUILD)/Vfit_tb: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module fit_tb \
 	  --Mdir $(BUILD) -o Vfit_tb $(SOURCES)

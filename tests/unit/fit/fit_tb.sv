@@ -566,6 +566,7 @@ module fit_tb;
 
   task automatic run_solver(input int trials);
     int accepted = 0, saturated = 0;
+    int count_slope_boundary = 0, count_det_one = 0, count_det_large = 0;
     for (int trial = 0; trial < trials; trial++) begin
       wide_t s [5];
       wide_t carry [5];
@@ -577,8 +578,40 @@ module fit_tb;
       logic [31:0] old_a;
       logic old_valid;
       int mode;
-      mode = random_below(4);
-      if (mode < 2) begin
+      mode = random_below(5);
+      if (mode == 4) begin
+        // divider corners: det of 1, det near 2^64 and 2^65, quotients at the saturation
+        // boundaries of both signs
+        int corner;
+        wide_t target;
+        corner = random_below(3);
+        for (int i = 0; i < 5; i++) s[i] = 0;
+        if (corner == 0) begin
+          // S0 = 10, S1 = 7, S3 = 5 give det = 1, and num = 10*S4 - 7*S2 reaches every value
+          target = wide_t'(random_below(41)) - 20;
+          s[0] = 10;
+          s[1] = 7;
+          s[3] = 5;
+          s[2] = ((-3 * target) % 10 + 10) % 10;
+          s[4] = (target + 7 * s[2]) / 10;
+        end else if (corner == 1) begin
+          // S1 = 0: b = floor(|S4| * 2^24 / S3) with S4 = +-(8 * S3 + delta)
+          s[0] = 8 + random_below(8000);
+          s[3] = wide_t'(random64() >> (19 + random_below(44))) + 1;
+          s[4] = 8 * s[3] + wide_t'(random_below(5)) - 2;
+          if (random_below(2) == 1) s[4] = -s[4];
+          s[2] = wide_t'(random_below(1 << 20));
+        end else begin
+          // det close to 2^64 or 2^65
+          s[0] = random_below(2) == 1 ? 8191 : 4096;
+          s[3] = (wide_t'(1) <<< 52) - 1 - wide_t'(random_below(1 << 16));
+          s[1] = wide_t'(random_below(1 << 30)) - (1 << 29);
+          s[2] = wide_t'(random64() >> 35);
+          s[4] = wide_t'(random64() >> 16) - (wide_t'(1) <<< 47);
+        end
+        if (s[0] * s[3] - s[1] * s[1] == 1) count_det_one++;
+        if (s[0] * s[3] - s[1] * s[1] >= (wide_t'(1) <<< 63)) count_det_large++;
+      end else if (mode < 2) begin
         // sums of a real point set
         int n;
         int t_base;
@@ -655,6 +688,8 @@ module fit_tb;
         accepted++;
         if (expected.b == 28'sh7ffffff || expected.b == 28'sh8000000 || expected.a == 32'sh7fffffff
             || expected.a == 32'sh80000000) saturated++;
+        if (expected.b == 28'sh7ffffff || expected.b == 28'sh8000000 || expected.b == 28'sh7fffffe
+            || expected.b == 28'sh8000001) count_slope_boundary++;
         if (r_line_valid !== 1'b1 || r_line_b !== expected.b || r_line_a !== expected.a
             || r_line_f_start !== expected.f_start || r_line_segment !== r_number || r_line_origin !== r_origin
             || r_line_slope20 !== expected.b[27:8]) begin
@@ -670,8 +705,12 @@ module fit_tb;
       repeat (random_below(6)) @(posedge clk);
       #0.1;
     end
-    $display("solver trials %0d accepted %0d saturated %0d", trials, accepted, saturated);
-    if (accepted < trials / 4 || saturated == 0) fail("solver stimulus too weak");
+    $display("solver trials %0d accepted %0d saturated %0d, slope boundaries %0d, det of 1 %0d, det above 2^63 %0d",
+             trials, accepted, saturated, count_slope_boundary, count_det_one, count_det_large);
+    if (accepted < trials / 4 || saturated == 0 || count_slope_boundary < 20 || count_det_one < 20
+        || count_det_large < 20) begin
+      fail("solver stimulus too weak");
+    end
   endtask
 
   // ---------------------------------------------------------------------------------

@@ -13,9 +13,11 @@ SEED ?= 1
 all: lane
 
 $(BUILD)/timed/Vlane_tb: lane_tb.sv sync_bit_path.sv $(RTL)
+	@mkdir -p $(BUILD)/timed
 	@$(VERILATOR) --Mdir $(BUILD)/timed --top-module lane_tb -o Vlane_tb $(RTL) sync_bit_path.sv $(KIT_SEQ) lane_tb.sv > $(BUILD)/build_$(notdir $(@D)).log 2>&1 || { tail -n 30 $(BUILD)/build_$(notdir $(@D)).log; exit 1; }
 
 $(BUILD)/rtl/Vlane_tb: lane_tb.sv $(RTL_DIR)/sync_bit.sv $(RTL)
+	@mkdir -p $(BUILD)/rtl
 	@$(VERILATOR) --Mdir $(BUILD)/rtl --top-module lane_tb -o Vlane_tb $(RTL) $(RTL_DIR)/sync_bit.sv $(KIT_SEQ) lane_tb.sv > $(BUILD)/build_$(notdir $(@D)).log 2>&1 || { tail -n 30 $(BUILD)/build_$(notdir $(@D)).log; exit 1; }
 
 lane: $(BUILD)/timed/Vlane_tb $(BUILD)/rtl/Vlane_tb
