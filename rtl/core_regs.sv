@@ -355,8 +355,8 @@ module core_regs
     end
   end
 
-  // MEM_DATA, the 64-bit holding register, loads the SRAM word in the cycle
-  // after the macro's clock edge
+  // MEM_DATA, the 64-bit holding register, loads the registered SRAM word
+  // with mem_done
   for (genvar word = 0; word < 4; word++) begin : g_mem_data
     logic [15:0] data_q;
 

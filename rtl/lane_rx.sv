@@ -134,6 +134,7 @@ module lane_rx
   logic read_half_next;
   logic [2*ENTRIES-1:0] read_select_next;
   logic [2*ENTRIES-1:0] flush_select;
+  logic [ENTRIES-1:0] read_entry_q;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_flush_select
     assign flush_select[2*e] = write_pointer[2:0] == e;
@@ -163,6 +164,9 @@ module lane_rx
     read_word_q <= read_word_next;
     read_half_q <= read_half_next;
     read_select_q <= read_select_next;
+    for (int e = 0; e < ENTRIES; e++) begin
+      read_entry_q[e] <= read_select_next[2*e] | read_select_next[2*e+1];
+    end
   end
 
   // words written but not yet read, as far as the core can tell
@@ -171,34 +175,31 @@ module lane_rx
   assign unread = write_pointer - read_word_q;
 
   // read multiplexers
-  logic [ENTRIES-1:0] read_entry;
+  // Both halves of the entry are selected and registered, and the half is
+  // chosen behind the register, so every entry bit passes one 8-way AND-OR
+  // on its way to the read side, inside the 300 ps of the lap-bit window.
   logic [ENTRIES-1:0] following_entry;
   logic [ENTRIES-1:0] last_entry_q;
-  logic [HALF_BITS-1:0] half_word;
+  logic [LANE_WORD_BITS-1:0] entry_word;
   logic entry_marker;
   logic entry_lap;
   logic following_marker;
   logic following_lap;
   logic last_lap;
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_read_entry
-    assign read_entry[e] = read_select_q[2*e] | read_select_q[2*e+1];
-  end
-
-  assign following_entry = {read_entry[ENTRIES-2:0], read_entry[ENTRIES-1]};
+  assign following_entry = {read_entry_q[ENTRIES-2:0], read_entry_q[ENTRIES-1]};
 
   always_comb begin
-    half_word = '0;
+    entry_word = '0;
     entry_marker = 1'b0;
     entry_lap = 1'b0;
     following_marker = 1'b0;
     following_lap = 1'b0;
     last_lap = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      half_word = half_word | ({HALF_BITS{read_select_q[2*e]}} & entry[e][HALF_BITS-1:0]);
-      half_word = half_word | ({HALF_BITS{read_select_q[2*e+1]}} & entry[e][LANE_WORD_BITS-1:HALF_BITS]);
-      entry_marker = entry_marker | (read_entry[e] & entry[e][MARKER_BIT]);
-      entry_lap = entry_lap | (read_entry[e] & entry[e][LAP_BIT]);
+      entry_word = entry_word | ({LANE_WORD_BITS{read_entry_q[e]}} & entry[e][LANE_WORD_BITS-1:0]);
+      entry_marker = entry_marker | (read_entry_q[e] & entry[e][MARKER_BIT]);
+      entry_lap = entry_lap | (read_entry_q[e] & entry[e][LAP_BIT]);
       following_marker = following_marker | (following_entry[e] & entry[e][MARKER_BIT]);
       following_lap = following_lap | (following_entry[e] & entry[e][LAP_BIT]);
       last_lap = last_lap | (last_entry_q[e] & entry[e][LAP_BIT]);
@@ -206,7 +207,8 @@ module lane_rx
   end
 
   // read register
-  logic [HALF_BITS-1:0] read_data_q;
+  logic [LANE_WORD_BITS-1:0] read_entry_data_q;
+  logic read_second_q;
   logic read_marker_q;
   logic read_lap_q;
   logic read_valid_q;
@@ -215,12 +217,13 @@ module lane_rx
   logic [3:0] occupancy_q;
 
   always_ff @(posedge core_clk) begin
-    read_data_q <= half_word;
+    read_entry_data_q <= entry_word;
+    read_second_q <= read_half_q;
     read_marker_q <= entry_marker;
     read_lap_q <= entry_lap;
     read_expected_q <= read_word_q[3];
     after_expected_q <= read_expected_q;
-    last_entry_q <= read_entry;
+    last_entry_q <= read_entry_q;
     occupancy_q <= unread;
   end
 
@@ -273,7 +276,7 @@ module lane_rx
   end
 
   // outputs
-  assign read_data = read_data_q;
+  assign read_data = read_second_q ? read_entry_data_q[LANE_WORD_BITS-1:HALF_BITS] : read_entry_data_q[HALF_BITS-1:0];
   assign read_marker = read_marker_q;
   assign read_match = (read_lap_q == read_expected_q) && (lap_before_q == read_expected_q);
   assign after_match = lap_after_q == after_expected_q;

@@ -2,8 +2,9 @@
 //
 // Banks 0 to 3 hold the template, 4 to 7 the trend and 8 and 9 the segment
 // log. A datapath request always takes its bank. The one pending ring access
-// goes out in the first cycle in which its bank has no datapath request, and
-// mem_done follows one cycle later together with the bank's read data.
+// goes out in the first cycle in which its bank has no datapath request. The
+// bank's read data is registered next to each SRAM row in the following
+// cycle, and mem_done comes with the registered word one cycle after that.
 module mem_access (
   input  logic         clk,
   input  logic         reset,
@@ -63,6 +64,7 @@ module mem_access (
   // pending ring access
   logic       pending;
   logic       issue;
+  logic       read_cycle_q;
   logic [9:0] ring_ce;
 
   assign issue = pending & ~|(bank_selected & datapath_ce);
@@ -71,10 +73,12 @@ module mem_access (
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= 1'b0;
+      read_cycle_q <= 1'b0;
       mem_done <= 1'b0;
     end else begin
       pending <= mem_request | (pending & ~issue);
-      mem_done <= issue;
+      read_cycle_q <= issue;
+      mem_done <= read_cycle_q;
     end
   end
 
@@ -88,14 +92,42 @@ module mem_access (
     end
   end
 
-  // read data of the selected bank, valid while mem_done is high
+  // Read data, one register per SRAM row
+  // The north row holds banks 0 to 3 and 8, the south row 4 to 7 and 9, 150 um
+  // apart. The bank select is registered and each row's word is registered on
+  // its own, so no select or data path crosses the die within a cycle.
+  localparam logic [9:0] NORTH_BANKS = 10'b01_0000_1111;
+
+  logic [9:0]  read_select_q;
+  logic [63:0] north_word;
+  logic [63:0] south_word;
+  logic [63:0] north_data_q;
+  logic [63:0] south_data_q;
+
+  always_ff @(posedge clk) begin
+    read_select_q <= bank_selected;
+  end
+
   always_comb begin
-    mem_rdata = 64'd0;
+    north_word = 64'd0;
+    south_word = 64'd0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (bank_selected[bank]) begin
-        mem_rdata = sram_rdata[64*bank +: 64];
+      if (NORTH_BANKS[bank]) begin
+        north_word = north_word | ({64{read_select_q[bank]}} & sram_rdata[64*bank +: 64]);
+      end else begin
+        south_word = south_word | ({64{read_select_q[bank]}} & sram_rdata[64*bank +: 64]);
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (read_cycle_q) begin
+      north_data_q <= north_word;
+      south_data_q <= south_word;
+    end
+  end
+
+  // valid while mem_done is high; a select above 9 reads 0
+  assign mem_rdata = north_data_q | south_data_q;
 
 endmodule

@@ -6,7 +6,9 @@
 // register whose low word always belongs to the next step, so it needs no
 // decoder or read multiplexer. The trigger never waits for a sweep: the record
 // is compared with the three last entries, held in registers, and combined with
-// the two previous segments' match bits and the tap live_{s-3}[P-4].
+// the two previous segments' match bits and the tap live_{s-3}[P-4]. The sweep
+// matches are registered before the chain, so the sweep slots take each record
+// one cycle after their windows do.
 module template_compare
   import rupert_pkg::*;
 (
@@ -68,14 +70,16 @@ module template_compare
   localparam logic [2:0] LOAD_CAPTURE_FIRST = 3'd5;
 
   // Acceptance window of one segment, offset-binary slope so that all
-  // three fields compare unsigned
+  // three fields compare unsigned. Each bound keeps its carry bit, which
+  // stands for the saturated end of the field, so the saturation is resolved
+  // in the compare instead of in the adders of stage 1.
   typedef struct packed {
-    logic [ENTRY_SLOPE_BITS-1:0]    slope_low;
-    logic [ENTRY_SLOPE_BITS-1:0]    slope_high;
-    logic [ENTRY_DURATION_BITS-1:0] duration_low;
-    logic [ENTRY_DURATION_BITS-1:0] duration_high;
-    logic [FREQ_BITS-1:0]           freq_low;
-    logic [FREQ_BITS-1:0]           freq_high;
+    logic [ENTRY_SLOPE_BITS:0]    slope_low;
+    logic [ENTRY_SLOPE_BITS:0]    slope_high;
+    logic [ENTRY_DURATION_BITS:0] duration_low;
+    logic [ENTRY_DURATION_BITS:0] duration_high;
+    logic [FREQ_BITS:0]           freq_low;
+    logic [FREQ_BITS:0]           freq_high;
   } window_t;
 
   function automatic logic entry_matches(input window_t window, input logic [ENTRY_BITS-1:0] entry);
@@ -88,9 +92,12 @@ module template_compare
     slope_offset = {~entry[63], entry[62:44]};
     duration = entry[43:16];
     freq = entry[15:0];
-    slope_inside = (slope_offset >= window.slope_low) && (slope_offset <= window.slope_high);
-    duration_inside = (duration >= window.duration_low) && (duration <= window.duration_high);
-    freq_inside = (freq >= window.freq_low) && (freq <= window.freq_high);
+    slope_inside = (window.slope_low[ENTRY_SLOPE_BITS] || (slope_offset >= window.slope_low[ENTRY_SLOPE_BITS-1:0]))
+                && (window.slope_high[ENTRY_SLOPE_BITS] || (slope_offset <= window.slope_high[ENTRY_SLOPE_BITS-1:0]));
+    duration_inside = (window.duration_low[ENTRY_DURATION_BITS] || (duration >= window.duration_low[ENTRY_DURATION_BITS-1:0]))
+                   && (window.duration_high[ENTRY_DURATION_BITS] || (duration <= window.duration_high[ENTRY_DURATION_BITS-1:0]));
+    freq_inside = (window.freq_low[FREQ_BITS] || (freq >= window.freq_low[FREQ_BITS-1:0]))
+               && (window.freq_high[FREQ_BITS] || (freq <= window.freq_high[FREQ_BITS-1:0]));
     return slope_inside && duration_inside && freq_inside;
   endfunction
 
@@ -130,9 +137,12 @@ module template_compare
 
   logic                   vector_clear_q;
   logic                   chain_carry_q;
+  logic                   slot_shift_q;
+  logic                   slot_join_q;
+  logic [BANKS-1:0]       step_match_q [SWEEPS];
   logic [WORD_BITS-1:0]   head_word_q;
   logic [WORD_BITS-1:0]   ring_word_q;
-  logic [2:0]             sweep_pipe_q;
+  logic [3:0]             sweep_pipe_q;
   logic                   read_arriving_q;
   logic [BANKS*ENTRY_BITS-1:0] read_data_q;
   logic [TEMPLATE_ENTRIES-1:0] live_q;
@@ -153,6 +163,7 @@ module template_compare
   logic [LENGTH_BITS-3:0] length_quotient;
   logic [1:0]             length_remainder;
   logic [WORD_BITS-1:0]   tap_word;
+  logic [WORD_BITS-1:0]   tap_word_q;
   logic                   length_at_least_two;
   logic                   length_at_least_three;
   logic                   length_at_least_four;
@@ -160,6 +171,11 @@ module template_compare
   assign length_quotient = template_len_q[LENGTH_BITS-1:2];
   assign length_remainder = template_len_q[1:0];
   assign tap_word = length_quotient[WORD_BITS-1:0] - 1'b1;
+
+  // The registered tap word lags an arm by a cycle, while no sweep runs.
+  always_ff @(posedge clk) begin
+    tap_word_q <= tap_word;
+  end
   assign length_at_least_two = |template_len_q[LENGTH_BITS-1:1];
   assign length_at_least_three = (|length_quotient) | (&length_remainder);
   assign length_at_least_four = |length_quotient;
@@ -174,6 +190,7 @@ module template_compare
   logic [LENGTH_BITS-1:0] learn_count_next;
   logic [LENGTH_BITS-1:0] length_written;
   logic [LENGTH_BITS-1:0] length_next;
+  logic                   length_next_nonzero;
 
   assign learn_start = reg_learn_write & reg_learn_value & ~learning_q;
   assign learn_stop = reg_learn_write & ~reg_learn_value;
@@ -186,10 +203,13 @@ module template_compare
 
   always_comb begin
     length_next = length_written;
+    length_next_nonzero = |reg_template_len_value;
     if (learn_start) begin
       length_next = '0;
+      length_next_nonzero = 1'b0;
     end else if (learn_end) begin
       length_next = learn_count_next;
+      length_next_nonzero = (|learn_count_q) | record_learned;
     end
   end
 
@@ -213,7 +233,7 @@ module template_compare
       if (arm_event) begin
         template_len_q <= length_next;
         loaded_q <= 1'b0;
-        load_step_q <= (length_next != '0) ? LOAD_READ_TAIL : LOAD_IDLE;
+        load_step_q <= length_next_nonzero ? LOAD_READ_TAIL : LOAD_IDLE;
       end else if (load_step_q == LOAD_CAPTURE_FIRST) begin
         loaded_q <= 1'b1;
         load_step_q <= LOAD_IDLE;
@@ -245,22 +265,55 @@ module template_compare
   logic [FREQ_BITS:0]             freq_high_sum;
   window_t                        record_window;
 
+  // Slope and duration bounds add in carry-select halves, which keeps the
+  // carry chains short under the area mapping.
+  localparam int SLOPE_SPLIT = 10;
+  localparam int SLOPE_UPPER = ENTRY_SLOPE_BITS - SLOPE_SPLIT;
+  localparam int DURATION_SPLIT = 16;
+  localparam int DURATION_UPPER = ENTRY_DURATION_BITS - DURATION_SPLIT;
+
+  logic [SLOPE_SPLIT:0]       slope_low_lower;
+  logic [SLOPE_UPPER:0]       slope_low_upper;
+  logic [SLOPE_UPPER:0]       slope_low_upper_borrow;
+  logic [SLOPE_SPLIT:0]       slope_high_lower;
+  logic [SLOPE_UPPER:0]       slope_high_upper;
+  logic [SLOPE_UPPER:0]       slope_high_upper_carry;
+  logic [DURATION_SPLIT:0]    duration_low_lower;
+  logic [DURATION_UPPER:0]    duration_low_upper;
+  logic [DURATION_UPPER:0]    duration_low_upper_borrow;
+  logic [DURATION_SPLIT:0]    duration_high_lower;
+  logic [DURATION_UPPER:0]    duration_high_upper;
+  logic [DURATION_UPPER:0]    duration_high_upper_carry;
+
   assign slope_offset = {~close_slope20[19], close_slope20[18:0]};
-  assign slope_low_sum = {1'b0, slope_offset} - {5'b0, reg_tol_slope};
-  assign slope_high_sum = {1'b0, slope_offset} + {5'b0, reg_tol_slope};
+  assign slope_low_lower = {1'b0, slope_offset[SLOPE_SPLIT-1:0]} - {1'b0, reg_tol_slope[SLOPE_SPLIT-1:0]};
+  assign slope_low_upper = {1'b0, slope_offset[ENTRY_SLOPE_BITS-1:SLOPE_SPLIT]} - {5'b0, reg_tol_slope[15:SLOPE_SPLIT]};
+  assign slope_low_upper_borrow = {1'b0, slope_offset[ENTRY_SLOPE_BITS-1:SLOPE_SPLIT]} - {5'b0, reg_tol_slope[15:SLOPE_SPLIT]} - 1'b1;
+  assign slope_low_sum = {slope_low_lower[SLOPE_SPLIT] ? slope_low_upper_borrow : slope_low_upper, slope_low_lower[SLOPE_SPLIT-1:0]};
+  assign slope_high_lower = {1'b0, slope_offset[SLOPE_SPLIT-1:0]} + {1'b0, reg_tol_slope[SLOPE_SPLIT-1:0]};
+  assign slope_high_upper = {1'b0, slope_offset[ENTRY_SLOPE_BITS-1:SLOPE_SPLIT]} + {5'b0, reg_tol_slope[15:SLOPE_SPLIT]};
+  assign slope_high_upper_carry = {1'b0, slope_offset[ENTRY_SLOPE_BITS-1:SLOPE_SPLIT]} + {5'b0, reg_tol_slope[15:SLOPE_SPLIT]} + 1'b1;
+  assign slope_high_sum = {slope_high_lower[SLOPE_SPLIT] ? slope_high_upper_carry : slope_high_upper, slope_high_lower[SLOPE_SPLIT-1:0]};
+
   assign duration_tol = {reg_tol_duration, 4'b0};
-  assign duration_low_sum = {1'b0, close_duration} - {9'b0, duration_tol};
-  assign duration_high_sum = {1'b0, close_duration} + {9'b0, duration_tol};
+  assign duration_low_lower = {1'b0, close_duration[DURATION_SPLIT-1:0]} - {1'b0, duration_tol[DURATION_SPLIT-1:0]};
+  assign duration_low_upper = {1'b0, close_duration[ENTRY_DURATION_BITS-1:DURATION_SPLIT]} - {9'b0, duration_tol[DURATION_TOL_BITS-1:DURATION_SPLIT]};
+  assign duration_low_upper_borrow = {1'b0, close_duration[ENTRY_DURATION_BITS-1:DURATION_SPLIT]} - {9'b0, duration_tol[DURATION_TOL_BITS-1:DURATION_SPLIT]} - 1'b1;
+  assign duration_low_sum = {duration_low_lower[DURATION_SPLIT] ? duration_low_upper_borrow : duration_low_upper, duration_low_lower[DURATION_SPLIT-1:0]};
+  assign duration_high_lower = {1'b0, close_duration[DURATION_SPLIT-1:0]} + {1'b0, duration_tol[DURATION_SPLIT-1:0]};
+  assign duration_high_upper = {1'b0, close_duration[ENTRY_DURATION_BITS-1:DURATION_SPLIT]} + {9'b0, duration_tol[DURATION_TOL_BITS-1:DURATION_SPLIT]};
+  assign duration_high_upper_carry = {1'b0, close_duration[ENTRY_DURATION_BITS-1:DURATION_SPLIT]} + {9'b0, duration_tol[DURATION_TOL_BITS-1:DURATION_SPLIT]} + 1'b1;
+  assign duration_high_sum = {duration_high_lower[DURATION_SPLIT] ? duration_high_upper_carry : duration_high_upper, duration_high_lower[DURATION_SPLIT-1:0]};
+
   assign freq_low_sum = {1'b0, close_f_start} - {1'b0, reg_tol_freq};
   assign freq_high_sum = {1'b0, close_f_start} + {1'b0, reg_tol_freq};
 
-  // saturate at the ends of each field
-  assign record_window.slope_low = slope_low_sum[ENTRY_SLOPE_BITS] ? '0 : slope_low_sum[ENTRY_SLOPE_BITS-1:0];
-  assign record_window.slope_high = slope_high_sum[ENTRY_SLOPE_BITS] ? '1 : slope_high_sum[ENTRY_SLOPE_BITS-1:0];
-  assign record_window.duration_low = duration_low_sum[ENTRY_DURATION_BITS] ? '0 : duration_low_sum[ENTRY_DURATION_BITS-1:0];
-  assign record_window.duration_high = duration_high_sum[ENTRY_DURATION_BITS] ? '1 : duration_high_sum[ENTRY_DURATION_BITS-1:0];
-  assign record_window.freq_low = freq_low_sum[FREQ_BITS] ? '0 : freq_low_sum[FREQ_BITS-1:0];
-  assign record_window.freq_high = freq_high_sum[FREQ_BITS] ? '1 : freq_high_sum[FREQ_BITS-1:0];
+  assign record_window.slope_low = slope_low_sum;
+  assign record_window.slope_high = slope_high_sum;
+  assign record_window.duration_low = duration_low_sum;
+  assign record_window.duration_high = duration_high_sum;
+  assign record_window.freq_low = freq_low_sum;
+  assign record_window.freq_high = freq_high_sum;
 
   clock_gate u_record_gate (
     .clk       (clk),
@@ -278,11 +331,27 @@ module template_compare
     record_learned_q <= record_learned;
   end
 
-  // sweep step: match the four entries read against every slot's window
+  // sweep match: the four entries read against every slot's window
+  logic [BANKS-1:0]       step_match [SWEEPS];
+
+  always_comb begin
+    for (int k = 0; k < SWEEPS; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        step_match[k][b] = entry_matches(slot_window_q[k], read_data_q[b*ENTRY_BITS +: ENTRY_BITS]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SWEEPS; k++) begin
+      step_match_q[k] <= step_match[k];
+    end
+  end
+
+  // sweep step, a cycle after the match
   logic                   step_valid;
   logic                   word_start;
   logic                   tap_step;
-  logic [BANKS-1:0]       step_match [SWEEPS];
   logic [BANKS-1:0]       step_input [SWEEPS];
   logic [BANKS-1:0]       step_result [SWEEPS];
   logic [BANKS-1:0]       chain_word [SWEEPS+1];
@@ -291,20 +360,17 @@ module template_compare
   logic [SWEEPS-1:0]      slot_carry_next;
   logic [SWEEPS-1:0]      slot_tap_next;
 
-  assign step_valid = sweep_pipe_q[2];
+  assign step_valid = sweep_pipe_q[3];
   assign word_start = head_word_q == '0;
-  assign tap_step = step_valid & (head_word_q == tap_word);
+  assign tap_step = step_valid & (head_word_q == tap_word_q);
 
   // The oldest sweep sits at the highest slot and reads the vector; each
   // younger one takes the previous sweep's result for the same word.
   always_comb begin
     chain_word[SWEEPS] = live_q[BANKS-1:0];
     for (int k = SWEEPS - 1; k >= 0; k--) begin
-      for (int b = 0; b < BANKS; b++) begin
-        step_match[k][b] = entry_matches(slot_window_q[k], read_data_q[b*ENTRY_BITS +: ENTRY_BITS]);
-      end
       step_input[k] = slot_zero_q[k] ? '0 : chain_word[k+1];
-      step_result[k] = {step_input[k][BANKS-2:0], word_start | slot_carry_q[k]} & step_match[k];
+      step_result[k] = {step_input[k][BANKS-2:0], word_start | slot_carry_q[k]} & step_match_q[k];
       chain_word[k] = slot_active_q[k] ? step_result[k] : chain_word[k+1];
       slot_active_next[k] = slot_active_q[k] & ~(step_valid & (head_word_q == slot_last_q[k]));
       slot_carry_next[k] = step_valid ? step_input[k][BANKS-1] : slot_carry_q[k];
@@ -315,7 +381,9 @@ module template_compare
 
   // A fourth sweep would push out one that has not finished; segments of at
   // least 96 blocks never do this, so the compare state is cleared instead.
-  assign overrun = sweep_join & slot_active_next[SWEEPS-1];
+  // The slots shift a cycle late, so a shift still pending moves the sweep
+  // in question one slot up.
+  assign overrun = sweep_join & (slot_shift_q ? slot_active_next[SWEEPS-2] : slot_active_next[SWEEPS-1]);
 
   // stage 2: trigger decision against the last entries
   logic match_last;
@@ -345,7 +413,7 @@ module template_compare
       record_compared_q <= record_compared & ~clear_now;
       record_prefix_q <= (prev_match_second_q | ~length_at_least_two)
                        & (prev_match_third_q | ~length_at_least_three)
-                       & (slot_tap_q[SWEEPS-1] | ~length_at_least_four);
+                       & ((slot_shift_q ? slot_tap_q[SWEEPS-2] : slot_tap_q[SWEEPS-1]) | ~length_at_least_four);
       trigger_fire <= fire_now;
       log_valid <= record_valid_q;
       if (clear_now) begin
@@ -379,15 +447,26 @@ module template_compare
     end
   end
 
+  // The slots follow their windows one cycle later, in step with the matches.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_shift_q <= 1'b0;
+      slot_join_q <= 1'b0;
+    end else begin
+      slot_shift_q <= record_compared;
+      slot_join_q <= sweep_join & ~clear_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || clear_now) begin
       slot_active_q <= '0;
       slot_tap_q <= '0;
       vector_clear_q <= 1'b1;
-    end else if (record_compared) begin
-      slot_active_q <= {slot_active_next[SWEEPS-2:0], sweep_join};
+    end else if (slot_shift_q) begin
+      slot_active_q <= {slot_active_next[SWEEPS-2:0], slot_join_q};
       slot_tap_q <= {slot_tap_next[SWEEPS-2:0], 1'b0};
-      vector_clear_q <= vector_clear_q & ~sweep_join;
+      vector_clear_q <= vector_clear_q & ~slot_join_q;
     end else begin
       slot_active_q <= slot_active_next;
       slot_tap_q <= slot_tap_next;
@@ -397,7 +476,7 @@ module template_compare
   // A joining sweep starts at the word after the last step, so its carry is
   // that step's result bit 3, or 0 when the vector was cleared.
   always_ff @(posedge clk) begin
-    if (record_compared) begin
+    if (slot_shift_q) begin
       slot_carry_q <= {slot_carry_next[SWEEPS-2:0], ~vector_clear_q & (step_valid ? chain_result[BANKS-1] : chain_carry_q)};
       slot_zero_q <= {slot_zero_q[SWEEPS-2:0], vector_clear_q};
       slot_last_q[0] <= step_valid ? head_word_q : head_word_q - 1'b1;
@@ -429,7 +508,7 @@ module template_compare
       if (step_valid) begin
         head_word_q <= head_word_q + 1'b1;
       end
-      sweep_pipe_q <= {sweep_pipe_q[1:0], sweep_request};
+      sweep_pipe_q <= {sweep_pipe_q[2:0], sweep_request};
       read_arriving_q <= |(request_ce_q & ~request_we_q);
     end
   end

@@ -44,9 +44,9 @@ pointer. The pointer counts in Gray code (``write_gray_q``) and reaches the core
 through four ``sync_bit`` synchronizers.
 
 The core side keeps a read pointer of a word and a half, with a registered
-one-hot select of entry and half. The entry-to-read path is one 16-way AND-OR
-per bit into the 40-bit read register, which also takes the entry's marker and
-lap bit. Two falling-edge flops take the lap bit of the entry half a cycle
+one-hot select of the entry. The entry-to-read path is one 8-way AND-OR per
+bit into an 80-bit read register, which also takes the entry's marker and lap
+bit, and the half is chosen after that register. Two falling-edge flops take the lap bit of the entry half a cycle
 before and half a cycle after each read, and a rising-edge flop behind each one
 gives them half a cycle to settle. A read passes when the lap bit at the read,
 before the read and after the read all equal bit 3 of the read pointer.

@@ -107,7 +107,9 @@ core acknowledges it only when the access is done, so its response means
 that ``MEM_DATA`` holds the word (read) or that the word is written (write).
 The access goes out in the first core cycle in which the datapath does not
 use that SRAM, so a template access waits while a compare sweep runs. The
-read word lands in ``MEM_DATA`` one cycle after the SRAM's clock edge. Other
+read word is registered by its SRAM row one cycle after the SRAM's clock
+edge, because the ten banks span the die, and lands in ``MEM_DATA`` a cycle
+later. Other
 values written to ``MEM_CMD`` start nothing. A ``MEM_SELECT`` above 9 names
 no SRAM, and an access to it completes at once (a read gives 0).
 
