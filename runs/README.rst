@@ -1,8 +1,8 @@
 Runs
 ====
 
-One line per flow run that decided something. Slacks are from the flow's own
-reports at the stage reached (SS, 0.63 V, 100 C, estimated parasitics before
+One line per flow run that decided something. Slacks are the ``func``
+constraints' worst at the stage reached (SS, 0.63 V, 100 C, estimated parasitics before
 routing). A record of each run is in the file named in the first column.
 
 .. list-table::
@@ -61,10 +61,20 @@ routing). A record of each run is in the file named in the first column.
    * - ``r05`` (`r05-placement-area-script.rst`)
      - ``d110046``
      - detailed placement, K = 2
-     - -343.4
-     - -56.2
+     - -270.9 (the flow reports -343.4, on a scan lockup path)
+     - -56.2 (flow)
      - -1.2
      -
      - 0
      - 93,063
      - 11,807
+   * - ``r06`` (`r06-placement-pipelined.rst`)
+     - ``019df95``
+     - detailed placement, K = 2
+     - -43.5
+     - -0.11
+     - -1.6
+     -
+     - 0
+     - 88,825
+     - 11,792

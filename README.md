@@ -11,12 +11,12 @@ one hardened ASAP7 block, `rupert_trg`, with ten 256x64 SRAMs.
 
 ![Placed layout, cells coloured by unit](doc/layout.png)
 
-The picture is the placed database of run `r05` (`make picture`). Grey cells
+The picture is the placed database of run `r06` (`make picture`). Grey cells
 are gates of the flat netlist, which keep no unit name; SRAMs are dark grey.
 
 **Status: not signed off.** The RTL, the testbench and the flow through
 placement are in; clock tree, routing and sign-off in both modes are the
-next work. Placed timing still misses the core clock (see the table).
+next work. After placement the core clock misses by 43.5 ps on one SRAM read path, inside 5% of the period, before any clock tree.
 
 ## Targets and measured results
 
@@ -26,17 +26,17 @@ another.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV | WNS -343.4 ps, TNS -56.2 ns after placement (r05); not met | `runs/r05-placement-area-script.rst` |
-| lane clocks | 562.5 MHz | met after placement (r05) | `runs/` |
+| core clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV | WNS -43.5 ps, TNS -0.11 ns after placement, before the clock tree (r06); not signed off | `runs/r06-placement-pipelined.rst` |
+| lane clocks, ring clock | 562.5 MHz, 100 MHz | met after placement (r06) | `runs/r06-placement-pipelined.rst` |
 | sustained throughput | 16 samples per core cycle | 16.000 | bench `workload`, `signoff --only bench` |
 | trigger latency | at most 43 core cycles | 30 (worst, zero and four words of skew) | bench `workload` |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30, 18 of 20 (listed in `signoff/pending`) | `signoff --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 25 of 30, 18 of 20 on `019df95` (listed in `signoff/pending`) | `runs/m01-mutants.rst` |
 | lane wander tolerance | architecture: at least ±1.5 ns | ±1.5 ns derived, with the Gray path held to 600 ps | `doc/spec/lanes.rst` |
-| crossing slots K | 2 to 3, nearest to 50,000 placed cells | K = 2: 72,398 cells at synthesis (K = 3: 82,966); 93,063 instances placed (r05) | r01, r02, r05 |
-| utilization | 56% | 57.9% after placement (r05) | `scripts/check_floorplan.py` |
-| aspect | about 1.4 | 1.403 (r05) | `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of cells | 14.8% at synthesis (r05) | synthesis report |
-| scan | 8 chains, balanced to 5% | 8 chains of 1,473 to 1,475 flops (r05) | `scripts/check_floorplan.py` |
+| crossing slots K | 2 to 3, nearest to 50,000 placed cells | K = 2: 72,398 cells at synthesis (K = 3: 82,966); 83,531 cells placed (r06) | r01, r02, r06 |
+| utilization | 56% | 55.2% after placement (r06) | `scripts/check_floorplan.py` |
+| aspect | about 1.4 | 1.390 (r06) | `scripts/check_floorplan.py` |
+| SLVT share | at most 28% of cells | 10.4% of placed cells (r06) | `runs/r06-placement-pipelined.rst` |
+| scan | 8 chains, balanced to 5% | 8 chains of 1,592 to 1,594 flops (r06) | `scripts/check_floorplan.py` |
 | skew, insertion, IR drop, Gray bus spread | 80 ps, 350 ps, 3%, 150 ps / 700 ps | not measured yet (no clock tree or routing) | |
 
 ## Building and testing
