@@ -35,6 +35,12 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v flow/config.mk \
 	flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb constraints/func.sdc flow/config.mk \
 	flow/place.tcl flow/scan_stitch.tcl
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb constraints/func.sdc flow/config.mk \
+	flow/cts_pre.tcl flow/cts_post.tcl
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb constraints/func.sdc flow/config.mk \
+	$(wildcard flow/grt_*.tcl)
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk $(wildcard flow/route_*.tcl)
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl
 
 # A stage runs again only when the hash of its inputs and settings differs
 # from the one recorded at its last good run.
@@ -51,7 +57,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place check-floorplan floorplan-check check-floorplan-fails ci-place early
+.PHONY: synth floorplan place cts grt route final check-floorplan floorplan-check check-floorplan-fails ci-place early
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),clean_synth do-yosys-canonicalize do-yosys run do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -66,6 +72,25 @@ place: floorplan
 	$(call run_stage,place,$(PLACE_INPUTS),clean_place do-place,$(FLOW_RESULTS)/3_place.odb)
 	@cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAGES)/3_3_place_gp.odb
 	@cp $(FLOW_RESULTS)/3_place.odb $(FLOW_STAGES)/3_place.odb
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),clean_cts do-cts,$(FLOW_RESULTS)/4_cts.odb)
+	@cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAGES)/4_cts.odb
+
+grt: cts
+	$(call run_stage,grt,$(GRT_INPUTS),clean_route do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb)
+	@cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAGES)/5_1_grt.odb
+
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb)
+	@cp $(FLOW_RESULTS)/5_route.odb $(FLOW_STAGES)/5_route.odb
+
+# fill, the flow's final report, and the GDS stream
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)
+	@cp $(FLOW_RESULTS)/6_final.odb $(FLOW_STAGES)/6_final.odb
+	@cp $(FLOW_RESULTS)/6_final.gds $(FLOW_STAGES)/6_final.gds
+	@cp $(FLOW_RESULTS)/6_final.v $(FLOW_STAGES)/6_final.v
 
 # floorplan and scan targets on the placed database
 FLOORPLAN_CHECK = taskset -c $(FLOW_CPUS) openroad -no_splash -no_init -exit scripts/check_floorplan.tcl

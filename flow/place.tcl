@@ -30,3 +30,7 @@ dict for {pointer insts} $groups {
 }
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# The lockup latches and chain ends exist only now, so the constraints are read
+# again; otherwise the rest of placement times a lockup latch between clocks.
+source $::env(FLOW_SDC_FILE)

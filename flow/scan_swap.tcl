@@ -19,15 +19,27 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # register names as in the RTL: drop the cell-type suffix that Yosys appends
+# A net may already carry the register's name (the inverter that rebuilds Q
+# from QN drives it). Verilog readers refuse an instance and a net of one
+# name, so that net takes a _q suffix.
 set renamed 0
+set nets_renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [regexp {^(.*)\$_[A-Z0-9_]+_$} $name -> register] && [$block findInst $register] == "NULL" } {
+    set net [$block findNet $register]
+    if { $net != "NULL" } {
+      if { [$block findNet "${register}_q"] != "NULL" } {
+        utl::error FLW 3 "net ${register}_q exists already"
+      }
+      $net rename "${register}_q"
+      incr nets_renamed
+    }
     $inst rename $register
     incr renamed
   }
 }
-utl::report "Register names: $renamed suffixes removed"
+utl::report "Register names: $renamed suffixes removed, $nets_renamed nets renamed"
 
 set scan_enable [$block findNet scan_en]
 if { $scan_enable == "NULL" } {
