@@ -1,6 +1,9 @@
 include = "signoff/rupert_trg.limits.toml"
 design = "design.json"
 
+# about 90,000 instances: every tool gets four times its usual time-out
+patience = 4
+
 [files]
 synth = "build/flow/results/1_synth.v"
 odb = "build/flow/results/6_final.odb"
@@ -36,3 +39,52 @@ output_ns = [0.0, 4.0]
 patch = "tests/faults/trigger_valid_unreset.patch"
 command = "bash scripts/fourstate.sh"
 says = "FOURSTATE FAIL"
+
+# scan chains, their ports and the lockup latches come from the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches eight chains after placement; scan_en selects SI and is low in functional use"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock to another; transparent while their clock is low"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_align.g_lane_rx[*].u_lane_rx.write_gray_q"]
+reason = "lane write pointer in Gray code, one bit changes per rx_clk word; two flops on core_clk, bus held to 600 ps by the SDC"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_align.g_lane_rx[*].u_lane_rx.u_write_reset.second_q"]
+reason = "the lane's write reset, a level that follows the lock pin and lasts at least one rx_clk cycle; two flops on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_request", "u_core_regs.core_acknowledge", "u_core_reset_sync.second_q"]
+reason = "four-phase request and acknowledge between ring_clk and core_clk, and the core reset level seen by the ring node; two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_align.g_lane_rx[*].u_lane_rx.g_entry[*].entry_q"]
+reason = "elastic buffer entries, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_address", "u_ring_node.ring_wdata", "u_ring_node.ring_write"]
+reason = "held by the ring node from the request until the acknowledge; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.core_rdata"]
+reason = "held by the core from the acknowledge until the request falls; the ring node takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each clock domain"
