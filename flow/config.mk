@@ -75,13 +75,11 @@ export SYNC_FIRST_STAGES ?= *first_q*
 export GRAY_SYNC_FIRST_STAGES ?= *g_pointer_sync*first_q*
 export GRAY_SYNC_BIT_SUFFIX ?= g_pointer_sync.*$$
 
-# clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-
 # routing: signals stop at M7, the grid goes on to M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# Clock tree and routing settings live in files of their own, so that a change
+# there reruns only those stages (flow/flow.mk hashes each stage's files).
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

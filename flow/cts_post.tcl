@@ -14,7 +14,7 @@ proc leaf_nets { block } {
     foreach iterm [$net getITerms] {
       if { [$iterm getIoType] eq "OUTPUT" } {
         set driver [$iterm getInst]
-      } elseif { [[$iterm getInst] getMaster] isSequential && [[$iterm getMTerm] getName] eq "CLK" } {
+      } elseif { [[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK" } {
         incr registers
       }
     }
@@ -25,7 +25,8 @@ proc leaf_nets { block } {
   return $leaves
 }
 
-# net of the clock port behind buffers, inverters and clock gates
+# net of the clock port behind buffers and inverters; a leaf behind a clock
+# gate has no root here, because an SRAM must not be clocked through a gate
 proc clock_root_of { net } {
   for { set depth 0 } { $depth < 64 } { incr depth } {
     if { [llength [$net getBTerms]] } {
@@ -36,8 +37,8 @@ proc clock_root_of { net } {
       if { [$iterm getIoType] eq "OUTPUT" } { set driver [$iterm getInst] }
     }
     if { $driver eq "" } { return "" }
-    set input [expr { [string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A" }]
-    set term [$driver findITerm $input]
+    if { [string match ICG* [[$driver getMaster] getName]] } { return "" }
+    set term [$driver findITerm A]
     if { $term == "NULL" || [$term getNet] == "NULL" } { return "" }
     set net [$term getNet]
   }
@@ -72,6 +73,9 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(FLOW_SDC_FILE)
+
+# the tree before repair, for the clock checks and for diagnosis
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 repair_timing_helper
 detailed_placement

@@ -36,11 +36,12 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v flow/config.mk \
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb constraints/func.sdc flow/config.mk \
 	flow/place.tcl flow/scan_stitch.tcl
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb constraints/func.sdc flow/config.mk \
-	flow/cts_pre.tcl flow/cts_post.tcl
+	flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb constraints/func.sdc flow/config.mk \
-	$(wildcard flow/grt_*.tcl)
-ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk $(wildcard flow/route_*.tcl)
-FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl
+	flow/route.mk $(wildcard flow/grt_*.tcl)
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/route.mk \
+	$(wildcard flow/route_*.tcl)
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb flow/config.mk flow/route.mk flow/layer_rc.tcl
 
 # A stage runs again only when the hash of its inputs and settings differs
 # from the one recorded at its last good run.

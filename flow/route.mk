@@ -1,0 +1,3 @@
+# ORFS routing and final-stage settings for rupert_trg, included by config.mk
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
