@@ -5,20 +5,25 @@
 set block [ord::get_db_block]
 
 # leaf nets of the tree: driven by a tree buffer, loading register clock pins
+# and no further buffer (a net that also drives the next level is earlier)
 proc leaf_nets { block } {
   set leaves {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]] } { continue }
     set registers 0
+    set buffers 0
     set driver ""
     foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
       if { [$iterm getIoType] eq "OUTPUT" } {
         set driver [$iterm getInst]
-      } elseif { [[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK" } {
+      } elseif { [$master isSequential] && [[$iterm getMTerm] getName] eq "CLK" } {
         incr registers
+      } elseif { [string match BUF* [$master getName]] } {
+        incr buffers
       }
     }
-    if { $driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]] } {
+    if { $driver ne "" && $registers > 0 && $buffers == 0 && [string match BUF* [[$driver getMaster] getName]] } {
       lappend leaves [list $net $driver]
     }
   }
@@ -69,10 +74,126 @@ foreach entry $::sram_clock_pins {
   utl::report "$inst_name/clk on [$best getName]"
 }
 
+# the SRAM connections leave the parasitics stale
+estimate_parasitics -placement
+
+# A buffer next to the core_clk pin: the SDC's port driver is weak, and the
+# tree's first buffers sit in the middle of the core, about 100 um away.
+set port_net [$block findNet core_clk]
+set port_pin [lindex [$port_net getBTerms] 0]
+set pin_box [$port_pin getBBox]
+set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set pin_y [$pin_box yMin]
+set loads {}
+foreach iterm [$port_net getITerms] {
+  lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set buffer_y [expr { min($pin_y, [$core yMax] - 2 * $dbu) / double($dbu) }]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net core_clk -load_pins $loads \
+  -location [list [expr { $pin_x / double($dbu) }] $buffer_y] \
+  -buffer_name core_clk_pin_buffer -net_name core_clk_pin
+set pin_buffer [[lindex [$port_net getITerms] 0] getInst]
+set core_root [[$pin_buffer findITerm Y] getNet]
+utl::report "core_clk pin buffer [$pin_buffer getName] drives [llength $loads] tree roots on [$core_root getName]"
+
 # port budgets against the tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(FLOW_SDC_FILE)
+
+# Registers behind a clock gate: the tree builder balances them against the
+# free registers of their clock only roughly, so each gate gets delay buffers
+# ahead of its clock pin until its registers' mean arrival at SS is within
+# 10 ps of the free registers' mean.
+proc clock_walk { net } {
+  set sinks {}
+  set gates {}
+  set queue [list $net]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set master_name [$master getName]
+      if { [string match ICG* $master_name] } {
+        lappend gates $inst
+      } elseif { [$master isSequential] || [$master isBlock] } {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif { [regexp {^(BUF|INV|CKINV)} $master_name] } {
+        foreach output [$inst getITerms] {
+          if { [$output getIoType] eq "OUTPUT" && [$output getNet] != "NULL" } {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $sinks $gates]
+}
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property [get_pins $pin] arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+proc gate_output_net { gate } {
+  return [[$gate findITerm GCLK] getNet]
+}
+
+set delay_step 22.0
+set clock_roots [list [$core_root getName] rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk]
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set inserted 0
+  foreach root $clock_roots {
+    lassign [clock_walk [$block findNet $root]] free gates
+    set free_mean [mean_arrival $free]
+    foreach gate $gates {
+      set gated [lindex [clock_walk [gate_output_net $gate]] 0]
+      if { ![llength $gated] } { continue }
+      set early [expr { $free_mean - [mean_arrival $gated] }]
+      set count [expr { int(floor(($early - 5.0) / $delay_step)) }]
+      if { $pass == 0 } {
+        utl::report [format "%s %s: %d registers %.1f ps early" $root [$gate getName] [llength $gated] $early]
+      }
+      set gate_x [[$gate getBBox] xMin]
+      set gate_y [[$gate getBBox] yMin]
+      for { set index 0 } { $index < $count } { incr index } {
+        set clock_pin "[$gate getName]/CLK"
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
+          -net [[[$gate findITerm CLK] getNet] getName] -load_pins [list $clock_pin] \
+          -location [list [expr { $gate_x / double($dbu) }] [expr { $gate_y / double($dbu) }]]
+        incr inserted
+      }
+    }
+  }
+  utl::report "Gate balancing pass $pass: $inserted delay buffers"
+  if { $inserted == 0 } { break }
+  estimate_parasitics -placement
+  set delay_step 20.0
+}
+
+# figures at SS for each domain, registers and SRAM clock pins
+foreach root $clock_roots {
+  lassign [clock_walk [$block findNet $root]] sinks gates
+  foreach gate $gates {
+    lappend sinks {*}[lindex [clock_walk [gate_output_net $gate]] 0]
+  }
+  set arrivals {}
+  foreach pin $sinks {
+    lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+  }
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  utl::report [format "Tree %s: %d sinks, arrival %.1f to %.1f ps, skew %.1f ps" \
+    $root [llength $sinks] $earliest $latest [expr { $latest - $earliest }]]
+}
 
 # the tree before repair, for the clock checks and for diagnosis
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb

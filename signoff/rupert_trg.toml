@@ -4,10 +4,14 @@ design = "design.json"
 # about 90,000 instances: every tool gets four times its usual time-out
 patience = 4
 
+# the flow's build folder; another run is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "$flow/results/1_synth.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_final.gds"
 
 [[mode]]
 name = "func"
