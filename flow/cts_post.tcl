@@ -5,7 +5,7 @@
 set block [ord::get_db_block]
 
 # leaf nets of the tree: driven by a tree buffer, loading register clock pins
-# and no further buffer (a net that also drives the next level is earlier)
+# and no further buffer or clock gate (such a net is earlier than a leaf)
 proc leaf_nets { block } {
   set leaves {}
   foreach net [$block getNets] {
@@ -17,6 +17,8 @@ proc leaf_nets { block } {
       set master [[$iterm getInst] getMaster]
       if { [$iterm getIoType] eq "OUTPUT" } {
         set driver [$iterm getInst]
+      } elseif { [string match ICG* [$master getName]] } {
+        incr buffers
       } elseif { [$master isSequential] && [[$iterm getMTerm] getName] eq "CLK" } {
         incr registers
       } elseif { [string match BUF* [$master getName]] } {

@@ -106,9 +106,11 @@ Keep-outs:
 Clocks
 ------
 
-Every domain has its own tree, built by the tree builder with BUFx12, BUFx8
-and BUFx4 (LVT) and estimated on M5 wires. The targets at SS are a skew of
-80 ps and an insertion delay of 350 ps in each domain.
+Every domain has its own tree, built by the tree builder from BUFx16f,
+BUFx12 and BUFx8 (LVT) and estimated on M5 wires, then finished by
+``flow/cts_post.tcl``. The targets at SS are a skew of 80 ps and an insertion
+delay of 350 ps in each domain, counted over register and SRAM clock pins
+from the clock port.
 
 .. list-table::
    :header-rows: 1
@@ -117,24 +119,42 @@ and BUFx4 (LVT) and estimated on M5 wires. The targets at SS are a skew of
      - sinks
      - tree
    * - ``core_clk``
-     - the core registers, ten SRAMs, clock gates of the solver, compare and
+     - about 9,960 registers, ten SRAMs, 19 clock gates of the compare and
        registers
-     - from the north pin down through the middle of the core; the SRAM
-       clock pins are taken off the net before the tree is built and then
-       joined to the nearest register leaf of ``core_clk``, so that they are
-       clocked with the registers that feed and read them rather than on a
-       separate macro tree
+     - a BUFx16f next to the north pin drives the roots; leaves of up to 24
+       sinks within 60 um; the SRAM clock pins join the nearest leaf that
+       drives only registers
    * - ``rx_clk0`` to ``rx_clk3``
-     - one lane buffer each (eight entry clock gates, the write pointer and
-       the rx reset synchronizer)
+     - one lane buffer each: eight entry clock gates of 82 flops, the write
+       pointer and the rx reset synchronizer
      - a short local tree next to the lane's pin group
    * - ``ring_clk``
-     - the ring node, near the ring pins in the north-west
-     - local tree
+     - the ring node, three clock gates
+     - local tree near the ring pins
+
+Three steps follow the tree builder:
+
+- The SRAM clock pins are taken off the net before the tree is built, because
+  the builder would give them a macro tree of their own, clocked apart from
+  the registers that feed and read them. Afterwards each joins the nearest
+  leaf of ``core_clk`` that drives registers and no further buffer. A leaf
+  behind a clock gate is never chosen.
+- The SDC gives every port a BUFx2 driver. With the tree's first buffers in
+  the middle of the core, about 100 um from the ``core_clk`` pin, that
+  driver alone took 90 ps at SS, so a BUFx16f is placed at the pin and
+  drives the roots.
+- The builder balances registers behind a clock gate against the free ones
+  of the same clock only roughly. For every gate the mean SS arrival of its
+  registers is compared with that of the free registers, and a gate whose
+  registers are early by more than about 25 ps gets BUFx2 delay buffers ahead
+  of its clock pin, in up to three passes.
+
+The stock clusters of 10 sinks gave nine buffer levels on ``core_clk`` and
+about 390 ps of insertion at SS with the pin buffer, 450 ps without it.
+Clusters of 24 give seven levels and about 320 ps.
 
 Clock gates are ``clock_gate`` instances (an ICG with its test enable on
-``scan_en``), so shift opens every gate. The gated branches are balanced by
-the tree builder together with the free ones.
+``scan_en``), so shift opens every gate.
 
 After the tree, the SDC is read again with the tree built, so that the port
 budgets count from the mean clock arrival at the port registers, and timing
