@@ -92,7 +92,8 @@
       "+test=readout",
       "+test=registers",
       "+test=resets",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=limits"
     ],
     "timescale": "1ps/1ps"
   },

@@ -515,8 +515,13 @@ END_TREND = (1 << 128) - 1
 
 
 def read_hex(path):
+    values = []
     with open(path) as handle:
-        return [int(line, 16) for line in handle.read().split()]
+        for line in handle:
+            text = line.split("//")[0].strip()
+            if text:
+                values.append(int(text, 16))
+    return values
 
 
 def read_list(path, end):

@@ -47,7 +47,7 @@ place_pid=$!
 
 step model python3 model/test_model.py
 step units taskset -c 8-14 make units
-step signoff-function verdict build/ci/signoff-function.out signoff/rupert_trg.toml --only lock,design,bench,mutants -j 6
+step signoff-function verdict build/ci/signoff-function.out signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants -j 6
 step fourstate taskset -c 8-14 bash scripts/fourstate.sh
 
 wait $place_pid

@@ -1763,6 +1763,8 @@ module rupert_trg_tb;
     logic [15:0] loss_now;
     logic [15:0] status;
     logic [15:0] occupancy;
+    int          occupancy_samples;
+    int          occupancy_total [4];
     longint      hop_block;
     real         relock_ps;
     bring_up(case_name);
@@ -1816,10 +1818,18 @@ module rupert_trg_tb;
     end
     // Outside the search and the lockstep read a lane holds no word. It drops
     // its head once a read shows it written, one word per cycle, while words
-    // arrive every other cycle, so no lane shows more than two words.
+    // arrive every other cycle, so no lane shows more than two words. Each
+    // word counts from the edge that shows it written until its drop, at
+    // least one cycle later, so every lane also averages half a word or more.
+    occupancy_samples = 0;
+    for (int n = 0; n < 4; n++) begin
+      occupancy_total[n] = 0;
+    end
     for (real until_ps = $realtime + 10.0e6; $realtime < until_ps; ) begin
       reg_read(REG_OCCUPANCY, occupancy);
+      occupancy_samples++;
       for (int n = 0; n < 4; n++) begin
+        occupancy_total[n] += nibble(occupancy, n);
         if (nibble(occupancy, n) > 2) begin
           fail($sformatf("OCCUPANCY %h: lane %0d holds %0d words while no lane searches", occupancy, n,
                          nibble(occupancy, n)));
@@ -1830,6 +1840,17 @@ module rupert_trg_tb;
         fail($sformatf("1%% fast lane readmitted (STATUS %h)", status));
       end
     end
+    for (int n = 0; n < 4; n++) begin
+      if (2 * occupancy_total[n] < occupancy_samples) begin
+        fail($sformatf("lane %0d averages %0.2f words over %0d OCCUPANCY reads while no lane searches, below one half",
+                       n, real'(occupancy_total[n]) / real'(occupancy_samples), occupancy_samples));
+      end
+    end
+    note($sformatf("OCCUPANCY while no lane searches: %0d reads, lane averages %0.2f %0.2f %0.2f %0.2f",
+                   occupancy_samples, real'(occupancy_total[0]) / real'(occupancy_samples),
+                   real'(occupancy_total[1]) / real'(occupancy_samples),
+                   real'(occupancy_total[2]) / real'(occupancy_samples),
+                   real'(occupancy_total[3]) / real'(occupancy_samples)));
     expect_reg(REG_LANE_LOSS_COUNT, loss + 16'd1, "LANE_LOSS_COUNT with a lane 1% fast");
     dropout(3);
     #100000;
@@ -1989,7 +2010,7 @@ module rupert_trg_tb;
       "registers": run_registers();
       "resets": run_resets();
       "lanes": run_lanes();
-      "hops", "tones", "overlap", "notemplate", "sequence": run_case_check();
+      "hops", "tones", "overlap", "notemplate", "sequence", "limits": run_case_check();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
