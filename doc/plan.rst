@@ -150,3 +150,32 @@ The testbench measures the worst case at zero and at four words of skew.
 .. include:: spec/resets.rst
 
 .. include:: spec/physical.rst
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen as of the commit that adds this section; it
+has not changed since commit ``019df95``. Scan, the clock trees, routing and
+coverage called for no further RTL change: the scan ports were in the RTL
+from the start, and the benches reach 99.2% of lines and 96.8% of branches
+without exclusions. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, named in its commit, and CI also runs
+coverage.
+
+At freeze the block measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after synthesis and scan
+     - 11,657 um²
+   * - SRAMs (ten ``fakeram_256x64``)
+     - 7,022 um²
+   * - taps (estimate)
+     - 284 um²
+   * - core at 56% and 1.4:1
+     - 217.728 x 156.600 um (34,096 um²)
+   * - die, with 2.16 um for the pins on every side
+     - 222.048 x 160.920 um (35,732 um²)
