@@ -78,3 +78,23 @@ routing). A record of each run is in the file named in the first column.
      - 0
      - 88,825
      - 11,792
+   * - ``r07`` (`r07-first-route.rst`)
+     - ``90f73a6``
+     - GDS, first full sign-off
+     - -15.3 (sign-off, 2 endpoints)
+     - -0.03
+     - met in ``func``; ``shift`` D-pin checks (constraint fault)
+     - 0
+     - 0
+     - 96,184
+     - 12,830
+   * - ``r08`` (`r08-clock-tree.rst`)
+     - ``c2d799e``
+     - global route, designed tree
+     - -1.7 (flow)
+     - -0.002
+     - met (flow)
+     - 0
+     -
+     -
+     - 19,943 with SRAMs

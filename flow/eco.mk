@@ -1,0 +1,29 @@
+# ECO stage on the routed database, in a flow folder of its own
+ECO_BUILD := build/flow_eco
+ECO_RESULTS := $(ECO_BUILD)/results/asap7/rupert_trg/base
+ECO_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PROJECT_ROOT=$(CURDIR) \
+	WORK_HOME=$(CURDIR)/$(ECO_BUILD) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	RTL_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))"
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb flow/config.mk flow/route.mk flow/eco.tcl
+
+.PHONY: eco
+
+eco: final
+	@mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/stamps
+	@signature=$$(cat $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$signature" = "$$(cat $(ECO_BUILD)/stamps/eco 2>/dev/null)" ]; then \
+	  echo "eco: inputs unchanged, keeping $(ECO_RESULTS)/6_final.gds"; \
+	else \
+	  rm -f $(ECO_BUILD)/stamps/eco $(ECO_RESULTS)/6_*; \
+	  cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/ && \
+	  $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	  $(ECO_ORFS) do-6_report do-gds && \
+	  echo "$$signature" > $(ECO_BUILD)/stamps/eco; \
+	fi
+	@cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/results/
+	@cp $(FLOW_STAGES)/1_synth.v $(ECO_BUILD)/results/

@@ -1,0 +1,91 @@
+r07: first routed block and first full sign-off
+===============================================
+
+The whole flow from synthesis to GDS on the frozen RTL (``019df95``), with
+the flow scripts of commit ``90f73a6``: stock tree settings with the SRAM
+clock pins hung on register leaves, no ``scan_mode`` buffering, 8 threads.
+Synthesis to detailed placement took 29 minutes, the tree 12, global route
+23, detailed route 128 (from 25,589 violations after the first pass to 0 at
+the seventh) and fill, report and stream 8.
+
+Run figures (flow reports; the sign-off figures follow)::
+
+    global route    overflow 0 on M2 to M7, 20.3% of resources used
+                    WNS +3.7 ps, TNS 0, hold met with 15 ps margin (287 hold buffers)
+    detailed route  0 violations, 522,599 um of wire, 928,014 vias
+    cells           213,540 instances: 96,184 standard cells, 112,062 fillers,
+                    5,284 taps, 10 SRAMs; 13,675 repair and 9,906+ hold buffers
+    area            cells 12,830 um², taps 154 um², SRAMs 7,022 um²
+
+The global route congestion map (``make congestion-picture``, committed as
+``doc/congestion.png``) shows the busiest GCells at the mouths of the two
+SRAM rows, where the datapath meets the SRAM pin channels, at 80 to 100% of
+the tracks that the 25% adjustment and the straps leave; the router reported
+no overflow.
+
+Sign-off
+--------
+
+``signoff run signoff/rupert_trg.toml -j 12`` on ``build/flow/results/6_final.*``
+with the constraints of commit ``0376945``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, size, structure, crossings, placement,
+       grid, macros, parasitics, corners, lvs, equiv
+     - pass
+   * - slack, ``func``
+     - setup at SS -15.3 ps on 2 endpoints (``u_trend_ram1`` read data into
+       ``u_mem_access.south_data_q``); TT and FF met; hold met at every corner
+   * - slack, ``shift``
+     - setup met; hold misses on 2,606 (SS) to 3,118 (FF) endpoints, all on D
+       pins of scan flops, one clock gate enable and the reset synchronizers'
+       removal
+   * - electrical
+     - 15 pins over the 320 ps slew limit at SS (19 at FF): the ``scan_mode``
+       net and the south SRAM row's read-data gates
+   * - remaining checks
+     - see below
+
+The ``func`` setup miss is slew: ``u_trend_ram1``'s ``rd_out[9]`` drives an
+AO22x1 whose output carries 22.7 fF to the next gate (358 ps of slew), so the
+read path loses about 60 ps to two weak gates::
+
+    u_trend_ram1.u_macro/rd_out[9]  0.2398  0.6209 ^
+    _107690_/Y (AO22x1_ASAP7_75t_R)  0.2020  0.8229 ^   slew 0.3578
+    _107691_/Y (AO221x1_ASAP7_75t_SL) 0.1511 0.9740 ^   slew 0.2731
+    u_mem_access.south_data_q[9]/D           1.1894
+    slack                                   -0.0153
+
+The same gates are the worst slew pins, and the flow's own repair did not
+reach them because its slew limit was met with placement parasitics. The
+``shift`` hold misses are constraint faults, not layout ones: with
+``scan_en`` at 1 every scan flop takes SI and every clock gate is open, so D
+and ENA are never captured in shift, yet the shift SDC held the functional
+crossings and lane inputs to the in-phase tester clocks (a lane input with a
+0 ns minimum against an entry flop clocked 190 ps after the port, for
+example). ``constraints/shift.sdc`` now declares those hold checks false,
+with its reason; the SI paths, which are the shift paths, had no miss.
+
+Project checks on the same database (``make project-checks``, OpenRCX
+extraction at SS and FF)::
+
+    CLOCK_TREE core_clk 9,973 sinks, 340.0 to 389.1 ps, skew 49.1 ps, insertion 389.1 ps (limit 350)  FAIL
+    CLOCK_TREE rx_clk0-3 skew 14.7 to 29.9 ps, insertion 185.9 to 198.9 ps
+    CLOCK_TREE ring_clk skew 24.2 ps, insertion 193.8 ps
+    GRAY_BUS   SS worst delay 161.6 ps (limit 700), worst spread 53.0 ps (limit 150)   PASS
+    GRAY_BUS   FF worst delay 76.8 ps, worst spread 20.8 ps                             PASS
+    VT_SHARE   SLVT 9.3% of 96,184 cells (limit 28%)                                   PASS
+    UTILIZATION 58.7% (target 56 +- 2)                                                  FAIL
+    SCAN FLUSH 8 chains of 1,592 to 1,594 flops, lengths and inversion as traced
+
+The extracted ``core_clk`` insertion (389 ps) is 64 ps less than the
+placement estimate of the same tree (453 ps), and 63 ps of it is still the
+port net; ``r08``'s pin buffer and shorter tree address both.
+
+Utilization grew from 55.6% at the floorplan to 58.7% routed, almost all of it
+hold buffers on scan paths (about 10,000, 3.9% of the cell area, see
+``r08``).

@@ -9,35 +9,50 @@ and compares the closed segments with a stored template of up to 1,024
 entries. A full match issues a trigger word to the acquisition memory. It is
 one hardened ASAP7 block, `rupert_trg`, with ten 256x64 SRAMs.
 
-![Placed layout, cells coloured by unit](doc/layout.png)
+![Routed layout, cells coloured by unit](doc/layout.png)
 
-The picture is the placed database of run `r06` (`make picture`). Grey cells
+The picture is the routed database of run `r07` (`make picture`). Grey cells
 are gates of the flat netlist, which keep no unit name; SRAMs are dark grey.
+The global route congestion map is `doc/congestion.png`
+(`make congestion-picture`).
 
-**Status: not signed off.** The RTL, the testbench and the flow through
-placement are in; clock tree, routing and sign-off in both modes are the
-next work. After placement the core clock misses by 43.5 ps on one SRAM read path, inside 5% of the period, before any clock tree.
+**Status: not signed off.** The block has been routed, streamed and taken
+through the full sign-off in both modes (run `r07`, `runs/r07-first-route.rst`).
+27 of the command's 30 checks pass, DRC, LVS, IR drop, equivalence and gate
+simulation among them. Open are the core clock's setup at SS (-15.3 ps on two
+SRAM read paths), 15 pins over the slew limit, the shift-mode hold checks of
+D pins that the shift constraints had wrongly kept (now declared false), the
+`core_clk` insertion delay (389 ps against 350) and the utilization after
+repair (58.7% against 56 ± 2%). Every open item is listed in `signoff/pending`.
+The RTL is frozen at commit `f8af905` (`rtl/` unchanged since `019df95`).
 
 ## Targets and measured results
 
 Figures come from the run or check named in the last column; runs are
-recorded in `runs/`. Commit `HEAD` of this README unless the run names
-another.
+recorded in `runs/`. Sign-off figures are from `signoff run
+signoff/rupert_trg.toml` on the routed `r07` database; figures that involve the
+SRAMs rest on their typical-only timing view and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV | WNS -43.5 ps, TNS -0.11 ns after placement, before the clock tree (r06); not signed off | `runs/r06-placement-pipelined.rst` |
-| lane clocks, ring clock | 562.5 MHz, 100 MHz | met after placement (r06) | `runs/r06-placement-pipelined.rst` |
-| sustained throughput | 16 samples per core cycle | 16.000 | bench `workload`, `signoff --only bench` |
+| core clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV | setup -15.3 ps at SS on 2 endpoints, met at TT and FF; hold met at every corner (r07) | sign-off `slack` |
+| lane clocks, ring clock | 562.5 MHz, 100 MHz | met at every corner (r07) | sign-off `slack` |
+| scan shift | 100 MHz on every clock pin | setup met; SI hold met; D-pin hold checks false in shift (constraints changed after r07) | sign-off `slack` |
+| sustained throughput | 16 samples per core cycle | 16.000 | bench `workload`, sign-off `bench` |
 | trigger latency | at most 43 core cycles | 30 (worst, zero and four words of skew) | bench `workload` |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30, 18 of 20 on `019df95` (listed in `signoff/pending`) | `runs/m01-mutants.rst` |
-| lane wander tolerance | architecture: at least ±1.5 ns | ±1.5 ns derived, with the Gray path held to 600 ps | `doc/spec/lanes.rst` |
-| crossing slots K | 2 to 3, nearest to 50,000 placed cells | K = 2: 72,398 cells at synthesis (K = 3: 82,966); 83,531 cells placed (r06) | r01, r02, r06 |
-| utilization | 56% | 55.2% after placement (r06) | `scripts/check_floorplan.py` |
-| aspect | about 1.4 | 1.390 (r06) | `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of cells | 10.4% of placed cells (r06) | `runs/r06-placement-pipelined.rst` |
-| scan | 8 chains, balanced to 5% | 8 chains of 1,592 to 1,594 flops (r06) | `scripts/check_floorplan.py` |
-| skew, insertion, IR drop, Gray bus spread | 80 ps, 350 ps, 3%, 150 ps / 700 ps | not measured yet (no clock tree or routing) | |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, `runs/m01-mutants.rst` |
+| coverage | 90% of lines and branches | 99.2% of lines, 96.8% of branches, no exclusions | sign-off `coverage`, `runs/c01-coverage.rst` |
+| skew, every domain | 80 ps at SS | 49.1 ps (`core_clk`), 14.7 to 29.9 ps (others) (r07) | `make check-clock-tree` |
+| insertion delay, every domain | 350 ps at SS | 389.1 ps on `core_clk` (miss), 186 to 199 ps on the others (r07) | `make check-clock-tree` |
+| Gray pointer buses | spread 150 ps, delay 700 ps | spread 53.0 ps, delay 161.6 ps at SS; 20.8 ps and 76.8 ps at FF (r07) | `make check-gray` |
+| static IR drop | 3% per rail at SS, 3 mW per SRAM | 1.77% (11.2 mV), 65.5 mW in all (r07) | sign-off `ir` |
+| utilization | 56% | 55.6% at the floorplan, 58.7% routed (r07, miss) | `make check-utilization` |
+| aspect | about 1.4 | 217.728 x 156.600 um core, 1.390 | sign-off figures |
+| SLVT share | at most 28% of cells | 9.3% of 96,184 cells (r07) | `make check-vt` |
+| scan | 8 chains, balanced to 5% | 8 chains of 1,592 to 1,594 flops, flushed with the traced length and inversion (r07 netlist) | `make scan-flush` |
+| lane simulation | 40,000 cycles, wander, four words of skew, a dropout | 34,968 blocks checked, no false trigger | `make lanesim`, `runs/l01-lane-simulation.rst` |
+| crossing slots K | 2 to 3, nearest to 50,000 placed cells | K = 2: 72,398 cells at synthesis (K = 3: 82,966); 96,184 cells routed | r01, r02, r07 |
+| signals, DRC, LVS | M1 to M7, no class of error beyond a stock block's | 0 DRC violations, LVS clean, no wire above M7 (r07) | sign-off `drc`, `lvs`, `routing` |
 
 ## Building and testing
 
@@ -51,13 +66,25 @@ The test command, which CI runs, is
     make test
 
 It runs the model's self-checks, the unit benches, `signoff run
-signoff/rupert_trg.toml --only lock,design,bench,mutants`, the four-state
+signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants`, the four-state
 reset simulation, the flow through placement with its floorplan and scan
 check, and `signoff run --early` on the placed database.
 
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the
+sign-off command and then the project's own checks: clock skew and insertion
+per domain, Gray bus spread and delay at SS and FF, SLVT share, utilization,
+the scan flush, the four-state reset simulation and the lane simulation. It
+fails unless the command prints SIGNOFF PASS and every check passes. It takes
+about four hours on 8 threads and runs outside CI.
+
 Other targets: `make cases` (regenerates `tests/cases/` from the model),
-`make synth`, `make floorplan`, `make place`, `make picture`,
-`make fourstate`, `make units`.
+`make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
+`make route`, `make final`, `make eco` (the ECO stage on the routed
+database), `make picture`, `make congestion-picture`, `make fourstate`,
+`make units`, `make lanesim`, `make scan-flush`, `make project-checks`, and
+the failing demonstrations `make check-floorplan-fails`,
+`make project-checks-fails`, `make scan-flush-fails`, `make lanesim-fails`
+and `make congestion-picture-fails`.
 
 ## Documents
 
