@@ -70,6 +70,44 @@ crossings and lane inputs to the in-phase tester clocks (a lane input with a
 example). ``constraints/shift.sdc`` now declares those hold checks false,
 with its reason; the SI paths, which are the shift paths, had no miss.
 
+Worst path of each clock group in each mode, setup at SS and hold at FF
+(slack in ps; ``signoff --only slack`` on the same database with the
+constraints of commit ``6447e54``, in which the ``shift`` D-pin checks are
+false; ``path`` is the group of the ``set_max_delay`` bounds on lane
+entries, Gray pointers, ring handshakes and resets)::
+
+    func  setup SS asynchronous    925.5  lane3_lock -> u_lane_align.g_lane_rx[3].u_lane_rx.u_write_reset.second_q
+    func  setup SS path             21.7  u_lane_align.g_lane_rx[3].u_lane_rx.g_entry[1].entry_q[81] -> u_lane_align.g_lane_rx[3].u_lane_rx.read_lap_q
+    func  setup SS core_clk        -15.3  u_trend_ram1.u_macro -> u_mem_access.south_data_q[9]
+    func  setup SS ring_clk       4640.5  u_ring_node.response_data[4] -> scan_lockup_19
+    func  setup SS rx_clk0         766.6  u_lane_align.g_lane_rx[0].u_lane_rx.g_entry[0].entry_q[35] -> scan_lockup_1
+    func  setup SS rx_clk1         724.5  u_lane_align.g_lane_rx[1].u_lane_rx.g_entry[6].entry_q[76] -> scan_lockup_4
+    func  setup SS rx_clk2         766.5  u_lane_align.g_lane_rx[2].u_lane_rx.g_entry[2].entry_q[47] -> scan_lockup_11
+    func  setup SS rx_clk3         766.5  u_lane_align.g_lane_rx[3].u_lane_rx.g_entry[5].entry_q[34] -> scan_lockup_14
+    func  hold FF  asynchronous    135.6  lane1_lock -> u_lane_align.g_lane_rx[1].u_lane_rx.u_write_reset.first_q
+    func  hold FF  core_clk          1.5  scan_in[0] -> u_template_compare.read_data_q[220]
+    func  hold FF  ring_clk         10.8  u_ring_node.ring_out_data[8] -> u_ring_node.response_data[14]
+    func  hold FF  rx_clk0          13.1  u_lane_align.g_lane_rx[0].u_lane_rx.g_entry[6].entry_q[2] -> u_lane_align.g_lane_rx[0].u_lane_rx.g_entry[5].entry_q[10]
+    func  hold FF  rx_clk1          12.5  u_lane_align.g_lane_rx[1].u_lane_rx.g_entry[2].entry_q[69] -> u_lane_align.g_lane_rx[1].u_lane_rx.g_entry[2].entry_q[49]
+    func  hold FF  rx_clk2          14.3  u_lane_align.g_lane_rx[2].u_lane_rx.g_entry[4].entry_q[75] -> u_lane_align.g_lane_rx[2].u_lane_rx.write_select_q[3]
+    func  hold FF  rx_clk3          14.2  u_lane_align.g_lane_rx[3].u_lane_rx.g_entry[4].entry_q[30] -> u_lane_align.g_lane_rx[3].u_lane_rx.g_entry[4].entry_q[57]
+    shift setup SS asynchronous   5565.7  core_rst_n -> u_lane_align.g_lane_rx[1].u_lane_rx.u_write_reset.second_q
+    shift setup SS core_clk       4657.7  u_lane_align.g_lane_rx[3].u_lane_rx.read_entry_q[1] -> u_lane_align.g_lane_rx[3].u_lane_rx.lap_early_n
+    shift setup SS ring_clk       4428.9  scan_lockup_18 -> u_ring_node.in_data_q[15]
+    shift setup SS rx_clk0        4568.8  scan_lockup_0 -> u_lane_align.g_lane_rx[0].u_lane_rx.g_entry[1].entry_q[49]
+    shift setup SS rx_clk1        4521.0  scan_lockup_5 -> u_lane_align.g_lane_rx[1].u_lane_rx.g_entry[3].entry_q[76]
+    shift setup SS rx_clk2        4503.5  scan_lockup_12 -> u_lane_align.g_lane_rx[2].u_lane_rx.g_entry[0].entry_q[41]
+    shift setup SS rx_clk3        4609.8  scan_lockup_15 -> u_lane_align.g_lane_rx[3].u_lane_rx.g_entry[4].entry_q[34]
+    shift hold FF  core_clk          1.5  scan_in[0] -> u_template_compare.read_data_q[220]
+    shift hold FF  ring_clk         10.8  u_ring_node.ring_out_data[8] -> u_ring_node.response_data[14]
+    shift hold FF  rx_clk0          13.1  u_lane_align.g_lane_rx[0].u_lane_rx.g_entry[6].entry_q[2] -> u_lane_align.g_lane_rx[0].u_lane_rx.g_entry[5].entry_q[10]
+    shift hold FF  rx_clk1          12.5  u_lane_align.g_lane_rx[1].u_lane_rx.g_entry[2].entry_q[69] -> u_lane_align.g_lane_rx[1].u_lane_rx.g_entry[2].entry_q[49]
+    shift hold FF  rx_clk2          14.3  u_lane_align.g_lane_rx[2].u_lane_rx.g_entry[4].entry_q[75] -> u_lane_align.g_lane_rx[2].u_lane_rx.write_select_q[3]
+    shift hold FF  rx_clk3          14.2  u_lane_align.g_lane_rx[3].u_lane_rx.g_entry[4].entry_q[30] -> u_lane_align.g_lane_rx[3].u_lane_rx.g_entry[4].entry_q[57]
+
+In ``func`` the rx groups' worst setup ends on lockup latches, whose D is
+timed although ``scan_en`` is 0; they have over 700 ps to spare.
+
 Project checks on the same database (``make project-checks``, OpenRCX
 extraction at SS and FF)::
 

@@ -221,6 +221,13 @@ because the default via arrays break the V6 spacing rule and the GDS wire
 check. M8 and M9 get the extraction rules' resistance in the flow, since the
 platform gives them none.
 
+The sign-off command measured 65.5 mW for the routed block at SS with the
+workload run's activity (49.2 mW of it in the SRAMs at 3 mW each plus their
+switching), and a worst static drop of 11.2 mV, 1.77% of 630 mV, with the M9
+straps as the feed (run ``r07``). The drop analysis in the flow's final
+report, with 258 mW from default switching activity, reads 82 mV in the
+middle band; it is not the sign-off figure.
+
 Scan
 ----
 
