@@ -59,15 +59,6 @@ set ring_outputs [get_ports {ring_out_data* ring_out_valid}]
 set_output_delay {*}$outside -max 4000.0 $ring_outputs
 set_output_delay {*}$outside -min 0.0 $ring_outputs
 
-# With scan_en at 1 every scan flop takes SI and every clock gate is open
-# through its test enable, so D and ENA are never captured in shift; their
-# hold checks against the tester's in-phase clocks are false (the functional
-# crossings and lane inputs would otherwise be held to shift skews).
-set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
-set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
-set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-set_false_path -hold -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == ENA"]
-
 # scan_mode bypasses the reset synchronizers, whose outputs are then unused,
 # so their release in shift has no removal relation to the clock.
 set_false_path -hold -to [get_pins */RESETN]
