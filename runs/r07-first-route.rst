@@ -62,13 +62,18 @@ read path loses about 60 ps to two weak gates::
 
 The same gates are the worst slew pins, and the flow's own repair did not
 reach them because its slew limit was met with placement parasitics. The
-``shift`` hold misses are constraint faults, not layout ones: with
+``shift`` hold misses come from the constraints, not the layout: with
 ``scan_en`` at 1 every scan flop takes SI and every clock gate is open, so D
-and ENA are never captured in shift, yet the shift SDC held the functional
+and ENA are never captured in shift, yet the shift SDC holds the functional
 crossings and lane inputs to the in-phase tester clocks (a lane input with a
 0 ns minimum against an entry flop clocked 190 ps after the port, for
-example). ``constraints/shift.sdc`` now declares those hold checks false,
-with its reason; the SI paths, which are the shift paths, had no miss.
+example). The SI paths, which are the shift paths, have no miss. A hold
+false path to every scan flop's D and every gate's ENA was tried: it cleared
+the misses, but ``signoff --early`` then failed ``constrained`` (348 ports
+timed for setup with their hold cut) and flagged the false paths as lying
+inside one clock without a proof. It was taken out again, and the misses
+stand in ``signoff/pending``. The release of the reset synchronizers, which
+``scan_mode`` bypasses, stays false in shift.
 
 Worst path of each clock group in each mode, setup at SS and hold at FF
 (slack in ps; ``signoff --only slack`` on the same database with the

@@ -20,10 +20,10 @@ The global route congestion map is `doc/congestion.png`
 through the full sign-off in both modes (run `r07`, `runs/r07-first-route.rst`).
 27 of the command's 30 checks pass, DRC, LVS, IR drop, equivalence and gate
 simulation among them. Open are the core clock's setup at SS (-15.3 ps on two
-SRAM read paths), 15 pins over the slew limit, the shift-mode hold checks of
-D pins that the shift constraints had wrongly kept (now declared false), the
-`core_clk` insertion delay (389 ps against 350) and the utilization after
-repair (58.7% against 56 ± 2%). Every open item is listed in `signoff/pending`.
+SRAM read paths), 15 pins over the slew limit, shift-mode hold on the D pins
+of scan flops (paths that scan_en bypasses, which the shift constraints still
+time), the `core_clk` insertion delay (389 ps against 350) and the
+utilization after repair (58.7% against 56 ± 2%). Every open item is listed in `signoff/pending`.
 The RTL is frozen at commit `f8af905` (`rtl/` unchanged since `019df95`).
 
 ## Targets and measured results
@@ -37,7 +37,7 @@ SRAMs rest on their typical-only timing view and are estimates.
 |---|---|---|---|
 | core clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV | setup -15.3 ps at SS on 2 endpoints, met at TT and FF; hold met at every corner (r07) | sign-off `slack` |
 | lane clocks, ring clock | 562.5 MHz, 100 MHz | met at every corner (r07) | sign-off `slack` |
-| scan shift | 100 MHz on every clock pin | setup met; SI hold met; D-pin hold checks false in shift (constraints changed after r07) | sign-off `slack` |
+| scan shift | 100 MHz on every clock pin | setup met; SI hold met; hold misses on about 2,600 D pins that scan_en bypasses (r07, listed) | sign-off `slack` |
 | sustained throughput | 16 samples per core cycle | 16.000 | bench `workload`, sign-off `bench` |
 | trigger latency | at most 43 core cycles | 30 (worst, zero and four words of skew) | bench `workload` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, `runs/m01-mutants.rst` |
@@ -80,7 +80,8 @@ about four hours on 8 threads and runs outside CI.
 Other targets: `make cases` (regenerates `tests/cases/` from the model),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route`, `make final`, `make eco` (the ECO stage on the routed
-database), `make picture`, `make congestion-picture`, `make fourstate`,
+database, not yet part of `make signoff`: its first run on `r07` has not
+been judged), `make picture`, `make congestion-picture`, `make fourstate`,
 `make units`, `make lanesim`, `make scan-flush`, `make project-checks`, and
 the failing demonstrations `make check-floorplan-fails`,
 `make project-checks-fails`, `make scan-flush-fails`, `make lanesim-fails`
