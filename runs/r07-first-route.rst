@@ -27,7 +27,8 @@ Sign-off
 --------
 
 ``signoff run signoff/rupert_trg.toml -j 12`` on ``build/flow/results/6_final.*``
-with the constraints of commit ``0376945``:
+with the constraints of commit ``0376945``, and again with ``--record`` on
+commit ``af2169b`` after the shift constraints changed (``runs/signoff.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -42,13 +43,17 @@ with the constraints of commit ``0376945``:
        ``u_mem_access.south_data_q``); TT and FF met; hold met at every corner
    * - slack, ``shift``
      - setup met; hold misses on 2,606 (SS) to 3,118 (FF) endpoints, all on D
-       pins of scan flops, one clock gate enable and the reset synchronizers'
-       removal
+       pins of scan flops and one clock gate enable; the reset synchronizers'
+       removal misses of the first run are false in shift since ``af2169b``
    * - electrical
      - 15 pins over the 320 ps slew limit at SS (19 at FF): the ``scan_mode``
        net and the south SRAM row's read-data gates
-   * - remaining checks
-     - see below
+   * - power, ir, drc, routing, gatesim, mutants, rtl, clocks, sdc,
+       constrained, exceptions, goals, faults
+     - pass (IR drop 1.77%, 0 DRC violations, gatesim 24 of 24)
+   * - verdict of the recorded run
+     - SIGNOFF OPEN: 27 passed, slack and electrical open (listed); frozen,
+       antenna, rebuilt, levels and record not applicable
 
 The ``func`` setup miss is slew: ``u_trend_ram1``'s ``rd_out[9]`` drives an
 AO22x1 whose output carries 22.7 fF to the next gate (358 ps of slew), so the
@@ -76,9 +81,8 @@ stand in ``signoff/pending``. The release of the reset synchronizers, which
 ``scan_mode`` bypasses, stays false in shift.
 
 Worst path of each clock group in each mode, setup at SS and hold at FF
-(slack in ps; ``signoff --only slack`` on the same database with the
-constraints of commit ``6447e54``, in which the ``shift`` D-pin checks are
-false; ``path`` is the group of the ``set_max_delay`` bounds on lane
+(slack in ps, from the recorded sign-off run with the constraints of commit
+``af2169b``; ``path`` is the group of the ``set_max_delay`` bounds on lane
 entries, Gray pointers, ring handshakes and resets)::
 
     func  setup SS asynchronous    925.5  lane3_lock -> u_lane_align.g_lane_rx[3].u_lane_rx.u_write_reset.second_q
@@ -103,12 +107,12 @@ entries, Gray pointers, ring handshakes and resets)::
     shift setup SS rx_clk1        4521.0  scan_lockup_5 -> u_lane_align.g_lane_rx[1].u_lane_rx.g_entry[3].entry_q[76]
     shift setup SS rx_clk2        4503.5  scan_lockup_12 -> u_lane_align.g_lane_rx[2].u_lane_rx.g_entry[0].entry_q[41]
     shift setup SS rx_clk3        4609.8  scan_lockup_15 -> u_lane_align.g_lane_rx[3].u_lane_rx.g_entry[4].entry_q[34]
-    shift hold FF  core_clk          1.5  scan_in[0] -> u_template_compare.read_data_q[220]
+    shift hold FF  core_clk        -92.3  u_ring_node.ring_request -> u_core_regs.u_request_sync.first_q
     shift hold FF  ring_clk         10.8  u_ring_node.ring_out_data[8] -> u_ring_node.response_data[14]
-    shift hold FF  rx_clk0          13.1  u_lane_align.g_lane_rx[0].u_lane_rx.g_entry[6].entry_q[2] -> u_lane_align.g_lane_rx[0].u_lane_rx.g_entry[5].entry_q[10]
-    shift hold FF  rx_clk1          12.5  u_lane_align.g_lane_rx[1].u_lane_rx.g_entry[2].entry_q[69] -> u_lane_align.g_lane_rx[1].u_lane_rx.g_entry[2].entry_q[49]
-    shift hold FF  rx_clk2          14.3  u_lane_align.g_lane_rx[2].u_lane_rx.g_entry[4].entry_q[75] -> u_lane_align.g_lane_rx[2].u_lane_rx.write_select_q[3]
-    shift hold FF  rx_clk3          14.2  u_lane_align.g_lane_rx[3].u_lane_rx.g_entry[4].entry_q[30] -> u_lane_align.g_lane_rx[3].u_lane_rx.g_entry[4].entry_q[57]
+    shift hold FF  rx_clk0         -17.9  lane0_data[10] -> u_lane_align.g_lane_rx[0].u_lane_rx.g_entry[5].entry_q[10]
+    shift hold FF  rx_clk1         -16.1  lane1_data[3] -> u_lane_align.g_lane_rx[1].u_lane_rx.g_entry[7].entry_q[3]
+    shift hold FF  rx_clk2         -17.0  lane2_data[14] -> u_lane_align.g_lane_rx[2].u_lane_rx.g_entry[3].entry_q[14]
+    shift hold FF  rx_clk3         -17.9  lane3_data[61] -> u_lane_align.g_lane_rx[3].u_lane_rx.g_entry[0].entry_q[61]
 
 In ``func`` the rx groups' worst setup ends on lockup latches, whose D is
 timed although ``scan_en`` is 0; they have over 700 ps to spare.

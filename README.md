@@ -18,8 +18,9 @@ The global route congestion map is `doc/congestion.png`
 
 **Status: not signed off.** The block has been routed, streamed and taken
 through the full sign-off in both modes (run `r07`, `runs/r07-first-route.rst`).
-27 of the command's 30 checks pass, DRC, LVS, IR drop, equivalence and gate
-simulation among them. Open are the core clock's setup at SS (-15.3 ps on two
+The recorded run (`runs/signoff.csv`) ends SIGNOFF OPEN: 27 checks pass,
+DRC, LVS, IR drop, equivalence and gate simulation among them, and slack and
+electrical are open. Open are the core clock's setup at SS (-15.3 ps on two
 SRAM read paths), 15 pins over the slew limit, shift-mode hold on the D pins
 of scan flops (paths that scan_en bypasses, which the shift constraints still
 time), the `core_clk` insertion delay (389 ps against 350) and the
