@@ -1,18 +1,5 @@
 # rupert_trg functional mode (ps, fF)
 
-# Instances by pattern; a pattern that matches nothing stops the read.
-proc rupert_cells { patterns } {
-  set found {}
-  foreach pattern $patterns {
-    set cells [get_cells -quiet $pattern]
-    if { [llength $cells] == 0 } {
-      error "rupert_trg SDC: no cells match $pattern"
-    }
-    lappend found {*}$cells
-  }
-  return $found
-}
-
 # clocks
 create_clock -name core_clk -period 888.9 [get_ports core_clk]
 create_clock -name rx_clk0 -period 1777.8 [get_ports rx_clk0]
@@ -94,49 +81,11 @@ set_max_delay 700.0 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_
 # A reset pin has no hold relation to any clock.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# Gray write pointers into core_clk
-set gray_launch [rupert_cells *u_lane_rx.write_gray_q*]
-set gray_first [rupert_cells *u_lane_rx.g_pointer_sync*.u_pointer_sync.first_q*]
-# Every Gray bit within 600 ps of launch, inside the specification's 700 ps, because the lanes' early margin of 1.5 ns assumes 600.
-set_max_delay 600.0 -ignore_clock_latency -from $gray_launch -to $gray_first
-# The two-flop synchronizer absorbs a hold miss of a Gray bit.
-set_false_path -hold -from $gray_launch -to $gray_first
-
-# lane lock, as the rx write reset
-set lock_launch [rupert_cells *u_lane_rx.u_write_reset.second_q*]
-set lock_first [rupert_cells *u_lane_rx.u_lock_sync.first_q*]
-# The rx write reset enters core_clk through a two-flop synchronizer.
-set_max_delay 700.0 -ignore_clock_latency -from $lock_launch -to $lock_first
-# The synchronizer absorbs a hold miss.
-set_false_path -hold -from $lock_launch -to $lock_first
-
-# lane buffer entries to the core read side
-set entries [rupert_cells *u_lane_rx.g_entry*entry_q*]
-# An entry is read a core cycle or more after its write and every read checks the lap bit half a cycle before and after; the lap window holds only if every entry bit reaches the read side within 300 ps.
-set_max_delay 300.0 -ignore_clock_latency -from $entries -to [get_clocks core_clk]
-# An entry does not change while it is read, so hold has no meaning here.
-set_false_path -hold -from $entries -to [get_clocks core_clk]
-
-# ring handshake
-set request_first [rupert_cells *u_request_sync.first_q*]
-set acknowledge_first [rupert_cells {*u_acknowledge_sync.first_q* *u_ring_node.u_core_reset_sync.first_q*}]
-# The ring request enters core_clk through a two-flop synchronizer.
-set_max_delay 700.0 -ignore_clock_latency -from [get_clocks ring_clk] -to $request_first
-# The synchronizer absorbs a hold miss.
-set_false_path -hold -from [get_clocks ring_clk] -to $request_first
-# The core acknowledge and reset state enter ring_clk through two-flop synchronizers.
-set_max_delay 700.0 -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_first
-# The synchronizers absorb a hold miss.
-set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_first
-
-# ring data
-set ring_data [rupert_cells {*u_ring_node.ring_write* *u_ring_node.ring_address* *u_ring_node.ring_wdata*}]
-set core_data [rupert_cells *u_core_regs.core_rdata*]
-# Ring write data stand still from the request until the acknowledge is seen.
-set_max_delay 700.0 -ignore_clock_latency -from $ring_data -to [get_clocks core_clk]
-# Held data have no hold relation to the reader.
-set_false_path -hold -from $ring_data -to [get_clocks core_clk]
-# Core read data stand still from the acknowledge until the request falls.
-set_max_delay 700.0 -ignore_clock_latency -from $core_data -to [get_clocks ring_clk]
-# Held data have no hold relation to the reader.
-set_false_path -hold -from $core_data -to [get_clocks ring_clk]
+# The crossings between the functional clocks, shared with shift.sdc.
+# The flow reads a copy of this file from its results folder, so the shared
+# file is looked for beside this one, then in the project's constraints/.
+set crossings_sdc [file join [file dirname [info script]] crossings.sdc]
+if { ![file exists $crossings_sdc] && [info exists ::env(FLOW_DIR)] } {
+  set crossings_sdc [file join [file dirname $::env(FLOW_DIR)] constraints crossings.sdc]
+}
+source $crossings_sdc

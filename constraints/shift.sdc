@@ -35,14 +35,21 @@ set_load 4.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# The tester drives inputs and strobes outputs within 4 ns of its clock.
+# Port budgets in shift (each group's source is named in signoff/rupert_trg.toml).
+# The lane pins come from the ADC interface of the ASIC, whose flops shift on
+# the same tester clock that reaches rx_clkn, or are held still while the
+# chains shift; either way a lane bit changes no earlier than 150 ps after the
+# mean clock arrival at the lane registers, the lane interface's own minimum
+# in func. The tester strobes within 4 ns.
 foreach lane {0 1 2 3} {
   set outside [at_mean_arrival rx_clk$lane]
   set lane_ports [get_ports [list lane${lane}_data* lane${lane}_marker lane${lane}_lock]]
   set_input_delay {*}$outside -max 4000.0 $lane_ports
-  set_input_delay {*}$outside -min 0.0 $lane_ports
+  set_input_delay {*}$outside -min 150.0 $lane_ports
 }
 
+# The tester drives scan_in, the core reset and the timebase sync directly and
+# strobes scan_out and the trigger word, all within 4 ns of its clock.
 set outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {scan_in* core_rst_n timebase_sync}]
 set_input_delay {*}$outside -max 4000.0 $core_inputs
@@ -51,6 +58,7 @@ set core_outputs [get_ports {scan_out* trig_valid trig_word*}]
 set_output_delay {*}$outside -max 4000.0 $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 
+# The ring's neighbours shift on the same tester clock as ring_clk.
 set outside [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_rst_n ring_in_data* ring_in_valid}]
 set_input_delay {*}$outside -max 4000.0 $ring_inputs
@@ -62,3 +70,12 @@ set_output_delay {*}$outside -min 0.0 $ring_outputs
 # scan_mode bypasses the reset synchronizers, whose outputs are then unused,
 # so their release in shift has no removal relation to the clock.
 set_false_path -hold -to [get_pins */RESETN]
+
+# The functional crossings, with the same bounds and reasons as in func.
+# The flow reads a copy of this file from its results folder, so the shared
+# file is looked for beside this one, then in the project's constraints/.
+set crossings_sdc [file join [file dirname [info script]] crossings.sdc]
+if { ![file exists $crossings_sdc] && [info exists ::env(FLOW_DIR)] } {
+  set crossings_sdc [file join [file dirname $::env(FLOW_DIR)] constraints crossings.sdc]
+}
+source $crossings_sdc

@@ -48,10 +48,27 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
+# Hold is repaired to 15 ps beyond the SDC's 10 ps uncertainty because the
+# flow repairs on global-route estimates: in r07 the scan_in[0] port path, timed
+# against the tree's mean arrival, came out 13.5 ps worse at sign-off than
+# the flow had repaired it (+1.5 ps at FF), and register paths up to 4.2 ps
+# worse (ring_clk +10.8 ps).
 export HOLD_SLACK_MARGIN = 15
+# repair_design works to 80% of the slew and capacitance limits: the routed
+# loads came out above the global-route estimate on the SRAM read nets, where
+# an AO22x1 reached 358 ps against 320 in r07.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
-# floorplan: core size from the measured cell area, pins, SRAM rows, taps, grid
+# floorplan: the outline fixed at RTL freeze, pins, SRAM rows, taps, grid.
+# The core was sized once from the frozen netlist's cells (11,657 um2), SRAMs
+# (7,022 um2) and taps (284 um2) at 56% and 1.4:1 (doc/spec/physical.rst);
+# synthesis settings no longer move it. CORE_TARGET_UTILIZATION and
+# CORE_TARGET_ASPECT are the targets that the floorplan check holds it to.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export CORE_WIDTH = 217.728
+export CORE_HEIGHT = 156.600
+export DIE_MARGIN = 2.16
 export CORE_TARGET_UTILIZATION = 56
 export CORE_TARGET_ASPECT = 1.4
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
@@ -69,6 +86,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export SCAN_CHAINS = 8
+# after the tree, chains follow the leaves' clock arrival in steps of this many ps
+export SCAN_ARRIVAL_STEP = 5
 
 # synchronizer names in the flat netlist
 export SYNC_FIRST_STAGES ?= *first_q*

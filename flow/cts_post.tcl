@@ -1,6 +1,7 @@
 # After the tree: SRAM clock pins join the nearest register leaf of their own
-# clock, then the port budgets are set again against the built tree
-# (at_mean_arrival), and timing is repaired.
+# clock, the port budgets are set again against the built tree
+# (at_mean_arrival), gated branches are balanced, the scan chains are stitched
+# again by clock arrival, and timing is repaired.
 
 set block [ord::get_db_block]
 
@@ -199,6 +200,10 @@ foreach root $clock_roots {
 
 # the tree before repair, for the clock checks and for diagnosis
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# scan chains again, by clock arrival, now that the leaves are known
+source $::env(FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement

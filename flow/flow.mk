@@ -29,15 +29,15 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(ORFS_EXTRA)
 
 # Stage inputs, by content
-SYNTH_INPUTS = $(FLOW_RTL) constraints/func.sdc flow/config.mk flow/scan_swap.tcl
+SYNTH_INPUTS = $(FLOW_RTL) constraints/func.sdc constraints/crossings.sdc flow/config.mk flow/scan_swap.tcl
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v flow/config.mk \
 	flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb constraints/func.sdc flow/config.mk \
+PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb constraints/func.sdc constraints/crossings.sdc flow/config.mk \
 	flow/place.tcl flow/scan_stitch.tcl
-CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb constraints/func.sdc flow/config.mk \
-	flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
-GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb constraints/func.sdc flow/config.mk \
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb constraints/func.sdc constraints/crossings.sdc flow/config.mk \
+	flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/scan_stitch.tcl
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb constraints/func.sdc constraints/crossings.sdc flow/config.mk \
 	flow/route.mk $(wildcard flow/grt_*.tcl)
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/route.mk \
 	$(wildcard flow/route_*.tcl)

@@ -1,5 +1,6 @@
 # Pin order by edge: lanes west (lane 0 north, each rx_clk in the middle of its
-# group), trigger east middle, clocks, resets, ring and scan north in the west third.
+# group), trigger east middle, resets, ring and scan north in the west third,
+# and core_clk in the north SRAM channel nearest the core's centre.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -81,14 +82,34 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
 set names [concat trig_valid [bus trig_word 31 0]]
 place_side $names $die_ux [expr { $core_ly + $core_height / 2.0 }] M4
 
-# north: scan, ring, then the core clock, reset and sync nearest the middle
+# north: scan, ring, then the core reset and sync nearest the middle
 set names [concat \
   [bus scan_in 0 7] [bus scan_out 0 7] scan_en scan_mode \
   [bus ring_in_data 0 15] ring_in_valid [bus ring_out_data 0 15] ring_out_valid \
-  ring_clk ring_rst_n timebase_sync core_rst_n core_clk]
+  ring_clk ring_rst_n timebase_sync core_rst_n]
 set span [expr { ([llength $names] - 1) * $top_pitch }]
 set start [expr { $core_lx + max(1.0, ($sram_row_west - $core_lx - $span) / 2.0) }]
 place_top $names $start $die_uy M5
+
+# core_clk: in the middle of the north SRAM channel nearest the core's centre,
+# so that the trunk from the pin to the root of the tree, which the tree
+# builder puts at the centre of the sinks, runs straight south. The channels
+# are where macros.tcl puts them: five macros of 16.72 um from the east edge,
+# MACRO_CHANNEL apart.
+set core_center_x [expr { ($core_lx + $core_ux) / 2.0 }]
+set best_x ""
+for { set from_east 1 } { $from_east < 5 } { incr from_east } {
+  set east_macro_x [expr { $core_ux - $from_east * 16.72 - ($from_east - 1) * $::env(MACRO_CHANNEL) }]
+  set east_macro_x [expr { floor($east_macro_x / 0.054) * 0.054 }]
+  set channel_x [expr { $east_macro_x - $::env(MACRO_CHANNEL) / 2.0 }]
+  if { $best_x eq "" || abs($channel_x - $core_center_x) < abs($best_x - $core_center_x) } {
+    set best_x $channel_x
+  }
+}
+set clock_x [expr { $top_offset + round(($best_x - $top_offset) / 0.048) * 0.048 }]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x $die_uy] \
+  -pin_size {0.024 0.192} -force_to_die_boundary
+utl::report [format "core_clk pin at x = %.3f um, core centre at %.3f um" $clock_x $core_center_x]
 
 # every pin must have been placed
 set unplaced {}

@@ -1,6 +1,12 @@
-# Stitch SCAN_CHAINS chains by location after global placement.
+# Stitch SCAN_CHAINS chains: first by location after global placement, then
+# again after the clock tree (flow/scan_restitch.tcl sets ::scan_restitch).
 # Flops are ordered by clock root (rx_clk0..3, core_clk, ring_clk), falling-edge
-# flops ahead of rising-edge ones, then in serpentine bands from north to south.
+# flops ahead of rising-edge ones. After global placement they follow
+# serpentine bands from north to south. After the tree they follow their
+# leaf's clock arrival, latest first, in steps of SCAN_ARRIVAL_STEP ps, and
+# within one step the leaves and then their flops follow serpentine bands;
+# so a shift path goes to a flop clocked no later than its own, give or take
+# one step, and needs no hold buffer.
 # Each chain takes an equal share of the core_clk flops and of the others. A DLLx1 lockup latch, clocked by the
 # launching flop's clock, sits wherever a chain changes clock. SDFH has only QN,
 # so every stage inverts. No chain may end on a synchronizer's first stage or
@@ -48,11 +54,20 @@ proc clock_root { iterm } {
   utl::error FLW 30 "no clock port found behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# a new net; a name already taken gets a suffix
+proc new_net { block name } {
+  set unique $name
+  for { set index 1 } { [$block findNet $unique] != "NULL" } { incr index } {
+    set unique "${name}_$index"
+  }
+  return [odb::dbNet_create $block $unique]
+}
+
 proc output_net { iterm name } {
   upvar block block
   set net [$iterm getNet]
   if { $net == "NULL" } {
-    set net [odb::dbNet_create $block $name]
+    set net [new_net $block $name]
     $iterm connect $net
   }
   return $net
@@ -93,8 +108,19 @@ proc vt_of { inst } {
   return $vt
 }
 
-# scan flops with their domain and place
+set restitch [expr { [info exists ::scan_restitch] && $::scan_restitch }]
+
+# serpentine key of a point: band from north to south, then along the band
+proc serpentine { x y band } {
+  set row_band [expr { int(-$y / $band) }]
+  set x [expr { int($x) }]
+  return [list $row_band [expr { $row_band % 2 ? -$x : $x }]]
+}
+
+# scan flops with their domain and place; after the tree also their leaf
+# (the clock net at the pin) and its mean arrival, in steps
 set flops {}
+set leaf_arrivals [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if { ![regexp {^SDF([HL])x} $master_name -> edge] } { continue }
@@ -105,14 +131,47 @@ foreach inst [$block getInsts] {
   }
   set falling [expr { ($edge eq "L") != $inverted }]
   lassign [$inst getLocation] x y
-  set row_band [expr { int(-$y / $band) }]
-  set along [expr { $row_band % 2 ? -$x : $x }]
-  lappend flops [list $domain [expr { !$falling }] $row_band $along [$inst getName] $root]
+  lassign [serpentine $x $y $band] row_band along
+  set leaf ""
+  if { $restitch } {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    if { ![string is double -strict $arrival] } {
+      utl::error FLW 37 "no clock arrival at [$inst getName]/CLK"
+    }
+    dict lappend leaf_arrivals $leaf [list $arrival $x $y]
+  }
+  lappend flops [list $domain [expr { !$falling }] 0 0 0 $row_band $along [$inst getName] $root $leaf]
 }
-set flops [lsort -integer -index 3 $flops]
-set flops [lsort -integer -index 2 $flops]
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
+if { $restitch } {
+  # each leaf: mean arrival step (latest first) and the serpentine key of its centroid
+  set leaf_keys [dict create]
+  set step $::env(SCAN_ARRIVAL_STEP)
+  set leaf_band [expr { 2 * $band }]
+  dict for {leaf entries} $leaf_arrivals {
+    set sum_arrival 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $entries {
+      lassign $entry arrival x y
+      set sum_arrival [expr { $sum_arrival + $arrival }]
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set count [llength $entries]
+    set level [expr { -int(floor($sum_arrival / $count / $step)) }]
+    dict set leaf_keys $leaf [list $level {*}[serpentine [expr { $sum_x / $count }] [expr { $sum_y / $count }] $leaf_band]]
+  }
+  set keyed {}
+  foreach record $flops {
+    lassign [dict get $leaf_keys [lindex $record 9]] level leaf_row leaf_along
+    lappend keyed [lreplace $record 2 4 $level $leaf_row $leaf_along]
+  }
+  set flops $keyed
+}
+foreach index {6 5 4 3 2 1 0} {
+  set flops [lsort -integer -index $index $flops]
+}
 set total [llength $flops]
 
 # Every chain starts and ends on core_clk flops, so that the scan ports are
@@ -134,7 +193,7 @@ if { $core_total < 2 * $chain_count } {
 }
 
 proc is_sync_first { record pattern } {
-  return [string match $pattern [lindex $record 4]]
+  return [string match $pattern [lindex $record 7]]
 }
 
 # a synchronizer's first stage may not end a chain or face a lockup latch
@@ -154,7 +213,7 @@ proc clear_boundaries { chain pattern } {
       }
     }
     if { $other < 0 } {
-      utl::error FLW 33 "no flop can replace synchronizer stage [lindex $record 4] at a chain boundary"
+      utl::error FLW 33 "no flop can replace synchronizer stage [lindex $record 7] at a chain boundary"
     }
   }
   return $chain
@@ -162,7 +221,7 @@ proc clear_boundaries { chain pattern } {
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set lockups 0
-set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
+set report [open $::env(REPORTS_DIR)/[expr { $restitch ? "4_scan_chains.txt" : "3_scan_chains.txt" }] w]
 for { set chain_index 0 } { $chain_index < $chain_count } { incr chain_index } {
   set core_first [expr { $chain_index * $core_total / $chain_count }]
   set core_last [expr { ($chain_index + 1) * $core_total / $chain_count - 1 }]
@@ -174,26 +233,34 @@ for { set chain_index 0 } { $chain_index < $chain_count } { incr chain_index } {
     [lrange $other_flops $other_first $other_last] [lrange $core_part $half end]]
   set chain [clear_boundaries $chain $sync_first_pattern]
 
-  # scan_in port through a buffer to the first flop
+  # scan_in port through a buffer to the first flop; a restitch keeps the buffer
   set port [$block findBTerm "scan_in\[$chain_index\]"]
-  set port_net [$port getNet]
-  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain_index"]
-  [$buffer findITerm A] connect $port_net
-  set previous_net [odb::dbNet_create $block "scan_in_buffered_$chain_index"]
-  [$buffer findITerm Y] connect $previous_net
-  place_near $buffer {*}[pin_location $port]
+  if { $restitch } {
+    set buffer [$block findInst "scan_in_buffer_$chain_index"]
+    if { $buffer == "NULL" } {
+      utl::error FLW 38 "no scan_in_buffer_$chain_index to restitch from"
+    }
+    set previous_net [[$buffer findITerm Y] getNet]
+  } else {
+    set port_net [$port getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain_index"]
+    [$buffer findITerm A] connect $port_net
+    set previous_net [odb::dbNet_create $block "scan_in_buffered_$chain_index"]
+    [$buffer findITerm Y] connect $previous_net
+    place_near $buffer {*}[pin_location $port]
+  }
 
   set previous_inst "NULL"
   set previous_domain -1
   foreach record $chain {
-    set inst [$block findInst [lindex $record 4]]
+    set inst [$block findInst [lindex $record 7]]
     set domain [lindex $record 0]
     if { $previous_inst != "NULL" && $domain != $previous_domain } {
       set latch_master [$db findMaster "DLLx1_ASAP7_75t_[vt_of $previous_inst]"]
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_$lockups"]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-      set previous_net [odb::dbNet_create $block "scan_lockup_out_$lockups"]
+      set previous_net [new_net $block "scan_lockup_out_$lockups"]
       [$latch findITerm Q] connect $previous_net
       lassign [$previous_inst getLocation] x y
       place_near $latch $x $y
@@ -208,6 +275,17 @@ for { set chain_index 0 } { $chain_index < $chain_count } { incr chain_index } {
     set previous_net [output_net [$inst findITerm QN] "[$inst getName]_scan_out"]
     set previous_inst $inst
     set previous_domain $domain
+  }
+
+  # a restitch joins the last flop to the buffer that drives scan_out
+  if { $restitch } {
+    set buffer [$block findInst "scan_out_buffer_$chain_index"]
+    if { $buffer == "NULL" } {
+      utl::error FLW 39 "no scan_out_buffer_$chain_index to restitch to"
+    }
+    [$buffer findITerm A] connect $previous_net
+    puts $report "chain $chain_index length [llength $chain] from [lindex $chain 0 7] to [lindex $chain end 7]"
+    continue
   }
 
   # last flop to scan_out through a buffer; the RTL's tie-low driver goes
@@ -239,7 +317,7 @@ for { set chain_index 0 } { $chain_index < $chain_count } { incr chain_index } {
   [$buffer findITerm Y] connect $port_net
   place_near $buffer {*}[pin_location $port]
 
-  puts $report "chain $chain_index length [llength $chain] from [lindex $chain 0 4] to [lindex $chain end 4]"
+  puts $report "chain $chain_index length [llength $chain] from [lindex $chain 0 7] to [lindex $chain end 7]"
 }
 close $report
 global_connect

@@ -39,7 +39,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach key {MAX_ROUTING_LAYER CORE_TARGET_UTILIZATION CORE_TARGET_ASPECT MACRO_ROWS_HALO_X
+foreach key {MAX_ROUTING_LAYER CORE_WIDTH CORE_HEIGHT DIE_MARGIN CORE_TARGET_UTILIZATION CORE_TARGET_ASPECT MACRO_ROWS_HALO_X
              MACRO_ROWS_HALO_Y MACRO_CHANNEL SCAN_CHAINS SYNC_FIRST_STAGES} {
   if { ![dict exists $settings $key] } {
     fail "$key is missing from $::env(CHECK_CONFIG)"
@@ -67,6 +67,33 @@ proc um { value } {
 }
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
+
+# outline: the fixed core, the pin margin on every side, and the die area goal
+# of the locked limits
+set limits_path [file join [file dirname [file dirname [file normalize [info script]]]] signoff rupert_trg.limits.toml]
+if { ![file readable $limits_path] } {
+  fail "can't read $limits_path"
+}
+set limits_file [open $limits_path]
+set limits [read $limits_file]
+close $limits_file
+if { ![regexp {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} $limits -> die_area_max] } {
+  fail "no die_area_um2 goal in $limits_path"
+}
+set core_ok [expr { abs($core_width - [setting CORE_WIDTH]) < 0.001 && abs($core_height - [setting CORE_HEIGHT]) < 0.001 }]
+figure core_outline_um "[format %.3f $core_width] x [format %.3f $core_height]" \
+  "[setting CORE_WIDTH] x [setting CORE_HEIGHT]" $core_ok
+set margin [setting DIE_MARGIN]
+set margin_ok 1
+foreach {inner outer} [list [$core xMin] [$die xMin] [$core yMin] [$die yMin]] {
+  if { abs([um [expr { $inner - $outer }]] - $margin) > 0.001 } { set margin_ok 0 }
+}
+foreach {inner outer} [list [$core xMax] [$die xMax] [$core yMax] [$die yMax]] {
+  if { abs([um [expr { $outer - $inner }]] - $margin) > 0.001 } { set margin_ok 0 }
+}
+figure die_margin_um [format %.3f [um [expr { [$core xMin] - [$die xMin] }]]] "$margin each side" $margin_ok
+set die_area [expr { [um [$die dx]] * [um [$die dy]] }]
+figure die_area_um2 [format %.0f $die_area] "<= $die_area_max" [expr { $die_area <= $die_area_max }]
 
 # routing layers
 set top_layer [setting MAX_ROUTING_LAYER]
@@ -308,7 +335,7 @@ if { [llength $heights] } {
   figure trig_middle_offset_pct [format %.1f [expr { 100 * $offset }]] "+-5" [expr { abs($offset) <= 0.05 }]
 }
 
-set north_names {core_clk core_rst_n timebase_sync ring_clk ring_rst_n ring_in_valid ring_out_valid scan_en scan_mode}
+set north_names {core_rst_n timebase_sync ring_clk ring_rst_n ring_in_valid ring_out_valid scan_en scan_mode}
 for { set bit 0 } { $bit < 16 } { incr bit } {
   lappend north_names "ring_in_data\[$bit\]" "ring_out_data\[$bit\]"
 }
@@ -326,6 +353,28 @@ foreach name $north_names {
     lappend wrong "$name (east of the north SRAM row)"
   }
 }
+# core_clk: on the north edge, inside a channel between two north SRAMs, and
+# within one channel pitch of the core's centre
+set clock_ok 0
+set clock_text "not on the north edge"
+if { [on_side core_clk north] } {
+  set clock_box [pin_box core_clk]
+  set clock_x [expr { ([$clock_box xMin] + [$clock_box xMax]) / 2.0 }]
+  set clock_text "x [format %.3f [um $clock_x]], in no channel"
+  set row [lsort -integer -index 0 $north]
+  for { set index 1 } { $index < [llength $row] } { incr index } {
+    set west [[lindex $row [expr { $index - 1 }] 1] getBBox]
+    set east [[lindex $row $index 1] getBBox]
+    if { $clock_x > [$west xMax] && $clock_x < [$east xMin] } {
+      set from_centre [expr { abs($clock_x - ([$core xMin] + [$core xMax]) / 2.0) }]
+      set pitch [expr { [$east xMin] - [$west xMin] }]
+      set clock_text "x [format %.3f [um $clock_x]], [format %.1f [um $from_centre]] um from the centre"
+      set clock_ok [expr { $from_centre <= $pitch }]
+    }
+  }
+}
+figure core_clk_pin $clock_text "north channel near centre" $clock_ok
+
 figure pins_on_wrong_side [llength $wrong] 0 [expr { [llength $wrong] == 0 }]
 if { [llength $wrong] } {
   puts "       [lrange $wrong 0 9]"

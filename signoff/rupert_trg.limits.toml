@@ -108,3 +108,9 @@ min = 16.0
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 43
+
+# outline fixed at RTL freeze: the frozen netlist's cells, SRAMs and taps at
+# 56% of a 1.4:1 core (217.728 x 156.600 um), die 222.048 x 160.920 um
+[[goal]]
+figure = "die_area_um2"
+max = 35735

@@ -31,11 +31,61 @@ modes = ["func"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
-# shift at 100 MHz: every port has 4 ns of the 10 ns cycle
+# Shift at 100 MHz: the project's own budgets, one group at a time, each named
+# by what drives or strobes it while the chains shift. Every group has 4 ns of
+# the 10 ns cycle for its latest change.
+
+# lane pins: the ADC interface of the ASIC, whose flops shift on the same
+# tester clock that reaches rx_clkn (or which is held still), so a lane bit
+# changes no earlier than the lane interface's functional minimum of 150 ps
 [[timing.port]]
-name = "*"
+name = "lane*"
+modes = ["shift"]
+input_ns = [0.150, 4.0]
+
+# scan_in, the core reset and the timebase sync: driven by the tester itself,
+# which may change them right at its clock edge
+[[timing.port]]
+name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "timebase_sync"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+# scan_out and the trigger word: strobed by the tester
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "trig_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# the register ring: its neighbours' flops shift on the same tester clock as
+# ring_clk, so their data may change right at the clock edge
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 # the four-state reset simulation must see a register that lost its reset
