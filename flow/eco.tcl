@@ -9,7 +9,6 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
-unset_case_analysis [get_ports scan_mode]
 
 # parasitics of the routed wires; one set of RC rules serves both corners
 define_process_corner -ext_model_index 0 X
@@ -31,7 +30,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# scan_mode is held at 0 by case analysis, which hides its net from
+# repair_design; sign-off still judges that net's slew, so the case is lifted
+# for the design repair only.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -13,23 +13,30 @@ figures in this section.
 Core outline
 ------------
 
-The core is sized from the cell area that synthesis gives, after the scan
-flops are in, and the fixed SRAM area:
+The core was sized once, at RTL freeze, from the frozen netlist's cell area
+after scan and the fixed SRAM area:
 
 .. math::
 
    A_{core} = \frac{A_{cells} + A_{taps} + 10 \cdot 16.72 \cdot 42\ \mu m^2}{0.56},
    \qquad W = \sqrt{1.4\, A_{core}}, \quad H = W / 1.4
 
-The ten SRAMs take 7,022 um². With the planned 8,500 um² of cells and about
-200 um² of taps, the core comes to 28,080 um², or 198.3 x 141.6 um. The flow
-computes this afresh from the measured areas in every run
-(``reports/.../2_core_size.txt``), snaps the width to the 0.054 um site and
-the height to a row count of 4 modulo 8. That row count puts the core's top
-edge where the north SRAMs, flush with it, have their pins on M4 tracks. A
-margin of 8 rows (2.16 um) around the core holds the pins. Utilization is
-counted as cells, taps and SRAMs over the core, and must stay within 56 ± 2%
-on the placed database.
+With 11,657 um² of cells, 284 um² of taps and 7,022 um² of SRAM, the core
+comes to 33,863 um². The width is snapped to the 0.054 um site and the height
+to a row count of 4 modulo 8, which puts the core's top edge where the north
+SRAMs, flush with it, have their pins on M4 tracks. That gives a core of
+217.728 x 156.600 um (4,032 sites by 580 rows). A margin of 8 rows (2.16 um)
+on every side holds the pins, so the die is 222.048 x 160.920 um
+(35,732 um²).
+
+This outline is fixed in ``flow/config.mk`` (``CORE_WIDTH``,
+``CORE_HEIGHT``, ``DIE_MARGIN``). ``flow/floorplan.tcl`` stops if it breaks
+the site or row rule and reports the measured areas against it in
+``reports/.../2_core_size.txt``, so a synthesis setting can no longer move
+the outline. The floorplan check holds the placed database to it and to the
+locked die area goal of 35,735 um². Utilization is counted as cells, taps
+and SRAMs over the core, and must stay within 56 ± 2% on the placed and the
+routed database.
 
 Pins
 ----
@@ -58,8 +65,19 @@ the top, with its clock in the middle of its group so that the local tree of
      - ``scan_in[0:7]``, ``scan_out[0:7]``, ``scan_en``, ``scan_mode``,
        ``ring_in_data[0:15]``, ``ring_in_valid``, ``ring_out_data[0:15]``,
        ``ring_out_valid``, ``ring_clk``, ``ring_rst_n``, ``timebase_sync``,
-       ``core_rst_n``, ``core_clk``
+       ``core_rst_n``
      - west of the north SRAM row, at most 20 M5 tracks (0.96 um) apart
+   * - north
+     - ``core_clk``
+     - in the middle of the north SRAM channel nearest the core's centre
+       (between ``u_log_ram0`` and ``u_template_ram0``, x = 117.95 um)
+
+The ``core_clk`` pin sits over the core's centre because the tree builder
+roots the register tree at the centre of its sinks, near the middle of the
+core (about x = 113 um, y = 80 um on the placement of run ``r08``). From a
+pin at the east end of the west pin group (x = 76.1 um), the trunk ran about
+118 um before the first branch; from the channel it runs about 85 um, nearly
+straight south.
 
 Power pins are the M9 straps of the grid (see below).
 
@@ -237,7 +255,9 @@ SE on ``scan_en``. The flops of the reset synchronizers have asynchronous
 pins, have no scan twin, and stay off the chains. Register names are kept as
 in the RTL.
 
-After global placement, the scan flops are stitched into 8 chains from
+The scan flops are stitched twice: by location after global placement, so
+that placement sees the chains, and again after the clock tree, by clock
+arrival. After global placement they are stitched into 8 chains from
 ``scan_in[c]`` to ``scan_out[c]``, each port through its own buffer. The
 flops are ordered by clock (``rx_clk0`` to ``rx_clk3``, ``core_clk``,
 ``ring_clk``), falling-edge flops first, and then in serpentine bands of
@@ -250,6 +270,20 @@ latch, clocked by the launching flop's clock, sits at every change of clock.
 SDFH has only QN, so every stage inverts the shifted data. No chain ends on
 the first stage of a synchronizer, and no such stage feeds a lockup latch,
 because that stage must drive only the second stage outside shift.
+
+Stitched by location, a shift path often ran from an early leaf of the tree
+to a late one, up to 50 ps apart, and hold repair put about 10,000 buffers
+on the SI pins (run ``r07``). After the tree, ``flow/scan_restitch.tcl``
+therefore takes the SI connections and lockup latches apart and stitches the
+chains again: within each clock, leaves are taken in order of their mean
+clock arrival, latest first, in steps of 5 ps (``SCAN_ARRIVAL_STEP``), then
+the leaves of one step and the flops of one leaf in serpentine order. A
+shift path then runs to a flop clocked no later than its own, give or take
+one step, and needs a hold buffer only where its clock-to-output falls short
+of the hold margin. The shares, the lockup latches and the rules for
+synchronizer stages are the same as before. On the tree of run ``r08`` this
+cut the SI pins with less than 15 ps of hold slack at FF (before repair)
+from 7,585 to 3,701.
 
 In shift (``constraints/shift.sdc``) every clock pin runs at 10 ns from the
 tester in phase, ``scan_en`` and ``scan_mode`` are held at 1, and the chains
