@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice by people who had no part in it and saw only the
-requirements and the plan. Each row is a fault they showed with a concrete
-case, the change it led to, and the bench run or flow run that covers it.
+The plan was reviewed twice by reviewers who had no part in it and saw only
+the requirements and the plan. Each row is a fault that the review showed with
+a concrete case, the change it led to, and the bench run or flow run that
+covers it.
 Bench runs are named by their ``+test`` value.
 
 .. list-table::
