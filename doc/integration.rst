@@ -1,0 +1,414 @@
+Rupert-TRG integration notes
+============================
+
+``rupert_trg`` is the trigger of one acquisition channel, so the ASIC carries
+four of them. Each takes the four ADC lanes of its channel on their own
+recovered clocks, aligns them into 16 samples per core cycle, fits the chirp
+segments it finds and compares them with a stored template, and sends a
+trigger word east to the acquisition memory. It is a flat hard block in ASAP7
+with ten ``fakeram_256x64`` SRAMs and about 96,000 standard cells (96,184 in
+run ``r07``). The top level gets the GDS, the netlist, the constraints of
+both modes (``constraints/func.sdc`` and ``constraints/shift.sdc``) and the
+pin order. These notes give what the block needs from the level above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width x height (um)
+   * - die
+     - 222.048 x 160.920
+   * - core, 2.16 um inside the die on every side
+     - 217.728 x 156.600
+
+Lanes enter on the west edge (lane 0 at the north end), the trigger word
+leaves from the middle of the east edge, and the clocks, resets, ring and
+scan pins are on the north edge. The south edge has no signal pins. Every pin
+with its edge, layer and position is listed in
+`Rupert-TRG pin order <pin_order.rst>`_, which ``make pin-order`` generates
+from the routed database.
+
+Clocks
+------
+
+All six clocks are asynchronous to one another in functional mode. The lane
+clocks must still be frequency-locked to half of ``core_clk`` on average,
+which holds when the ADC, the lane PHYs and the timebase synthesizer share
+one reference. The elastic buffers absorb phase wander of at least ±1.5 ns
+after alignment (Rupert-TRG design specification, Lanes and alignment,
+Elastic buffer budget), but not a lasting frequency offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+     - pin
+   * - ``core_clk``
+     - timebase synthesizer
+     - 1.125 GHz (888.9 ps)
+     - 100 MHz from the tester
+     - north
+   * - ``rx_clk0`` to ``rx_clk3``
+     - lane PHYs, recovered from the lanes
+     - 562.5 MHz (1,777.8 ps)
+     - 100 MHz from the tester
+     - west, in the middle of each lane's group
+   * - ``ring_clk``
+     - register ring
+     - 100 MHz
+     - 100 MHz from the tester
+     - north, with the ring pins
+
+In ``shift`` every clock pin runs at 100 MHz from the tester, and the top
+must bring all six in phase. A scan chain crosses between clocks only through
+a lockup latch, so a skew between clock pins that stays well below half the
+10 ns period does no harm.
+
+Each clock pin feeds the block's own tree, so the top sees it as a single sink
+whose insertion delay it must balance against. The port budgets below count
+from the mean clock arrival at the block's port registers. A top-level
+register that launches into the block, or captures from it, therefore has to
+be clocked as late as those registers are, and the block pin must be reached
+earlier by the block's insertion delay. The figures are from
+``make check-clock-tree`` with OpenRCX extraction at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion at SS, ``r07``
+     - insertion at SS, release run
+   * - ``core_clk``
+     - 340.0 to 389.1 ps over 9,973 sinks (target 350 ps, missed)
+     - .. figure from the release run
+   * - ``rx_clk0`` to ``rx_clk3``
+     - worst of each domain between 185.9 and 198.9 ps
+     - .. figure from the release run
+   * - ``ring_clk``
+     - 193.8 ps
+     - .. figure from the release run
+
+The ``core_clk`` tree of ``r07`` was built with the stock tree settings.
+Run ``r08`` designed a shorter tree (a BUFx16f at the pin and seven levels)
+but stopped at global route, and the pin script has since moved ``core_clk``
+to the middle of the north SRAM channel nearest the core centre. Both change
+the figure above and the pin position, so the release run's figure and pin
+order must be taken, not those of ``r07``.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop reset synchronizer in every domain that they reach. The SRAMs keep
+their contents through either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domains
+     - low for at least
+   * - ``core_rst_n``
+     - ``core_clk``, and the write side of every lane on its ``rx_clkn``
+     - 30 ns (three ``ring_clk`` periods)
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 10 ns (one ``ring_clk`` period)
+
+The core reset is the longer one because the ring node samples the core's
+reset state through its own synchronizer on ``ring_clk``. A shorter pulse can
+fall between two ring clock edges and leave the handshake between the node
+and the core stuck (Rupert-TRG design specification, Resets, Minimum
+lengths). Either reset may be given alone. A core reset leaves the ring
+running and the node answers every transfer with error (opcode 0x9) until
+the core is out of reset, and a ring reset leaves the core running. In ``func`` the reset pins are timed only to their
+synchronizers (700 ps at most) and have no hold relation to any clock. In
+``shift``, ``scan_mode`` passes them straight to the logic, and they get port
+budgets like any data input.
+
+Port budgets
+------------
+
+Budgets are the input and output delays of the constraints, counted from the
+mean arrival of the named clock at the block's port registers. Every input is
+timed with a ``BUFx2_ASAP7_75t_R`` driving its pin and every output with a
+load of 4 fF, in both modes. The top must drive each input from a BUFx2 or a
+stronger cell close to the pin.
+
+.. list-table:: Functional mode (``func``)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - direction
+     - delay, min to max (ps)
+   * - ``lanen_data[79:0]``, ``lanen_marker``, ``lanen_lock``
+     - ``rx_clkn``
+     - in
+     - 150 to 700
+   * - ``timebase_sync``
+     - ``core_clk``
+     - in
+     - 0 to 320
+   * - ``trig_valid``, ``trig_word[31:0]``
+     - ``core_clk``
+     - out
+     - 0 to 450
+   * - ``ring_in_data[15:0]``, ``ring_in_valid``
+     - ``ring_clk``
+     - in
+     - 0 to 4,500
+   * - ``ring_out_data[15:0]``, ``ring_out_valid``
+     - ``ring_clk``
+     - out
+     - 0 to 4,500
+   * - ``scan_in[7:0]``
+     - ``core_clk``
+     - in
+     - 0 to 300
+   * - ``scan_out[7:0]``
+     - ``core_clk``
+     - out
+     - 0 to 300
+   * - ``scan_en``, ``scan_mode``
+     - none
+     - in
+     - held at 0
+
+``lanen_lock`` is an asynchronous level to the logic but keeps the lane's
+budget at the pin. The scan ports are ``core_clk`` ports in both modes (see
+Scan).
+
+In ``shift`` each port group has 4 ns of the 10 ns cycle for its latest
+change. The earliest change depends on what drives the group while the chains
+shift.
+
+.. list-table:: Shift mode (``shift``)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - direction
+     - delay, min to max (ps)
+     - driven or strobed by
+   * - lane pins
+     - ``rx_clkn``
+     - in
+     - 150 to 4,000
+     - the ASIC's ADC interface, whose flops shift on the same tester clock
+       or are held still
+   * - ``scan_in[7:0]``, ``core_rst_n``, ``timebase_sync``
+     - ``core_clk``
+     - in
+     - 0 to 4,000
+     - the tester
+   * - ``scan_out[7:0]``, ``trig_valid``, ``trig_word[31:0]``
+     - ``core_clk``
+     - out
+     - 0 to 4,000
+     - the tester
+   * - ``ring_in_data[15:0]``, ``ring_in_valid``, ``ring_rst_n``
+     - ``ring_clk``
+     - in
+     - 0 to 4,000
+     - the ring neighbour, on the same tester clock
+   * - ``ring_out_data[15:0]``, ``ring_out_valid``
+     - ``ring_clk``
+     - out
+     - 0 to 4,000
+     - the ring neighbour, on the same tester clock
+   * - ``scan_en``, ``scan_mode``
+     - none
+     - in
+     - held at 1
+     - the tester
+
+The trigger word goes to the acquisition memory, which sits far from the
+block. Inside the block ``trig_*`` are timed against the 4 fF load and the
+450 ps output budget, so the top has to place a repeater next to each east pin
+and keep the load that the pin sees at 4 fF or less. The wire from there to
+the acquisition memory, its repeaters and the setup of the capturing flop
+must fit in the 450 ps at SS, with that flop's ``core_clk`` balanced against
+the block's trigger registers.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's M9 straps, ten of each, 1.6 um wide at a
+pitch of 21.6 um. They run the full height of the die and reach the north
+and south edges. Their positions are in the pin order. Inside the block the
+grid has rails on M1 and M2, a mesh on M5 and M6 and straps on M7, M8 and M9.
+
+The static drop is judged at SS against 3% of 0.63 V (18.9 mV) on each rail,
+with each SRAM taken at 3 mW. In a hierarchy the drops of the levels add, so
+the block's own drop, measured with the M9 straps as the supply, leaves the
+rest of the 3% to the levels above. The block's figure takes each M9 strap as
+ideal over its whole length, so the drop along the straps themselves, for
+example on a strap fed only at its ends, falls in the top's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - last recorded sign-off, ``r07``
+     - release run
+   * - block power (estimate)
+     - 65.5 mW, about 104 mA at 0.63 V
+     - .. figure from the release run
+   * - worst static drop in the block (estimate)
+     - 11.2 mV, 1.77%
+     - .. figure from the release run
+   * - left to the levels above
+     - 7.7 mV, about 1.2%
+     - .. figure from the release run
+
+The ``r07`` figures come from the sign-off command with the workload run's
+activity, and 49.2 mW of the power is in the SRAMs. They are estimates,
+because the SRAM has a typical timing and power view only, and they are to
+be replaced by the release run's figures.
+
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[c]`` to ``scan_out[c]``. Every
+flop except those of the reset synchronizers is a scan flop with SE on
+``scan_en``. The shift constraints hold ``scan_en`` = 1 and ``scan_mode`` = 1
+by case analysis, which selects SI at every flop, opens every clock gate and
+bypasses the reset synchronizers. The capture cycle is timed in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - 8, ``scan_in[0:7]`` to ``scan_out[0:7]``, each port through its own
+       buffer
+   * - length
+     - 1,592 to 1,594 flops (``r07``, ``make scan-flush``)
+   * - first and last flop
+     - ``core_clk`` in every chain
+   * - clock order along a chain
+     - half of the chain's ``core_clk`` flops, then its share of the other
+       clocks in the order ``rx_clk0``, ``rx_clk1``, ``rx_clk2``, ``rx_clk3``,
+       ``ring_clk``, then the other half of its ``core_clk`` flops
+   * - clock change
+     - a DLLx1 lockup latch, clocked by the launching flop's clock
+   * - polarity
+     - every stage inverts, because SDFH (and SDFL) has only QN
+
+Each chain takes a consecutive slice of the other clocks' flops, so it holds
+one or two of those clocks and not all five. Falling-edge flops come first
+within a clock. The lockup latches and the port buffers do not invert, so a
+chain of odd length returns the pattern inverted and one of even length
+returns it as shifted in. ``make scan-flush`` traces the length and inversion
+of every chain from the netlist.
+
+Instances on the ASIC
+---------------------
+
+There are four instances, one per acquisition channel. Only R0 and MX keep
+the lanes on the west and the trigger word on the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - lanes
+     - trigger word
+     - clock, reset, ring and scan pins
+     - usable
+   * - R0
+     - west, lane 0 at the north end
+     - east
+     - north
+     - yes
+   * - MX
+     - west, lane 0 at the south end
+     - east, bit order reversed
+     - south
+     - yes
+   * - MY, R180
+     - east
+     - west
+     - north (MY) or south (R180)
+     - no
+
+MX mirrors the block about its horizontal axis. The north pins move to the
+south edge at the same x positions, and a west or east pin at y moves to
+160.920 - y. The M9 straps keep their x positions in both orientations. For
+example, an MX instance placed directly north of an R0 one puts the two rows
+of ring and scan pins face to face across the channel between them, which
+keeps the ring hop between the two short.
+
+Keep-outs
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - inside the block
+     - the top over the block
+   * - M1 to M7
+     - signals, rails on M1 and M2, mesh on M5 and M6, straps on M7
+     - nothing
+   * - M8
+     - horizontal VDD and VSS straps, 1.6 um wide and 1.6 um apart, a pair
+       every 21.6 um
+     - signals only in the 16.8 um between strap pairs
+   * - M9
+     - vertical VDD and VSS straps, which are the power pins
+     - its supply connected to the pins, and signals only between the strap
+       pairs
+
+Extraction and sign-off saw nothing above M7 but the block's own grid. Any
+top-level wire over the block adds coupling that the block's timing does not
+include, so we ask that long or fast nets go around it. We also ask for a
+placement halo of 2 um around the block, the same as the block keeps around
+its own SRAMs, so that the top's rows end clear of the block edge and every
+pin can be reached on its own layer. The west edge carries 332 pins on M4 at
+a pitch of 0.384 um, so the lane buses should arrive on M4 straight from the
+west.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run
+     - result
+   * - flow to GDS on the frozen RTL
+     - ``r07``
+     - 0 DRC violations, LVS clean, no signal wire above M7
+   * - sign-off in both modes
+     - ``r07``, recorded with the constraints of commit ``af2169b``
+     - SIGNOFF OPEN, 27 checks pass, slack and electrical open
+   * - project checks on the routed database
+     - ``r07``
+     - ``core_clk`` insertion 389.1 ps against 350 ps and utilization 58.7%
+       against 56 ± 2% missed, Gray buses and SLVT share pass
+   * - scan flush
+     - ``r07`` netlist
+     - 8 chains of 1,592 to 1,594 flops, lengths and inversion as traced
+   * - designed clock tree
+     - ``r08``
+     - judged at global route only, not routed
+   * - pin order
+     - ``r07`` database, ``make pin-order``
+     - 422 signal pins and the M9 straps of both nets
+
+Open in ``r07`` are the ``core_clk`` setup at SS (-15.3 ps on two SRAM read
+paths, an estimate), 15 pins over the slew limit, hold in ``shift`` on the D
+pins of scan flops that ``scan_en`` bypasses, the ``core_clk`` insertion and
+the utilization. The settings committed since (the ``core_clk`` pin, the
+chains stitched again after the tree and the shift budgets by port group)
+have not yet been run to GDS. Nothing was run with the block in a top-level
+context, so there is no top-level timing, extraction or drop analysis. Every
+figure that involves the SRAMs (setup and hold on their paths, power and
+drop) rests on their typical-only view and is an estimate.
