@@ -1,6 +1,7 @@
 # Implementation targets, included by the top Makefile
 
 FLOW_HOME ?= /opt/orfs/flow
+include flow/place.mk
 FLOW_BUILD := build/flow
 FLOW_WORK := $(CURDIR)/$(FLOW_BUILD)
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/rupert_trg/base
@@ -26,6 +27,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	RTL_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))" \
 	RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl \
 	RUN_LOG_NAME_STEM=1_2_scan_swap \
+	$(PLACE_SETTINGS) \
 	$(ORFS_EXTRA)
 
 # Stage inputs, by content
@@ -34,7 +36,7 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v flow/config.mk \
 	flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb constraints/func.sdc constraints/crossings.sdc flow/config.mk \
-	flow/place.tcl flow/scan_stitch.tcl
+	flow/place.tcl flow/scan_stitch.tcl $(PLACE_SCRIPTS)
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb constraints/func.sdc constraints/crossings.sdc flow/config.mk \
 	flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/scan_stitch.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb constraints/func.sdc constraints/crossings.sdc flow/config.mk \
@@ -45,10 +47,10 @@ FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb flow/config.mk flow/route.mk flow/lay
 
 # A stage runs again only when the hash of its inputs and settings differs
 # from the one recorded at its last good run.
-# $(1) stage, $(2) input files, $(3) ORFS targets, $(4) result
+# $(1) stage, $(2) input files, $(3) ORFS targets, $(4) result, $(5) settings of its own
 define run_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@signature=$$(cat $(2) | sha256sum | cut -d' ' -f1)-$$(echo '$(FLOW_DONT_USE) $(FLOW_RTL)' | sha256sum | cut -c1-12); \
+	@signature=$$(cat $(2) | sha256sum | cut -d' ' -f1)-$$(echo '$(FLOW_DONT_USE) $(FLOW_RTL)$(if $(5), $(5))' | sha256sum | cut -c1-12); \
 	if [ -f $(4) ] && [ "$$signature" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, keeping $(4)"; \
 	else \
@@ -70,7 +72,7 @@ floorplan: synth
 	@cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAGES)/2_floorplan.odb
 
 place: floorplan
-	$(call run_stage,place,$(PLACE_INPUTS),clean_place do-place,$(FLOW_RESULTS)/3_place.odb)
+	$(call run_stage,place,$(PLACE_INPUTS),clean_place do-place,$(FLOW_RESULTS)/3_place.odb,$(PLACE_SETTINGS))
 	@cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAGES)/3_3_place_gp.odb
 	@cp $(FLOW_RESULTS)/3_place.odb $(FLOW_STAGES)/3_place.odb
 
