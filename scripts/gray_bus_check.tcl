@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] load_routed.tcl]
 set corner [check_setting CHECK_CORNER SS]
 set spread_limit [check_setting GRAY_SPREAD_LIMIT 150.0]
 set delay_limit [check_setting GRAY_DELAY_LIMIT 700.0]
+set constraint_limit [check_setting GRAY_CONSTRAINT_LIMIT 600.0]
 set bus_count [check_setting GRAY_BUSES 4]
 set bus_width [check_setting GRAY_BITS 4]
 set capture_clock [check_setting GRAY_CAPTURE_CLOCK core_clk]
@@ -72,6 +73,9 @@ foreach launch_clock [lsort [dict keys $buses]] {
   set early_arrivals {}
   set delays {}
   set captures {}
+  set worst_bit ""
+  set worst_bit_delay ""
+  set worst_path_slack ""
   foreach bit $bits {
     lassign $bit launch_pin data_pin capture_pin
     set edge [active_edge $launch_pin]
@@ -93,6 +97,23 @@ foreach launch_clock [lsort [dict keys $buses]] {
     set arrival_late [expr { $data_late - $port_late }]
     set arrival_early [expr { $data_early - $port_early }]
     lappend delays $delay
+    if { $worst_bit_delay eq "" || $delay > $worst_bit_delay } {
+      set worst_bit [get_full_name [$launch_pin instance]]
+      set worst_bit_delay $delay
+    }
+
+    # slack of the bit under the constraints' set_max_delay, setup of the first stage included
+    set path [find_timing_paths -from $launch_pin -to $data_pin -path_delay max]
+    if { [llength $path] != 1 } {
+      check_fail "no timed path from [get_full_name $launch_pin] to [get_full_name $data_pin]"
+    }
+    set path_slack [get_property [lindex $path 0] slack]
+    if { ![string is double -strict $path_slack] || abs($path_slack) > 1e9 } {
+      check_fail "no slack on the path [get_full_name $launch_pin] to [get_full_name $data_pin]"
+    }
+    if { $worst_path_slack eq "" || $path_slack < $worst_path_slack } {
+      set worst_path_slack $path_slack
+    }
     lappend late_arrivals $arrival_late
     lappend early_arrivals $arrival_early
     lappend captures $capture
@@ -109,6 +130,10 @@ foreach launch_clock [lsort [dict keys $buses]] {
   puts [format "%s %s to %s \[%s, %s\]: %d bits, delay %.1f to %.1f ps (limit %s), spread %.1f ps (limit %s), early to late %.1f ps, capture clock spread %.1f ps" \
     $check_name $launch_clock $capture_clock $database $corner [llength $bits] \
     [tcl::mathfunc::min {*}$delays] $longest $delay_limit $spread $spread_limit $spread_with_ocv $capture_spread]
+  puts [format "%s row %s \[%s, %s\]: worst bit %s, delay %.1f ps, spread %.1f ps, slack %.1f ps to %s, %.1f ps to %s, %.1f ps to %s, constraint slack %.1f ps" \
+    $check_name $launch_clock $database $corner $worst_bit $longest $spread \
+    [expr { $delay_limit - $longest }] $delay_limit [expr { $constraint_limit - $longest }] $constraint_limit \
+    [expr { $spread_limit - $spread }] $spread_limit $worst_path_slack]
   if { $longest > $delay_limit } {
     lappend misses "$launch_clock delay [format %.1f $longest] ps"
   }

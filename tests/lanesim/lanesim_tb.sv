@@ -47,6 +47,9 @@ module lanesim_tb;
   logic        ring_clk;
   logic        core_rst_n;
   logic        ring_rst_n;
+  logic        power_on;
+  wire         core_rst_pin_n;
+  wire         ring_rst_pin_n;
   logic        timebase_sync;
   logic        rx_clk0, rx_clk1, rx_clk2, rx_clk3;
   logic [79:0] lane0_data, lane1_data, lane2_data, lane3_data;
@@ -95,10 +98,10 @@ module lanesim_tb;
     .lane3_marker  (lane3_marker),
     .lane3_lock    (lane3_lock),
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_rst_pin_n),
     .timebase_sync (timebase_sync),
     .ring_clk      (ring_clk),
-    .ring_rst_n    (ring_rst_n),
+    .ring_rst_n    (ring_rst_pin_n),
     .ring_in_data  (ring_in_data),
     .ring_in_valid (ring_in_valid),
     .ring_out_data (ring_out_data),
@@ -110,6 +113,22 @@ module lanesim_tb;
     .trig_valid    (trig_valid),
     .trig_word     (trig_word)
   );
+
+  // Outputs of u_lane_align, from the RTL hierarchy or, on a gate-level
+  // netlist, from the registers behind them (probes generated from the netlist).
+`ifdef LANESIM_NETLIST
+  `include "lanesim_probes.svh"
+`else
+  wire         probe_blk_valid = dut.u_lane_align.blk_valid;
+  wire         probe_blk_first = dut.u_lane_align.blk_first;
+  wire [159:0] probe_blk_data = dut.u_lane_align.blk_data;
+  wire [5:0]   probe_blk_frame_pos = dut.u_lane_align.blk_frame_pos;
+  wire [39:0]  probe_blk_time = dut.u_lane_align.blk_time;
+  wire         probe_aligned = dut.u_lane_align.aligned;
+  wire [3:0]   probe_lane_usable = dut.u_lane_align.lane_usable;
+  wire [15:0]  probe_loss_count = dut.u_lane_align.loss_count;
+  wire [15:0]  probe_occupancy = dut.u_lane_align.occupancy;
+`endif
 
   // run settings
   longint      run_cycles;
@@ -256,6 +275,18 @@ module lanesim_tb;
     ring_clk = 1'b0;
     #(1234.0);
     forever #(5000.0) ring_clk = !ring_clk;
+  end
+
+  // The reset pins are high for the first picosecond. A gate-level model
+  // clears its flops only on the falling edge of the pin, and a reset that is
+  // low from time 0 never gives one.
+  assign core_rst_pin_n = core_rst_n || power_on;
+  assign ring_rst_pin_n = ring_rst_n || power_on;
+
+  initial begin
+    power_on = 1'b1;
+    #(1.0);
+    power_on = 1'b0;
   end
 
   initial begin
@@ -443,15 +474,15 @@ module lanesim_tb;
     real          excursion [4];
     string        line;
 
-    valid = dut.u_lane_align.blk_valid;
-    first = dut.u_lane_align.blk_first;
-    block = dut.u_lane_align.blk_data;
-    position = dut.u_lane_align.blk_frame_pos;
-    time_base = dut.u_lane_align.blk_time;
-    aligned = dut.u_lane_align.aligned;
-    usable = dut.u_lane_align.lane_usable;
-    loss = dut.u_lane_align.loss_count;
-    occupancy = dut.u_lane_align.occupancy;
+    valid = probe_blk_valid;
+    first = probe_blk_first;
+    block = probe_blk_data;
+    position = probe_blk_frame_pos;
+    time_base = probe_blk_time;
+    aligned = probe_aligned;
+    usable = probe_lane_usable;
+    loss = probe_loss_count;
+    occupancy = probe_occupancy;
 
     // time base and trigger
     if (have_previous && time_base != previous_time + 40'd1) begin
@@ -784,8 +815,8 @@ module lanesim_tb;
     if (blocks < run_cycles / 2) begin
       fail($sformatf("only %0d blocks checked", blocks));
     end
-    if (loss_events != 1 || dut.u_lane_align.loss_count != 16'd1) begin
-      fail($sformatf("loss_count %0d after %0d changes, expected exactly 1 for the dropout", dut.u_lane_align.loss_count, loss_events));
+    if (loss_events != 1 || probe_loss_count != 16'd1) begin
+      fail($sformatf("loss_count %0d after %0d changes, expected exactly 1 for the dropout", probe_loss_count, loss_events));
     end else if (loss_cycle < drop_at_cycle || relock_cycle < 0 || loss_cycle > relock_cycle) begin
       fail($sformatf("the loss at cycle %0d is not in the dropout (cycles %0d to %0d)", loss_cycle, drop_at_cycle, relock_cycle));
     end
@@ -821,7 +852,7 @@ module lanesim_tb;
              DROP_LANE, drop_at_cycle, loss_cycle, relock_cycle, usable_again_cycle,
              usable_again_cycle >= 0 ? (usable_again_ps - relock_lock_ps) / WORD_PS : -1.0, search_cycles);
     $display("LANESIM loss_count %0d, LANE_LOSS_COUNT %0d, trig_valid rises %0d, TRIG_COUNT %0d, OVERFLOW_COUNT %0d, OCCUPANCY %h",
-             dut.u_lane_align.loss_count, loss_count_read, trigger_rises, trig_count_read, overflow_count_read, occupancy_read);
+             probe_loss_count, loss_count_read, trigger_rises, trig_count_read, overflow_count_read, occupancy_read);
     $display("LANESIM segments closed %0d, %0d read back, %0d matched entry 0, %0d fired", log_next, log_checked, log_matched, log_fired);
     if (errors == 0) begin
       $display("LANESIM PASS %0d blocks, %0d alignments, 1 loss, no trigger", blocks, alignments);
