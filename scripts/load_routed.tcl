@@ -64,8 +64,8 @@ proc routed_nets { block } {
 
 proc read_corner_liberty { corner } {
   set lib_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
-  if { $corner ni {SS FF} } {
-    check_fail "unknown corner $corner (SS or FF)"
+  if { $corner ni {SS TT FF} } {
+    check_fail "unknown corner $corner (SS, TT or FF)"
   }
   set files {}
   foreach flavour {L R SL} {
