@@ -6,6 +6,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# Sourced again ahead of the resizer, it takes the region away: the repair
+# buffers that follow join no group, and detailed placement could not legalize
+# 16 of them around the region (DPL-0036, run r10), so the region steers
+# global placement only.
+set region [$block findRegion compare_region]
+if { $region != "NULL" } {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  utl::report "Compare region released after global placement"
+  return
+}
+
 # the template SRAMs and the band below them
 set row_west ""
 set row_east ""
