@@ -101,30 +101,6 @@ set pin_buffer [[lindex [$port_net getITerms] 0] getInst]
 set core_root [[$pin_buffer findITerm Y] getNet]
 utl::report "core_clk pin buffer [$pin_buffer getName] drives [llength $loads] tree roots on [$core_root getName]"
 
-# The builder puts the register tree's root buffer (clkbuf_regs_0_core_clk)
-# right next to the H-tree's first buffer, which it alone drives: a level of
-# 25 ps at SS with nothing to balance (run r09). Such a root is taken out and
-# the trunk drives the first buffer.
-foreach iterm [$core_root getITerms] {
-  if { [$iterm getIoType] ne "INPUT" } { continue }
-  set root [$iterm getInst]
-  if { ![string match BUF* [[$root getMaster] getName]] } { continue }
-  set root_net [[$root findITerm Y] getNet]
-  set next {}
-  foreach load [$root_net getITerms] {
-    if { [$load getInst] ne $root } { lappend next $load }
-  }
-  if { [llength $next] != 1 || ![string match BUF* [[[[lindex $next 0] getInst] getMaster] getName]] } { continue }
-  lassign [$root getLocation] root_x root_y
-  lassign [[[lindex $next 0] getInst] getLocation] next_x next_y
-  if { abs($root_x - $next_x) + abs($root_y - $next_y) > 5 * $dbu } { continue }
-  [lindex $next 0] disconnect
-  [lindex $next 0] connect $core_root
-  utl::report "Root buffer [$root getName] taken out, [[[lindex $next 0] getInst] getName] on the trunk"
-  odb::dbInst_destroy $root
-  odb::dbNet_destroy $root_net
-}
-
 # port budgets against the tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -176,71 +152,6 @@ proc gate_output_net { gate } {
 
 set delay_step 22.0
 set clock_roots [list [$core_root getName] rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk]
-
-# The tree builder hangs the clock gates on a short tree of their own and
-# pads it with delay buffers (delaybuf_*) to the register tree's latency,
-# without the gated branch below each gate, so gated registers came out up to
-# 45 ps late (run r09). Where the registers below one delay buffer, through
-# buffers and gates, are late by more than 15 ps on the mean, that buffer is
-# taken out; one buffer of a chain a pass, in up to four passes.
-proc gated_below { net } {
-  lassign [clock_walk $net] sinks gates
-  foreach gate $gates {
-    lappend sinks {*}[lindex [clock_walk [gate_output_net $gate]] 0]
-  }
-  return $sinks
-}
-
-proc bypass_buffer { buffer } {
-  set input_net [[$buffer findITerm A] getNet]
-  set output_net [[$buffer findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output_net getITerms] {
-    if { [$iterm getInst] eq $buffer } { continue }
-    set master [[$iterm getInst] getMaster]
-    if { ![regexp {^(ICG|BUF)} [$master getName]] } {
-      return 0
-    }
-    lappend loads $iterm
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output_net
-  return 1
-}
-
-set late_limit 15.0
-for { set pass 0 } { $pass < 4 } { incr pass } {
-  set removed 0
-  foreach root $clock_roots port {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} {
-    lassign [clock_walk [$block findNet $root]] free gates
-    set free_mean [mean_arrival $free]
-    set taken [dict create]
-    set buffers {}
-    foreach inst [$block getInsts] {
-      if { [string match "delaybuf_*_$port" [$inst getName]] } { lappend buffers [$inst getName] }
-    }
-    foreach buffer [lsort $buffers] {
-      set inst [$block findInst $buffer]
-      set gated [gated_below [[$inst findITerm Y] getNet]]
-      if { ![llength $gated] || [dict exists $taken [lindex $gated 0]] } { continue }
-      set late [expr { [mean_arrival $gated] - $free_mean }]
-      if { $late <= $late_limit } { continue }
-      if { [bypass_buffer $inst] } {
-        foreach pin $gated { dict set taken $pin 1 }
-        utl::report [format "%s %s: %d registers %.1f ps late, delay buffer taken out" $root $buffer [llength $gated] $late]
-        incr removed
-      }
-    }
-  }
-  utl::report "Late gate pass $pass: $removed delay buffers taken out"
-  if { $removed == 0 } { break }
-  estimate_parasitics -placement
-}
-
 for { set pass 0 } { $pass < 3 } { incr pass } {
   set inserted 0
   foreach root $clock_roots {
@@ -290,12 +201,9 @@ foreach root $clock_roots {
 # the tree before repair, for the clock checks and for diagnosis
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
-# scan chains again, by clock arrival, now that the leaves are known; the
-# constraints are read again because the new lockup latches are not in the
-# exceptions of the old ones (r09's later stages timed them between clocks)
+# scan chains again, by clock arrival, now that the leaves are known
 source $::env(FLOW_DIR)/scan_restitch.tcl
 estimate_parasitics -placement
-source $::env(FLOW_SDC_FILE)
 
 repair_timing_helper
 detailed_placement
