@@ -42,16 +42,21 @@ set_max_delay 300.0 -ignore_clock_latency -from $entries -to [get_clocks core_cl
 set_false_path -hold -from $entries -to [get_clocks core_clk]
 
 # ring handshake
+# The bounds start at the launching registers, not at the whole clock: in
+# shift a port timed against core_clk (core_rst_n, around its bypassed
+# synchronizer) also reaches the ring node's copy of the core reset.
+set request_launch [rupert_cells *u_ring_node.ring_request*]
 set request_first [rupert_cells *u_request_sync.first_q*]
+set acknowledge_launch [rupert_cells {*u_core_regs.core_acknowledge* *u_core_reset_sync.second_q*}]
 set acknowledge_first [rupert_cells {*u_acknowledge_sync.first_q* *u_ring_node.u_core_reset_sync.first_q*}]
 # The ring request enters core_clk through a two-flop synchronizer.
-set_max_delay 700.0 -ignore_clock_latency -from [get_clocks ring_clk] -to $request_first
+set_max_delay 700.0 -ignore_clock_latency -from $request_launch -to $request_first
 # The synchronizer absorbs a hold miss.
-set_false_path -hold -from [get_clocks ring_clk] -to $request_first
+set_false_path -hold -from $request_launch -to $request_first
 # The core acknowledge and reset state enter ring_clk through two-flop synchronizers.
-set_max_delay 700.0 -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_first
+set_max_delay 700.0 -ignore_clock_latency -from $acknowledge_launch -to $acknowledge_first
 # The synchronizers absorb a hold miss.
-set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_first
+set_false_path -hold -from $acknowledge_launch -to $acknowledge_first
 
 # ring data
 set ring_data [rupert_cells {*u_ring_node.ring_write* *u_ring_node.ring_address* *u_ring_node.ring_wdata*}]

@@ -1,5 +1,5 @@
 # ECO stage on the routed database, in a flow folder of its own
-ECO_BUILD := build/flow_eco
+ECO_BUILD ?= $(FLOW_BUILD)_eco
 ECO_RESULTS := $(ECO_BUILD)/results/asap7/rupert_trg/base
 ECO_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -62,9 +62,18 @@ dict for {name net} $changed {
 }
 utl::report "ECO: [dict size $changed] nets routed again"
 
+# with nothing changed, the routing stands as it is
 global_route -end_incremental
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-detailed_route -verbose 1
+if { [dict size $changed] } {
+  detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+
+  # rerouted nets can break the antenna rule again
+  if { [repair_antennas] } {
+    detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  }
+  check_antennas
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

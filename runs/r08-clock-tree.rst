@@ -85,3 +85,10 @@ Open: ``r08`` was stopped before detailed routing, because two detailed
 routes of this size (about 30 GB each) do not fit the machine together and
 ``r07`` was already routing. ``core_clk`` needs about 40 ps less insertion
 and 8 ps less skew by the check's reading.
+
+Its detailed route was started after ``r09`` had been set up and stopped
+23 minutes in (first iteration at 70%, 10,003 violations still open, as is
+usual there), to give its cores to ``r10``; ``r08`` was never routed, and its
+tree was not measured on a routed database. ``r09`` carries the same tree
+settings with the ``core_clk`` pin moved and the chains stitched again, and
+is the routed measurement of this tree design.

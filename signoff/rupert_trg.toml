@@ -4,9 +4,10 @@ design = "design.json"
 # about 90,000 instances: every tool gets four times its usual time-out
 patience = 4
 
-# the flow's build folder; another run is judged with -D flow=FOLDER
+# the ECO stage's build folder, which holds the signed-off database; another
+# run is judged with -D flow=FOLDER
 [vars]
-flow = "build/flow"
+flow = "build/flow_eco"
 
 [files]
 synth = "$flow/results/1_synth.v"
