@@ -21,8 +21,13 @@ eco: final
 	  rm -f $(ECO_BUILD)/stamps/eco $(ECO_RESULTS)/6_*; \
 	  cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/ && \
 	  $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
-	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
-	  $(ECO_ORFS) do-6_report do-gds && \
+	  if [ -f $(ECO_RESULTS)/6_0_eco_unchanged ]; then \
+	    echo "eco: nothing to repair, the flow's final database stands"; \
+	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(ECO_RESULTS)/; \
+	  else \
+	    test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	    $(ECO_ORFS) do-6_report do-gds; \
+	  fi && \
 	  echo "$$signature" > $(ECO_BUILD)/stamps/eco; \
 	fi
 	@cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/results/

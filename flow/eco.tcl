@@ -62,18 +62,24 @@ dict for {name net} $changed {
 }
 utl::report "ECO: [dict size $changed] nets routed again"
 
-# with nothing changed, the routing stands as it is
+# Nothing to repair: the routed database stands, and eco.mk takes the flow's
+# final files as they are.
+if { [dict size $changed] == 0 } {
+  set marker [open $::env(RESULTS_DIR)/6_0_eco_unchanged w]
+  puts $marker "no cell added, resized or moved"
+  close $marker
+  exit 0
+}
+
 global_route -end_incremental
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-if { [dict size $changed] } {
-  detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 
-  # rerouted nets can break the antenna rule again
-  if { [repair_antennas] } {
-    detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-  }
-  check_antennas
+# rerouted nets can break the antenna rule again
+if { [repair_antennas] } {
+  detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 }
+check_antennas
 
 filler_placement $::env(FILL_CELLS)
 global_connect
