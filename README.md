@@ -71,22 +71,33 @@ signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants`, the four-sta
 reset simulation, the flow through placement with its floorplan and scan
 check, and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the
-sign-off command and then the project's own checks: clock skew and insertion
-per domain, Gray bus spread and delay at SS and FF, SLVT share, utilization,
-the scan flush, the four-state reset simulation and the lane simulation. It
-fails unless the command prints SIGNOFF PASS and every check passes. It takes
-about four hours on 8 threads and runs outside CI.
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the ECO
+stage on the routed database (`flow/eco.tcl`: repair on extracted
+parasitics, incremental routing, and nothing at all when there is nothing to
+repair), runs the sign-off command on the ECO stage's database and then the
+project's own checks: clock skew and insertion per domain, Gray bus spread
+and delay at SS and FF, SLVT share, utilization, the scan flush, the
+four-state reset simulation and the lane simulation. It fails unless the
+command prints SIGNOFF PASS and every check passes. It takes about four and a
+half hours on 8 threads and runs outside CI. Every flow stage reruns only
+when the content of its own inputs changed (`flow/flow.mk`).
+
+On the signed-off database, `make handoff` writes the integration views
+(GDS, LEF abstract, Liberty models, netlists, SPEF and flat SDC per mode)
+into `build/handoff/` and reads each one back, `make results` regenerates
+`doc/results.rst` (Gray buses at SS and FF, the lane simulation on RTL and on
+the final netlist), `make pin-order` regenerates `doc/pin_order.rst`, and
+`make picture` regenerates `doc/layout.png`.
 
 Other targets: `make cases` (regenerates `tests/cases/` from the model),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
-`make route`, `make final`, `make eco` (the ECO stage on the routed
-database, not yet part of `make signoff`: its first run on `r07` has not
-been judged), `make picture`, `make congestion-picture`, `make fourstate`,
-`make units`, `make lanesim`, `make scan-flush`, `make project-checks`, and
-the failing demonstrations `make check-floorplan-fails`,
-`make project-checks-fails`, `make scan-flush-fails`, `make lanesim-fails`
-and `make congestion-picture-fails`.
+`make route`, `make final`, `make eco`, `make congestion-picture`,
+`make fourstate`, `make units`, `make lanesim`, `make lanesim-netlist`,
+`make scan-flush`, `make project-checks`, and the failing demonstrations
+`make check-floorplan-fails`, `make project-checks-fails`,
+`make scan-flush-fails`, `make lanesim-fails`, `make lanesim-netlist-fails`,
+`make congestion-picture-fails`, `make handoff-fails`, `make results-fails`
+and `make pin-order-fails`.
 
 ## Documents
 
@@ -94,6 +105,10 @@ and `make congestion-picture-fails`.
 - `doc/interface.rst`: ports, registers and the ring, and the outcome where
   requests meet
 - `doc/design_review.rst`: faults found in the plan and the test that covers each
+- `doc/integration.rst`: what the top level needs, with the generated pin
+  order in `doc/pin_order.rst`
+- `doc/results.rst`: the Gray pointer buses and the lane simulation
+- `doc/handoff.rst`: the hand-off views and how each is read back
 - `doc/model.rst`: the reference model
 - `runs/`: the run table and run records
 - `tb/README.rst`: the testbench runs
