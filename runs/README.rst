@@ -98,3 +98,23 @@ routing). A record of each run is in the file named in the first column.
      -
      -
      - 19,943 with SRAMs
+   * - ``r09`` (`r09-restitch-pin.rst`)
+     - ``7b66f2a``
+     - GDS, release 1.0; sign-off partial
+     - -10.5 (sign-off, 13 endpoints)
+     - -0.12
+     - met in both modes (sign-off)
+     - 0
+     - 0
+     - 90,079
+     - 12,348 (global route)
+   * - ``r10`` (`r10-compare-region.rst`)
+     - ``f081c63``
+     - global route, stopped on overflow
+     - -31.9 into the compare (after the tree)
+     -
+     -
+     - 5,152 GCells
+     -
+     -
+     -

@@ -11,49 +11,53 @@ one hardened ASAP7 block, `rupert_trg`, with ten 256x64 SRAMs.
 
 ![Routed layout, cells coloured by unit](doc/layout.png)
 
-The picture is the routed database of run `r07` (`make picture`). Grey cells
-are gates of the flat netlist, which keep no unit name; SRAMs are dark grey.
-The global route congestion map is `doc/congestion.png`
-(`make congestion-picture`).
+The picture is the routed database of run `r09` (`make picture`). Each gate
+takes the colour of the unit whose registers it connects to; SRAMs are
+hatched, the clock tree, taps and fill are grey. The global route congestion
+map of `r07` is `doc/congestion.png` (`make congestion-picture`).
 
-**Status: not signed off.** The block has been routed, streamed and taken
-through the full sign-off in both modes (run `r07`, `runs/r07-first-route.rst`).
-The recorded run (`runs/signoff.csv`) ends SIGNOFF OPEN: 27 checks pass,
-DRC, LVS, IR drop, equivalence and gate simulation among them, and slack and
-electrical are open. Open are the core clock's setup at SS (-15.3 ps on two
-SRAM read paths), 15 pins over the slew limit, shift-mode hold on the D pins
-of scan flops (paths that scan_en bypasses, which the shift constraints still
-time), the `core_clk` insertion delay (389 ps against 350) and the
-utilization after repair (58.7% against 56 ± 2%). Every open item is listed in `signoff/pending`.
+**Status: not signed off.** Release 1.0 is the routed database of run `r09`
+(`runs/r09-restitch-pin.rst`), built by the flow of commit `7b66f2a`; its
+constraints were changed later without changing any func path (see the run
+record). Sign-off on it (`signoff run signoff/rupert_trg.toml -D
+flow=build/flow_r09`) passes every check that had finished when this was
+written except one: `func` setup at SS misses by 10.5 ps on 13 `u_fit_accum`
+endpoints (116 ps in all), listed in `signoff/pending`. Hold in both modes,
+shift setup, slew and capacitance are met. DRC, LVS, IR drop, equivalence,
+gate simulation and the record had not finished and are not claimed for
+`r09`; the last complete sign-off is `r07`'s (`runs/signoff.csv`). The ECO
+stage, meant to repair the last setup miss on extracted parasitics, has not
+been run on `r09`. Every project check passes on `r09`: clock skew and
+insertion, utilization, SLVT share, Gray buses at SS, scan flush.
 The RTL is frozen at commit `f8af905` (`rtl/` unchanged since `019df95`).
 
 ## Targets and measured results
 
 Figures come from the run or check named in the last column; runs are
-recorded in `runs/`. Sign-off figures are from `signoff run
-signoff/rupert_trg.toml` on the routed `r07` database; figures that involve the
-SRAMs rest on their typical-only timing view and are estimates.
+recorded in `runs/`. Figures that involve the SRAMs rest on their
+typical-only timing view and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV | setup -15.3 ps at SS on 2 endpoints, met at TT and FF; hold met at every corner (r07) | sign-off `slack` |
-| lane clocks, ring clock | 562.5 MHz, 100 MHz | met at every corner (r07) | sign-off `slack` |
-| scan shift | 100 MHz on every clock pin | setup met; SI hold met; hold misses on about 2,600 D pins that scan_en bypasses (r07, listed) | sign-off `slack` |
+| core clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV | setup -10.5 ps at SS on 13 endpoints (miss, listed); hold met at every corner (r09) | sign-off `slack` |
+| lane clocks, ring clock | 562.5 MHz, 100 MHz | met at every corner (r09) | sign-off `slack` |
+| scan shift | 100 MHz on every clock pin | setup and hold met at every corner (r09) | sign-off `slack` |
+| slew, capacitance | Liberty and SDC limits | met (r09) | sign-off `electrical` |
 | sustained throughput | 16 samples per core cycle | 16.000 | bench `workload`, sign-off `bench` |
 | trigger latency | at most 43 core cycles | 30 (worst, zero and four words of skew) | bench `workload` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, `runs/m01-mutants.rst` |
 | coverage | 90% of lines and branches | 99.2% of lines, 96.8% of branches, no exclusions | sign-off `coverage`, `runs/c01-coverage.rst` |
-| skew, every domain | 80 ps at SS | 49.1 ps (`core_clk`), 14.7 to 29.9 ps (others) (r07) | `make check-clock-tree` |
-| insertion delay, every domain | 350 ps at SS | 389.1 ps on `core_clk` (miss), 186 to 199 ps on the others (r07) | `make check-clock-tree` |
-| Gray pointer buses | spread 150 ps, delay 700 ps | spread 53.0 ps, delay 161.6 ps at SS; 20.8 ps and 76.8 ps at FF (r07) | `make check-gray` |
-| static IR drop | 3% per rail at SS, 3 mW per SRAM | 1.77% (11.2 mV), 65.5 mW in all (r07) | sign-off `ir` |
-| utilization | 56% | 55.6% at the floorplan, 58.7% routed (r07, miss) | `make check-utilization` |
-| aspect | about 1.4 | 217.728 x 156.600 um core, 1.390 | sign-off figures |
-| SLVT share | at most 28% of cells | 9.3% of 96,184 cells (r07) | `make check-vt` |
-| scan | 8 chains, balanced to 5% | 8 chains of 1,592 to 1,594 flops, flushed with the traced length and inversion (r07 netlist) | `make scan-flush` |
-| lane simulation | 40,000 cycles, wander, four words of skew, a dropout | 34,968 blocks checked, no false trigger | `make lanesim`, `runs/l01-lane-simulation.rst` |
-| crossing slots K | 2 to 3, nearest to 50,000 placed cells | K = 2: 72,398 cells at synthesis (K = 3: 82,966); 96,184 cells routed | r01, r02, r07 |
-| signals, DRC, LVS | M1 to M7, no class of error beyond a stock block's | 0 DRC violations, LVS clean, no wire above M7 (r07) | sign-off `drc`, `lvs`, `routing` |
+| skew, every domain | 80 ps at SS | 63.9 ps (`core_clk`), 9.9 to 19.1 ps (others) (r09) | `make check-clock-tree` |
+| insertion delay, every domain | 350 ps at SS | 323.1 ps (`core_clk`), 192.0 to 196.2 ps (others) (r09) | `make check-clock-tree` |
+| Gray pointer buses | spread 150 ps, delay 700 ps | spread 49.7 ps, delay 156.8 ps at SS (r09) | `make check-gray`, `doc/results.rst` |
+| static IR drop | 3% per rail at SS, 3 mW per SRAM | 1.77% (11.2 mV), 65.5 mW in all (r07; not yet measured on r09) | sign-off `ir` |
+| utilization | 56% | 57.3% routed (r09) | `make check-utilization` |
+| aspect, outline | about 1.4; die at most 35,735 um² | core 217.728 x 156.600 um (1.390), die 35,732 um² | `make check-floorplan` |
+| SLVT share | at most 28% of cells | 9.7% of 90,079 cells (r09) | `make check-vt` |
+| scan | 8 chains, balanced to 5% | 8 chains of 1,592 to 1,594 flops, flushed (r09 netlist) | `make scan-flush` |
+| lane simulation | 40,000 cycles, wander, four words of skew, a dropout | 34,968 blocks checked, no false trigger, on RTL and on the r07 netlist | `make results`, `doc/results.rst` |
+| crossing slots K | 2 to 3, nearest to 50,000 placed cells | K = 2: 72,398 cells at synthesis (K = 3: 82,966); 90,079 cells routed (r09) | r01, r02, r09 |
+| signals, DRC, LVS | M1 to M7, no class of error beyond a stock block's | 0 detailed-route violations (r09); sign-off DRC and LVS clean on r07, not finished on r09 | sign-off `drc`, `lvs`, `routing` |
 
 ## Building and testing
 
