@@ -80,16 +80,16 @@ earlier by the block's insertion delay. The figures are from
 
    * - clock
      - insertion at SS, ``r07``
-     - insertion at SS, release run
+     - insertion at SS, release run ``r09``
    * - ``core_clk``
      - 340.0 to 389.1 ps over 9,973 sinks (target 350 ps, missed)
-     - .. figure from the release run
+     - 259.2 to 323.1 ps, skew 63.9 ps (``r09``)
    * - ``rx_clk0`` to ``rx_clk3``
      - worst of each domain between 185.9 and 198.9 ps
-     - .. figure from the release run
+     - 193.2 to 196.2 ps worst of each, skew 14.9 to 19.1 ps (``r09``)
    * - ``ring_clk``
      - 193.8 ps
-     - .. figure from the release run
+     - 192.0 ps, skew 9.9 ps (``r09``)
 
 The ``core_clk`` tree of ``r07`` was built with the stock tree settings.
 Run ``r08`` designed a shorter tree (a BUFx16f at the pin and seven levels)
@@ -257,13 +257,13 @@ example on a strap fed only at its ends, falls in the top's share.
      - release run
    * - block power (estimate)
      - 65.5 mW, about 104 mA at 0.63 V
-     - .. figure from the release run
+     - not measured on ``r09`` in this release; the ``r07`` figure stands
    * - worst static drop in the block (estimate)
      - 11.2 mV, 1.77%
-     - .. figure from the release run
+     - not measured on ``r09`` in this release; the ``r07`` figure stands
    * - left to the levels above
      - 7.7 mV, about 1.2%
-     - .. figure from the release run
+     - not measured on ``r09`` in this release; the ``r07`` figure stands
 
 The ``r07`` figures come from the sign-off command with the workload run's
 activity, and 49.2 mW of the power is in the SRAMs. They are estimates,
