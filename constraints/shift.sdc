@@ -29,6 +29,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets inactive (high) while the chains shift: the
+# test program asserts them only in capture cycles or before a load, never
+# between shift clocks. Neither port then changes in shift, so neither has a
+# timing path in this mode.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
+
 # drive and load at every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
@@ -48,10 +55,10 @@ foreach lane {0 1 2 3} {
   set_input_delay {*}$outside -min 150.0 $lane_ports
 }
 
-# The tester drives scan_in, the core reset and the timebase sync directly and
-# strobes scan_out and the trigger word, all within 4 ns of its clock.
+# The tester drives scan_in and the timebase sync directly and strobes
+# scan_out and the trigger word, all within 4 ns of its clock.
 set outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {scan_in* core_rst_n timebase_sync}]
+set core_inputs [get_ports {scan_in* timebase_sync}]
 set_input_delay {*}$outside -max 4000.0 $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs
 set core_outputs [get_ports {scan_out* trig_valid trig_word*}]
@@ -60,16 +67,12 @@ set_output_delay {*}$outside -min 0.0 $core_outputs
 
 # The ring's neighbours shift on the same tester clock as ring_clk.
 set outside [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_rst_n ring_in_data* ring_in_valid}]
+set ring_inputs [get_ports {ring_in_data* ring_in_valid}]
 set_input_delay {*}$outside -max 4000.0 $ring_inputs
 set_input_delay {*}$outside -min 0.0 $ring_inputs
 set ring_outputs [get_ports {ring_out_data* ring_out_valid}]
 set_output_delay {*}$outside -max 4000.0 $ring_outputs
 set_output_delay {*}$outside -min 0.0 $ring_outputs
-
-# scan_mode bypasses the reset synchronizers, whose outputs are then unused,
-# so their release in shift has no removal relation to the clock.
-set_false_path -hold -to [get_pins */RESETN]
 
 # The functional crossings, with the same bounds and reasons as in func.
 # The flow reads a copy of this file from its results folder, so the shared
