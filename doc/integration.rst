@@ -126,8 +126,12 @@ lengths). Either reset may be given alone. A core reset leaves the ring
 running and the node answers every transfer with error (opcode 0x9) until
 the core is out of reset, and a ring reset leaves the core running. In ``func`` the reset pins are timed only to their
 synchronizers (700 ps at most) and have no hold relation to any clock. In
-``shift``, ``scan_mode`` passes them straight to the logic, and they get port
-budgets like any data input.
+``shift``, ``scan_mode`` passes them straight to the logic, so the tester must
+hold both high while the chains shift and assert them only outside shift
+cycles. The shift constraints state this as case analysis (both pins at 1),
+so neither pin has a timing path in that mode. The lane write resets still
+follow ``lanen_lock`` in ``shift``, and their synchronizer flops are timed
+against the lane pins' shift budget.
 
 Port budgets
 ------------
@@ -200,7 +204,7 @@ shift.
      - 150 to 4,000
      - the ASIC's ADC interface, whose flops shift on the same tester clock
        or are held still
-   * - ``scan_in[7:0]``, ``core_rst_n``, ``timebase_sync``
+   * - ``scan_in[7:0]``, ``timebase_sync``
      - ``core_clk``
      - in
      - 0 to 4,000
@@ -210,7 +214,7 @@ shift.
      - out
      - 0 to 4,000
      - the tester
-   * - ``ring_in_data[15:0]``, ``ring_in_valid``, ``ring_rst_n``
+   * - ``ring_in_data[15:0]``, ``ring_in_valid``
      - ``ring_clk``
      - in
      - 0 to 4,000
@@ -224,6 +228,11 @@ shift.
      - none
      - in
      - held at 1
+     - the tester
+   * - ``core_rst_n``, ``ring_rst_n``
+     - none
+     - in
+     - held at 1 (inactive)
      - the tester
 
 The trigger word goes to the acquisition memory, which sits far from the
@@ -275,9 +284,10 @@ Scan
 
 The block has eight scan chains, from ``scan_in[c]`` to ``scan_out[c]``. Every
 flop except those of the reset synchronizers is a scan flop with SE on
-``scan_en``. The shift constraints hold ``scan_en`` = 1 and ``scan_mode`` = 1
-by case analysis, which selects SI at every flop, opens every clock gate and
-bypasses the reset synchronizers. The capture cycle is timed in ``func``.
+``scan_en``. The shift constraints hold ``scan_en`` = 1, ``scan_mode`` = 1,
+``core_rst_n`` = 1 and ``ring_rst_n`` = 1 by case analysis. This selects SI at
+every flop, opens every clock gate, bypasses the reset synchronizers and keeps
+every synchronous reset inactive while the chains shift. The capture cycle is timed in ``func``.
 
 .. list-table::
    :header-rows: 1

@@ -30,8 +30,16 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap
 # placement before the repair, to find the nets that change
 set block [ord::get_db_block]
 set before [dict create]
+proc inst_nets { inst } {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend names [expr { $net == "NULL" ? "" : [$net getName] }]
+  }
+  return $names
+}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [inst_nets $inst]]
 }
 
 remove_fillers
@@ -70,32 +78,73 @@ eco_slack_report "after repair, placement parasitics on new wires"
 set resized 0
 set moved 0
 set added 0
+set rewired 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] } {
     incr added
     continue
   }
-  lassign [dict get $before $name] master location
+  lassign [dict get $before $name] master location nets
   if { $master ne [[$inst getMaster] getName] } { incr resized }
   if { $location ne [$inst getLocation] } { incr moved }
+  if { $nets ne [inst_nets $inst] } { incr rewired }
 }
 set removed 0
 dict for {name info} $before {
+  if { [lindex $info 0] in $::env(FILL_CELLS) } { continue }
   if { [$block findInst $name] == "NULL" } { incr removed }
 }
-utl::report "ECO: $added cells added, $resized resized, $moved moved, $removed removed"
+utl::report "ECO: $added cells added, $resized resized, $moved moved, $rewired connected again, $removed removed (fillers not counted)"
 
-# wires of every net on a new, resized or moved cell are routed again
+# A swap between threshold flavours keeps the cell's outline and pins, so its
+# wires stand. Every net on a new or moved cell, or on one resized to another
+# footprint, is routed again.
+proc same_footprint { old_name master } {
+  set old [[ord::get_db] findMaster $old_name]
+  if { $old == "NULL" || [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight] } {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    set old_mterm [$old findMTerm [$mterm getName]]
+    if { $old_mterm == "NULL" } { return 0 }
+    set box [$mterm getBBox]
+    set old_box [$old_mterm getBBox]
+    if { [$box xMin] != [$old_box xMin] || [$box yMin] != [$old_box yMin]
+         || [$box xMax] != [$old_box xMax] || [$box yMax] != [$old_box yMax] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 set changed [dict create]
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if { [dict exists $before $name] && [dict get $before $name] eq $now } { continue }
+  set master [$inst getMaster]
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] old_master old_location old_nets
+    set in_place [expr { $old_location eq [$inst getLocation] && $old_nets eq [inst_nets $inst] }]
+    if { $in_place && $old_master eq [$master getName] } { continue }
+    if { $in_place && [same_footprint $old_master $master] } {
+      incr swapped
+      continue
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && ![$net isSpecial] } {
       dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name info} $before {
+  if { [lindex $info 0] in $::env(FILL_CELLS) || [$block findInst $name] != "NULL" } { continue }
+  foreach net_name [lindex $info 2] {
+    set net [$block findNet $net_name]
+    if { $net_name ne "" && $net != "NULL" && ![$net isSpecial] } {
+      dict set changed $net_name $net
     }
   }
 }
@@ -105,24 +154,28 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-utl::report "ECO: [dict size $changed] nets routed again"
+utl::report "ECO: $swapped cells swapped in place, [dict size $changed] nets routed again"
 
 # Nothing to repair: the routed database stands, and eco.mk takes the flow's
 # final files as they are.
-if { [dict size $changed] == 0 } {
+if { $added == 0 && $resized == 0 && $moved == 0 && $rewired == 0 && $removed == 0 } {
   set marker [open $::env(RESULTS_DIR)/6_0_eco_unchanged w]
-  puts $marker "no cell added, resized or moved"
+  puts $marker "no cell added, resized, moved or removed"
   close $marker
   exit 0
 }
 
 global_route -end_incremental
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-
-# rerouted nets can break the antenna rule again
-if { [repair_antennas] } {
+if { [dict size $changed] > 0 } {
   detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+
+  # rerouted nets can break the antenna rule again
+  if { [repair_antennas] } {
+    detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  }
+} else {
+  utl::report "ECO: no wire changed, detailed routing skipped"
 }
 check_antennas
 
