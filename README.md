@@ -16,20 +16,20 @@ takes the colour of the unit whose registers it connects to; SRAMs are
 hatched, the clock tree, taps and fill are grey. The global route congestion
 map of `r07` is `doc/congestion.png` (`make congestion-picture`).
 
-**Status: not signed off.** Release 1.0 is the routed database of run `r09`
-(`runs/r09-restitch-pin.rst`), built by the flow of commit `7b66f2a`; its
-constraints were changed later without changing any func path (see the run
-record). Sign-off on it (`signoff run signoff/rupert_trg.toml -D
-flow=build/flow_r09`) passes every check that had finished when this was
-written except one: `func` setup at SS misses by 10.5 ps on 13 `u_fit_accum`
-endpoints (116 ps in all), listed in `signoff/pending`. Hold in both modes,
-shift setup, slew and capacitance are met. DRC, LVS, IR drop, equivalence,
-gate simulation and the record had not finished and are not claimed for
-`r09`; the last complete sign-off is `r07`'s (`runs/signoff.csv`). The ECO
-stage, meant to repair the last setup miss on extracted parasitics, has not
-been run on `r09`. Every project check passes on `r09`: clock skew and
-insertion, utilization, SLVT share, Gray buses at SS, scan flush.
-The RTL is frozen at commit `f8af905` (`rtl/` unchanged since `019df95`).
+**Status: not signed off, no release.** The latest routed database is run
+`r09` (`runs/r09-restitch-pin.rst`), built by the flow of commit `7b66f2a`.
+Its sign-off missed `func` setup at SS by 10.5 ps on 13 `u_fit_accum`
+endpoints (116 ps in all), the one item in `signoff/pending`. The ECO stage
+of `make signoff` repaired that miss on a copy of `r09` with two threshold
+swaps and no new wiring (+7.8 ps on its own extraction, `runs/e01-eco-r09.rst`).
+A clean `make signoff` from this repository, which carries the ECO stage, has
+not yet finished; until it does and `signoff run --release` passes, no
+release is named. Hold in both modes, shift setup, slew and capacitance are
+met on `r09`, and every project check passes on it: clock skew and insertion,
+utilization, SLVT share, Gray buses at SS, scan flush. DRC, LVS, IR drop,
+equivalence and gate simulation have not finished on `r09`; the last complete
+sign-off is `r07`'s (`runs/signoff.csv`). The RTL is frozen at commit
+`f8af905` (`rtl/` unchanged since `019df95`).
 
 ## Targets and measured results
 
