@@ -8,7 +8,7 @@ ECO_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) 
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	RTL_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))"
-ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb flow/config.mk flow/route.mk flow/eco.tcl
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb flow/config.mk flow/route.mk flow/eco.tcl scripts/check_wired.tcl
 
 .PHONY: eco
 

@@ -165,9 +165,12 @@ if { $added == 0 && $resized == 0 && $moved == 0 && $rewired == 0 && $removed ==
   exit 0
 }
 
-global_route -end_incremental
+# Ending the incremental global route drops the detailed wires of every net
+# on a changed cell, swaps included, so it is ended only when detailed routing
+# follows.
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 if { [dict size $changed] > 0 } {
+  global_route -end_incremental
   detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 
   # rerouted nets can break the antenna rule again
@@ -178,6 +181,11 @@ if { [dict size $changed] > 0 } {
   utl::report "ECO: no wire changed, detailed routing skipped"
 }
 check_antennas
+set ::wired_block $block
+source [file join [file dirname [info script]] .. scripts check_wired.tcl]
+if { ![check_wired $block] } {
+  utl::error FLW 901 "ECO: signal nets left without wiring"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

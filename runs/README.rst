@@ -100,7 +100,7 @@ routing). A record of each run is in the file named in the first column.
      - 19,943 with SRAMs
    * - ``r09`` (`r09-restitch-pin.rst`)
      - ``7b66f2a``
-     - GDS, release 1.0; sign-off partial
+     - GDS; sign-off partial
      - -10.5 (sign-off, 13 endpoints)
      - -0.12
      - met in both modes (sign-off)
@@ -117,4 +117,14 @@ routing). A record of each run is in the file named in the first column.
      - 5,152 GCells
      -
      -
+     -
+   * - ``e01`` (`e01-eco-r09.rst`)
+     - ``cc71be4``
+     - ECO stage on ``r09``'s GDS
+     - +7.8 (the stage's extraction)
+     - 0
+     - +6.2 at FF (the stage's extraction)
+     -
+     - no wire changed
+     - 90,079 (2 swapped to SLVT)
      -
