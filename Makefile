@@ -66,10 +66,13 @@ picture:
 # when an earlier one fails; the target fails if any did.
 SIGNOFF_CHECKS = check-clock-tree check-gray check-vt check-utilization scan-flush fourstate lanesim
 SIGNOFF_JOBS ?= 12
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures (the
+# record check compares against it); commit the file after such a run.
+SIGNOFF_ARGS ?=
 signoff: eco
 	@failed=""; \
 	mkdir -p $(BUILD)/logs; \
-	signoff run signoff/rupert_trg.toml -D flow=$(SIGNED_BUILD) -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/logs/signoff.log; \
+	signoff run signoff/rupert_trg.toml -D flow=$(SIGNED_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log; \
 	tail -n 1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -129,5 +129,30 @@ with its report and stream.
      -
      - 0
 
+Seven nets left open
+--------------------
+
+Sign-off on that database failed LVS and parasitics on exactly the seven
+nets of the two swapped cells::
+
+    FAIL  lvs          5 of 7 items passed, 605 s
+            fail opens: 7 of 90776 nets open: clknet_leaf_4_u_template_compare.read_clk (...), net5724 (_136152_/A on M1 at 78.111 80.595 um does not reach _136140_/A), net5727 (...) and 2 more
+    FAIL  parasitics   0 of 3 items passed, 694 s
+            fail SS: 7 of 90774 loaded nets have no or partial parasitics (unrouted or open?): _005698_, _005762_, net5724, net5727, net8211 and 2 more
+
+The swaps themselves keep the wires. A test on ``r09`` (``replace_cell
+place5725 BUFx10_ASAP7_75t_SL`` between ``global_route -start_incremental`` and
+``-end_incremental``) shows the wires of ``net5724`` and ``net5727`` intact
+after the swap (553 and 434 wire shapes) and gone after
+``-end_incremental``, which drops the detailed wires of every net on a
+changed cell. The stage's own extraction after the ECO therefore read those
+nets without wires, and its +7.8 ps is not a figure of a complete layout.
+
+``flow/eco.tcl`` now ends the incremental global route only when detailed
+routing follows, and ``scripts/check_wired.tcl`` stops the stage if any
+signal net with two or more pins has no wiring. That check was run on the
+broken database (``WIRED FAIL: 7 of 90774 signal nets have no wiring``,
+the same seven nets) and on ``r09`` (``WIRED PASS``).
+
 The stage times ``func`` only. Hold in ``shift`` and sign-off's own figures
-on this database are in the sign-off run below.
+come from the sign-off of the database that the corrected stage writes.
