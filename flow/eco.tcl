@@ -7,6 +7,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_thread_count $::env(NUM_CORES)
 source $::env(PLATFORM_DIR)/fastroute.tcl
+set ::wired_block [ord::get_db_block]
+source [file join [file dirname [info script]] .. scripts check_wired.tcl]
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
@@ -51,8 +53,11 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
+utl::report "ECO after repair_design: [llength [unwired_nets $block]] signal nets without wiring"
 repair_timing -setup -setup_margin 5
+utl::report "ECO after setup repair: [llength [unwired_nets $block]] signal nets without wiring"
 repair_timing -hold -hold_margin 5
+utl::report "ECO after hold repair: [llength [unwired_nets $block]] signal nets without wiring"
 
 # Only new and resized cells may move: every other cell is locked while the
 # detailed placer makes room, then given back its own status.
@@ -148,6 +153,12 @@ dict for {name info} $before {
     }
   }
 }
+# With the incremental global route open, the repair drops the detailed
+# wires of every net on a cell it swaps (r11: the seven nets of the two
+# threshold swaps), so every net that has lost its wiring is routed again.
+foreach net [unwired_nets $block] {
+  dict set changed [$net getName] $net
+}
 dict for {name net} $changed {
   set wire [$net getWire]
   if { $wire != "NULL" } {
@@ -181,8 +192,6 @@ if { [dict size $changed] > 0 } {
   utl::report "ECO: no wire changed, detailed routing skipped"
 }
 check_antennas
-set ::wired_block $block
-source [file join [file dirname [info script]] .. scripts check_wired.tcl]
 if { ![check_wired $block] } {
   utl::error FLW 901 "ECO: signal nets left without wiring"
 }

@@ -2,16 +2,33 @@
 #   CHECK_ODB=... openroad -threads 1 -no_init -exit scripts/check_wired.tcl
 # flow/eco.tcl sources it on its own database, with ::wired_block set.
 
-proc check_wired { block } {
-  set open {}
-  set count 0
+# signal nets with two or more pins
+proc wired_candidates { block } {
+  set nets {}
   foreach net [$block getNets] {
     if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } { continue }
     if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } { continue }
-    incr count
+    lappend nets $net
+  }
+  return $nets
+}
+
+# those of them without detailed wiring
+proc unwired_nets { block } {
+  set open {}
+  foreach net [wired_candidates $block] {
     if { [$net getWire] == "NULL" } {
-      lappend open [$net getName]
+      lappend open $net
     }
+  }
+  return $open
+}
+
+proc check_wired { block } {
+  set count [llength [wired_candidates $block]]
+  set open {}
+  foreach net [unwired_nets $block] {
+    lappend open [$net getName]
   }
   if { [llength $open] > 0 } {
     puts "WIRED FAIL: [llength $open] of $count signal nets have no wiring: [lrange $open 0 9]"
