@@ -21,6 +21,12 @@ eco: final
 	  rm -f $(ECO_BUILD)/stamps/eco $(ECO_RESULTS)/6_*; \
 	  cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/ && \
 	  $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  if [ -f $(ECO_RESULTS)/6_0_eco_needs_route ]; then \
+	    echo "eco: the repair needs routing, running the stage again with the incremental route open"; \
+	    rm -f $(ECO_RESULTS)/6_0_eco_needs_route $(ECO_RESULTS)/6_0_*.odb && \
+	    cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/ && \
+	    env ECO_ROUTE=1 $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_route run; \
+	  fi && \
 	  if [ -f $(ECO_RESULTS)/6_0_eco_unchanged ]; then \
 	    echo "eco: nothing to repair, the flow's final database stands"; \
 	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(ECO_RESULTS)/; \

@@ -44,8 +44,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [inst_nets $inst]]
 }
 
+# The repair runs first with the global route closed: a threshold swap then
+# keeps its wires. With the incremental global route open, the setup repair
+# dropped the wires of every net on the two cells it swapped (r11, seven
+# nets). A repair that needs routing sends the stage round again with
+# ECO_ROUTE=1, which opens the incremental route before the repair.
+set route_mode [expr { [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1" }]
 remove_fillers
-global_route -start_incremental
+if { $route_mode } {
+  global_route -start_incremental
+}
 
 # scan_mode is held at 0 by case analysis, which hides its net from
 # repair_design; sign-off still judges that net's slew, so the case is lifted
@@ -153,9 +161,7 @@ dict for {name info} $before {
     }
   }
 }
-# With the incremental global route open, the repair drops the detailed
-# wires of every net on a cell it swaps (r11: the seven nets of the two
-# threshold swaps), so every net that has lost its wiring is routed again.
+# A net that has lost its wiring in the repair is routed again too.
 foreach net [unwired_nets $block] {
   dict set changed [$net getName] $net
 }
@@ -180,6 +186,13 @@ if { $added == 0 && $resized == 0 && $moved == 0 && $rewired == 0 && $removed ==
 # on a changed cell, swaps included, so it is ended only when detailed routing
 # follows.
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+if { [dict size $changed] > 0 && !$route_mode } {
+  set marker [open $::env(RESULTS_DIR)/6_0_eco_needs_route w]
+  puts $marker "[dict size $changed] nets need routing"
+  close $marker
+  utl::report "ECO: [dict size $changed] nets need routing; the stage runs again with ECO_ROUTE=1"
+  exit 0
+}
 if { [dict size $changed] > 0 } {
   global_route -end_incremental
   detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
