@@ -44,12 +44,22 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [inst_nets $inst]]
 }
 
-# The repair runs first with the global route closed: a threshold swap then
-# keeps its wires. With the incremental global route open, the setup repair
-# dropped the wires of every net on the two cells it swapped (r11, seven
-# nets). A repair that needs routing sends the stage round again with
-# ECO_ROUTE=1, which opens the incremental route before the repair.
+# The repair runs first with the global route closed and only swaps cells:
+# a threshold swap then keeps its wires. With the incremental global route
+# open, the setup repair dropped the wires of every net on the two cells it
+# swapped (r11, seven nets); with it closed, the resizer's buffering moves
+# need a global route and crash. So without the route only cells are swapped,
+# and a slew, capacitance or hold repair, or any change that needs routing,
+# sends the stage round again with ECO_ROUTE=1, which opens the incremental
+# route before the full repair.
 set route_mode [expr { [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1" }]
+proc needs_route { why } {
+  set marker [open $::env(RESULTS_DIR)/6_0_eco_needs_route w]
+  puts $marker $why
+  close $marker
+  utl::report "ECO: $why; the stage runs again with ECO_ROUTE=1"
+  exit 0
+}
 remove_fillers
 if { $route_mode } {
   global_route -start_incremental
@@ -59,12 +69,31 @@ if { $route_mode } {
 # repair_design; sign-off still judges that net's slew, so the case is lifted
 # for the design repair only.
 unset_case_analysis [get_ports scan_mode]
-repair_design
+if { $route_mode } {
+  repair_design
+} else {
+  set design_violations [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  if { $design_violations > 0 } {
+    needs_route "$design_violations slew or capacitance violations need buffers"
+  }
+}
 set_case_analysis 0 [get_ports scan_mode]
 utl::report "ECO after repair_design: [llength [unwired_nets $block]] signal nets without wiring"
-repair_timing -setup -setup_margin 5
+if { $route_mode } {
+  repair_timing -setup -setup_margin 5
+} else {
+  repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+}
 utl::report "ECO after setup repair: [llength [unwired_nets $block]] signal nets without wiring"
-repair_timing -hold -hold_margin 5
+if { $route_mode } {
+  repair_timing -hold -hold_margin 5
+} else {
+  foreach corner {slow fast} {
+    if { [sta::worst_slack -corner $corner -min] < 5 } {
+      needs_route "hold at the $corner corner is within the 5 ps margin and needs buffers"
+    }
+  }
+}
 utl::report "ECO after hold repair: [llength [unwired_nets $block]] signal nets without wiring"
 
 # Only new and resized cells may move: every other cell is locked while the
@@ -187,11 +216,7 @@ if { $added == 0 && $resized == 0 && $moved == 0 && $rewired == 0 && $removed ==
 # follows.
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 if { [dict size $changed] > 0 && !$route_mode } {
-  set marker [open $::env(RESULTS_DIR)/6_0_eco_needs_route w]
-  puts $marker "[dict size $changed] nets need routing"
-  close $marker
-  utl::report "ECO: [dict size $changed] nets need routing; the stage runs again with ECO_ROUTE=1"
-  exit 0
+  needs_route "[dict size $changed] nets need routing"
 }
 if { [dict size $changed] > 0 } {
   global_route -end_incremental
