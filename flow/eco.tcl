@@ -13,6 +13,17 @@ source [file join [file dirname [info script]] .. scripts check_wired.tcl]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 
+# ECO_ROUTE=1: the full repair with the incremental global route open (see
+# below). Without it the resizer estimates the nets it changes from
+# placement, so that it never opens the global route itself: its own
+# incremental route crashed on a threshold swap in r11. The extracted
+# parasitics read next replace the estimates on every routed net.
+set route_mode [expr { [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1" }]
+if { !$route_mode } {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
 # parasitics of the routed wires; one set of RC rules serves both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -52,7 +63,6 @@ foreach inst [$block getInsts] {
 # and a slew, capacitance or hold repair, or any change that needs routing,
 # sends the stage round again with ECO_ROUTE=1, which opens the incremental
 # route before the full repair.
-set route_mode [expr { [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1" }]
 proc needs_route { why } {
   set marker [open $::env(RESULTS_DIR)/6_0_eco_needs_route w]
   puts $marker $why
