@@ -8,7 +8,7 @@ ECO_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) 
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	RTL_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))"
-ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb flow/config.mk flow/route.mk flow/eco.tcl scripts/check_wired.tcl
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb flow/config.mk flow/route.mk flow/eco.tcl flow/eco_apply.tcl scripts/check_wired.tcl
 
 .PHONY: eco
 
@@ -21,11 +21,8 @@ eco: final
 	  rm -f $(ECO_BUILD)/stamps/eco $(ECO_RESULTS)/6_*; \
 	  cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/ && \
 	  $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
-	  if [ -f $(ECO_RESULTS)/6_0_eco_needs_route ]; then \
-	    echo "eco: the repair needs routing, running the stage again with the incremental route open"; \
-	    rm -f $(ECO_RESULTS)/6_0_eco_needs_route $(ECO_RESULTS)/6_0_*.odb && \
-	    cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/ && \
-	    env ECO_ROUTE=1 $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_route run; \
+	  if [ -f $(ECO_RESULTS)/6_0_eco_swaps.tcl ]; then \
+	    $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply run; \
 	  fi && \
 	  if [ -f $(ECO_RESULTS)/6_0_eco_unchanged ]; then \
 	    echo "eco: nothing to repair, the flow's final database stands"; \

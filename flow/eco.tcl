@@ -13,17 +13,6 @@ source [file join [file dirname [info script]] .. scripts check_wired.tcl]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 
-# ECO_ROUTE=1: the full repair with the incremental global route open (see
-# below). Without it the resizer estimates the nets it changes from
-# placement, so that it never opens the global route itself: its own
-# incremental route crashed on a threshold swap in r11. The extracted
-# parasitics read next replace the estimates on every routed net.
-set route_mode [expr { [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1" }]
-if { !$route_mode } {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-}
-
 # parasitics of the routed wires; one set of RC rules serves both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -55,55 +44,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [inst_nets $inst]]
 }
 
-# The repair runs first with the global route closed and only swaps cells:
-# a threshold swap then keeps its wires. With the incremental global route
-# open, the setup repair dropped the wires of every net on the two cells it
-# swapped (r11, seven nets); with it closed, the resizer's buffering moves
-# need a global route and crash. So without the route only cells are swapped,
-# and a slew, capacitance or hold repair, or any change that needs routing,
-# sends the stage round again with ECO_ROUTE=1, which opens the incremental
-# route before the full repair.
-proc needs_route { why } {
-  set marker [open $::env(RESULTS_DIR)/6_0_eco_needs_route w]
-  puts $marker $why
-  close $marker
-  utl::report "ECO: $why; the stage runs again with ECO_ROUTE=1"
-  exit 0
-}
 remove_fillers
-if { $route_mode } {
-  global_route -start_incremental
-}
+global_route -start_incremental
 
 # scan_mode is held at 0 by case analysis, which hides its net from
 # repair_design; sign-off still judges that net's slew, so the case is lifted
 # for the design repair only.
 unset_case_analysis [get_ports scan_mode]
-if { $route_mode } {
-  repair_design
-} else {
-  set design_violations [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
-  if { $design_violations > 0 } {
-    needs_route "$design_violations slew or capacitance violations need buffers"
-  }
-}
+repair_design
 set_case_analysis 0 [get_ports scan_mode]
 utl::report "ECO after repair_design: [llength [unwired_nets $block]] signal nets without wiring"
-if { $route_mode } {
-  repair_timing -setup -setup_margin 5
-} else {
-  repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-}
+repair_timing -setup -setup_margin 5
 utl::report "ECO after setup repair: [llength [unwired_nets $block]] signal nets without wiring"
-if { $route_mode } {
-  repair_timing -hold -hold_margin 5
-} else {
-  foreach corner {slow fast} {
-    if { [sta::worst_slack -corner $corner -min] < 5 } {
-      needs_route "hold at the $corner corner is within the 5 ps margin and needs buffers"
-    }
-  }
-}
+repair_timing -hold -hold_margin 5
 utl::report "ECO after hold repair: [llength [unwired_nets $block]] signal nets without wiring"
 
 # Only new and resized cells may move: every other cell is locked while the
@@ -200,7 +153,29 @@ dict for {name info} $before {
     }
   }
 }
-# A net that has lost its wiring in the repair is routed again too.
+# Only swaps in place: the incremental global route has dropped the wires of
+# every net on a swapped cell (r11: the seven nets of its two threshold
+# swaps), so the swaps are written out and applied by flow/eco_apply.tcl to
+# the routed database as it was, where they keep every wire.
+if { $swapped > 0 && [dict size $changed] == 0 && $added == 0 && $removed == 0 } {
+  set handle [open $::env(RESULTS_DIR)/6_0_eco_swaps.tcl w]
+  puts $handle "# cells to swap in place, written by flow/eco.tcl"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] } { continue }
+    set old_master [lindex [dict get $before $name] 0]
+    set master [[$inst getMaster] getName]
+    if { $old_master ne $master } {
+      puts $handle [list eco_swap $name $old_master $master]
+    }
+  }
+  close $handle
+  utl::report "ECO: $swapped cells swapped in place, applied to the routed database by flow/eco_apply.tcl"
+  exit 0
+}
+
+# Any other change is routed: the nets of changed cells, and every net that
+# has lost its wiring in the repair.
 foreach net [unwired_nets $block] {
   dict set changed [$net getName] $net
 }
@@ -221,13 +196,7 @@ if { $added == 0 && $resized == 0 && $moved == 0 && $rewired == 0 && $removed ==
   exit 0
 }
 
-# Ending the incremental global route drops the detailed wires of every net
-# on a changed cell, swaps included, so it is ended only when detailed routing
-# follows.
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-if { [dict size $changed] > 0 && !$route_mode } {
-  needs_route "[dict size $changed] nets need routing"
-}
 if { [dict size $changed] > 0 } {
   global_route -end_incremental
   detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
