@@ -13,7 +13,11 @@ source [file join [file dirname [info script]] .. scripts check_wired.tcl]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 
-# parasitics of the routed wires; one set of RC rules serves both corners
+# parasitics of the routed wires; one set of RC rules serves both corners.
+# The extraction drops the wires' patches, so the routed pass below
+# (changes other than swaps in place) writes a database without them: that
+# pass is not yet fit for sign-off. Swaps in place are applied to the
+# untouched database by flow/eco_apply.tcl.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco.spef

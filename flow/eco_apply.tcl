@@ -55,6 +55,12 @@ if { ![check_wired $block] } {
 }
 check_placement -verbose
 
+# The database is written before the extraction, which drops the wires'
+# patches (r11: the stage's first result lost every min-area patch, and
+# sign-off's routing, DRC and LVS checks failed on it).
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # slack on the routed, extracted result
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -67,5 +73,3 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
