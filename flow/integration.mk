@@ -6,6 +6,8 @@ PIN_ORDER_NETLIST ?= $(FLOW_BUILD)/results/1_synth.v
 PIN_ORDER_RST ?= doc/pin_order.rst
 PIN_ORDER_BUILD ?= build/integration
 PIN_ORDER_CPU ?= 13
+# the run that built the database, named in the document
+PIN_ORDER_RUN ?= r11
 PIN_ORDER_TIMEOUT ?= 600
 PIN_ORDER_OPENROAD = timeout $(PIN_ORDER_TIMEOUT) taskset -c $(PIN_ORDER_CPU) openroad -threads 1 -no_splash -no_init -exit
 
@@ -17,6 +19,7 @@ pin-order:
 	@mkdir -p $(PIN_ORDER_BUILD)
 	@set -o pipefail; \
 	if CHECK_ODB=$(PIN_ORDER_ODB) PIN_ORDER_NETLIST=$(PIN_ORDER_NETLIST) PIN_ORDER_RST=$(PIN_ORDER_RST) \
+	    PIN_ORDER_RUN=$(PIN_ORDER_RUN) PIN_ORDER_COMMIT=$$(git rev-parse --short HEAD) \
 	    $(PIN_ORDER_OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(PIN_ORDER_BUILD)/pin_order.log; then \
 	  grep -q "^PIN_ORDER PASS" $(PIN_ORDER_BUILD)/pin_order.log || { echo "PIN_ORDER FAIL: no verdict in $(PIN_ORDER_BUILD)/pin_order.log"; exit 1; }; \
 	else \

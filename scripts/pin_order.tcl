@@ -5,7 +5,7 @@
 set check_name PIN_ORDER
 source [file join [file dirname [info script]] load_routed.tcl]
 
-foreach variable {PIN_ORDER_NETLIST PIN_ORDER_RST} {
+foreach variable {PIN_ORDER_NETLIST PIN_ORDER_RST PIN_ORDER_RUN PIN_ORDER_COMMIT} {
   if { [check_setting $variable ""] eq "" } {
     check_fail "$variable is not set"
   }
@@ -324,7 +324,8 @@ set lines [list \
   "position is the centre of the pin shape in um, counted from the die's" \
   "south-west corner, along y on the west and east edges and along x on the" \
   "north and south edges. Every port of the synthesized netlist has exactly one" \
-  "pin here." \
+  "pin here. They come from run ``$::env(PIN_ORDER_RUN)``, whose database was built at" \
+  "commit ``$::env(PIN_ORDER_COMMIT)``." \
   "" \
   "Outline" \
   "-------" \
