@@ -123,18 +123,14 @@ simulation. In OpenSTA the fillers, decaps and taps become black boxes
 not found, because the SRAM's Liberty has no power pins. The read-back
 accepts black boxes only for masters without a signal pin.
 
-Results on r07
+Results on r11
 --------------
 
-``make handoff HANDOFF_CPU=13-14 HANDOFF_JOBS=2`` on the r07 database
-(``build/flow``) passed twice with the same figures, in 13 min 6 s and, with
-another job sharing core 14, in 15 min 55 s. The steps add up to 23.6 and
-29.2 min, about what one core would take (not run). Each model and SDC session takes 130
-to 310 s. Most of it goes into reading the mode's SDC, where each port budget
-retimes the block to find its mean clock arrival, and the rest into reading
-the SPEF and writing the model. The layout step with the extraction takes
-about 100 s, and each netlist read-back 60 to 160 s, mostly in reading
-Liberty and SPEF.
+``make handoff HANDOFF_CPU=0-7 HANDOFF_JOBS=8`` on the release run's database
+(``build/flow_eco``, run ``r11``, commit ``b05e2d5``) passed all 18 steps in
+2 min 4 s. The longest steps were the models (56 to 65 s each) and the SDC
+sessions (48 and 53 s). An earlier run on ``r07`` at two jobs on a slower
+machine took 13 min 6 s.
 
 .. list-table::
    :header-rows: 1
@@ -143,26 +139,24 @@ Liberty and SPEF.
      - worst setup slack (ps)
      - worst hold slack (ps)
    * - func, SS
-     - -15.35
-     - 10.33
+     - 7.50
+     - 20.06
    * - func, TT
-     - 102.74
-     - 6.74
+     - 102.13
+     - 14.17
    * - func, FF
-     - 151.09
-     - 2.45
+     - 150.14
+     - 6.20
    * - shift, SS
-     - -4230.15
-     - 10.96
+     - 409.45
+     - 17.19
 
-The SS figures equal those of the database sessions. The TT and FF figures
-use port budgets referred to the registers picked at SS, so they can differ
-slightly from a sign-off run at those corners. The shift setup figure is the
-path from ``core_rst_n`` (4 ns input budget on ``core_clk`` in shift) to
-``u_ring_node.u_core_reset_sync.first_q/D``, bounded to 700 ps by the
-crossing ``-from [get_clocks core_clk]`` of the crossings file, which the
-clocked port matches as well. It comes from the constraints, and the views
-reproduce it.
+The func figures at SS and FF equal those of sign-off (+7.5 and +6.2 ps).
+The TT figures use port budgets referred to the registers picked at SS, so
+they can differ slightly from a sign-off run at that corner (sign-off: hold
++12.3 ps at TT). In shift, sign-off reports setup +20.5 ps and hold +20.1 ps
+at SS; the read-back of the flat shift SDC gives other worst paths, and the
+reason for the difference was not examined.
 
 .. list-table::
    :header-rows: 1
@@ -170,19 +164,19 @@ reproduce it.
    * - view
      - size
    * - GDS
-     - 120.3 MB
+     - 117.5 MB
    * - LEF
      - 68 kB
    * - timing models
-     - 274 kB each in func, 119 kB in shift
+     - 274 kB each in func, 116 kB in shift
    * - timing netlist
-     - 11.8 MB
+     - 11.3 MB
    * - netlist with power pins
-     - 22.4 MB
+     - 21.8 MB
    * - SPEF
-     - 142.7 MB each
+     - 139.1 MB each
    * - SDC
-     - 670 kB (func), 668 kB (shift)
+     - 671 kB (func), 652 kB (shift)
 
 ``make handoff-fails`` feeds the read-back a model cut in half, an abstract
 without its power pins, an SPEF without its first net and a func SDC with a
