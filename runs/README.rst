@@ -120,11 +120,31 @@ routing). A record of each run is in the file named in the first column.
      -
    * - ``e01`` (`e01-eco-r09.rst`)
      - ``cc71be4``
-     - ECO stage on ``r09``'s GDS
-     - +7.8 (the stage's extraction)
+     - ECO stage on ``r09``'s GDS; 7 nets left open, so not a valid layout
+     - +7.8 (the stage's extraction, with 7 nets unwired)
      - 0
      - +6.2 at FF (the stage's extraction)
      -
      - no wire changed
      - 90,079 (2 swapped to SLVT)
+     -
+   * - ``r11`` (`r11-release.rst`)
+     - ``2899714`` (flow), ``b05e2d5`` (ECO stage, sign-off)
+     - clean ``make signoff``: GDS, ECO, SIGNOFF PASS
+     - +7.5 (sign-off; -10.5 before the ECO stage)
+     - 0
+     - +6.2 at FF, +20.1 at SS (sign-off, both modes)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 90,079 (2 swapped to SLVT)
+     - 12,348 (routed)
+   * - ``r12`` (`r12-early-compare.rst`)
+     - ``ef1b5f4`` (branch ``early-compare``)
+     - global route, not merged
+     - +0.4 (global route; ``r11`` there: +16.9)
+     -
+     -
+     - 0
+     -
+     -
      -

@@ -156,3 +156,13 @@ the same seven nets) and on ``r09`` (``WIRED PASS``).
 
 The stage times ``func`` only. Hold in ``shift`` and sign-off's own figures
 come from the sign-off of the database that the corrected stage writes.
+
+Later, in r11
+-------------
+
+The stage's own counts in ``r11`` (``runs/r11-release.rst``) show that the
+incremental global route drops those wires already during the setup repair
+(0 unwired nets after ``repair_design``, 7 after the setup repair), and not
+only when it is ended. The stage now applies swaps in place in a second pass
+(``flow/eco_apply.tcl``) to the routed database as the flow left it, and
+writes that database before any extraction.
