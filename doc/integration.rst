@@ -6,8 +6,8 @@ four of them. Each takes the four ADC lanes of its channel on their own
 recovered clocks, aligns them into 16 samples per core cycle, fits the chirp
 segments it finds and compares them with a stored template, and sends a
 trigger word east to the acquisition memory. It is a flat hard block in ASAP7
-with ten ``fakeram_256x64`` SRAMs and about 96,000 standard cells (96,184 in
-run ``r07``). The top level gets the GDS, the netlist, the constraints of
+with ten ``fakeram_256x64`` SRAMs and about 90,000 standard cells (90,079 in
+the release run ``r11``). The top level gets the GDS, the netlist, the constraints of
 both modes (``constraints/func.sdc`` and ``constraints/shift.sdc``) and the
 pin order. These notes give what the block needs from the level above it.
 
@@ -80,23 +80,24 @@ earlier by the block's insertion delay. The figures are from
 
    * - clock
      - insertion at SS, ``r07``
-     - insertion at SS, release run ``r09``
+     - insertion at SS, release run ``r11``
    * - ``core_clk``
      - 340.0 to 389.1 ps over 9,973 sinks (target 350 ps, missed)
-     - 259.2 to 323.1 ps, skew 63.9 ps (``r09``)
+     - 259.2 to 323.1 ps, skew 63.9 ps
    * - ``rx_clk0`` to ``rx_clk3``
      - worst of each domain between 185.9 and 198.9 ps
-     - 193.2 to 196.2 ps worst of each, skew 14.9 to 19.1 ps (``r09``)
+     - 193.2 to 196.2 ps worst of each, skew 14.9 to 19.1 ps
    * - ``ring_clk``
      - 193.8 ps
-     - 192.0 ps, skew 9.9 ps (``r09``)
+     - 192.0 ps, skew 9.9 ps
 
 The ``core_clk`` tree of ``r07`` was built with the stock tree settings.
 Run ``r08`` designed a shorter tree (a BUFx16f at the pin and seven levels)
 but stopped at global route, and the pin script has since moved ``core_clk``
 to the middle of the north SRAM channel nearest the core centre. Both change
 the figure above and the pin position, so the release run's figure and pin
-order must be taken, not those of ``r07``.
+order must be taken, not those of ``r07``. ``r11`` repeats ``r09``'s tree
+exactly (same flow, same figures).
 
 Resets
 ------
@@ -261,23 +262,20 @@ example on a strap fed only at its ends, falls in the top's share.
 .. list-table::
    :header-rows: 1
 
-   * - figure at SS
-     - last recorded sign-off, ``r07``
-     - release run
+   * - figure at SS (release run ``r11``, commit ``b05e2d5``)
+     - value
    * - block power (estimate)
-     - 65.5 mW, about 104 mA at 0.63 V
-     - not measured on ``r09`` in this release; the ``r07`` figure stands
+     - 63.6 mW, about 101 mA at 0.63 V, of which 49.2 mW in the SRAMs
    * - worst static drop in the block (estimate)
-     - 11.2 mV, 1.77%
-     - not measured on ``r09`` in this release; the ``r07`` figure stands
+     - VDD 11.2 mV (1.77%), VSS 10.7 mV (1.70%), both at ``u_template_ram3``
+       in the north-east corner
    * - left to the levels above
-     - 7.7 mV, about 1.2%
-     - not measured on ``r09`` in this release; the ``r07`` figure stands
+     - 7.7 mV (1.23%) on VDD, 8.2 mV (1.30%) on VSS
 
-The ``r07`` figures come from the sign-off command with the workload run's
-activity, and 49.2 mW of the power is in the SRAMs. They are estimates,
-because the SRAM has a typical timing and power view only, and they are to
-be replaced by the release run's figures.
+The figures come from the sign-off command's ``power`` and ``ir`` checks with
+the workload run's activity (100% of 312,475 pins annotated). They are
+estimates, because the SRAM has a typical timing and power view only, taken
+at 3 mW each for the drop.
 
 Scan
 ----
@@ -298,7 +296,7 @@ every synchronous reset inactive while the chains shift. The capture cycle is ti
      - 8, ``scan_in[0:7]`` to ``scan_out[0:7]``, each port through its own
        buffer
    * - length
-     - 1,592 to 1,594 flops (``r07``, ``make scan-flush``)
+     - 1,592 to 1,594 flops (``r11``, ``make scan-flush``)
    * - first and last flop
      - ``core_clk`` in every chain
    * - clock order along a chain
@@ -387,38 +385,43 @@ west.
 What was run
 ------------
 
+Every figure in these notes comes from the release run ``r11``
+(``runs/r11-release.rst``): ``make signoff`` from a clean checkout, whose
+flow stages ran at commit ``2899714`` and whose ECO stage, sign-off and
+hand-off ran at commit ``b05e2d5``.
+
 .. list-table::
    :header-rows: 1
 
    * - step
      - run
      - result
-   * - flow to GDS on the frozen RTL
-     - ``r07``
-     - 0 DRC violations, LVS clean, no signal wire above M7
+   * - flow to GDS on the frozen RTL, ECO stage
+     - ``r11``
+     - 0 router violations; two threshold swaps in place, no new wiring
    * - sign-off in both modes
-     - ``r07``, recorded with the constraints of commit ``af2169b``
-     - SIGNOFF OPEN, 27 checks pass, slack and electrical open
+     - ``r11``
+     - SIGNOFF PASS, 29 checks pass; setup +7.5 ps at SS, hold +6.2 ps at FF
    * - project checks on the routed database
-     - ``r07``
-     - ``core_clk`` insertion 389.1 ps against 350 ps and utilization 58.7%
-       against 56 ± 2% missed, Gray buses and SLVT share pass
-   * - scan flush
-     - ``r07`` netlist
-     - 8 chains of 1,592 to 1,594 flops, lengths and inversion as traced
-   * - designed clock tree
-     - ``r08``
-     - judged at global route only, not routed
+     - ``r11``
+     - clock skew and insertion, Gray buses at SS and FF, SLVT share,
+       utilization, scan flush, four-state reset simulation, lane
+       simulation: all pass
+   * - hand-off views, each read back
+     - ``r11``, ``make handoff``
+     - GDS, LEF, Liberty at SS, TT and FF in ``func`` and at SS in ``shift``,
+       netlists, SPEF per corner, SDC per mode: 18 steps pass
    * - pin order
-     - ``r07`` database, ``make pin-order``
+     - ``r11`` database, ``make pin-order``
      - 422 signal pins and the M9 straps of both nets
+   * - release bars
+     - ``r11``, ``signoff run --release``
+     - SIGNOFF PASS, 30 checks pass, nothing open, the record matches
 
-Open in ``r07`` are the ``core_clk`` setup at SS (-15.3 ps on two SRAM read
-paths, an estimate), 15 pins over the slew limit, hold in ``shift`` on the D
-pins of scan flops that ``scan_en`` bypasses, the ``core_clk`` insertion and
-the utilization. The settings committed since (the ``core_clk`` pin, the
-chains stitched again after the tree and the shift budgets by port group)
-have not yet been run to GDS. Nothing was run with the block in a top-level
-context, so there is no top-level timing, extraction or drop analysis. Every
-figure that involves the SRAMs (setup and hold on their paths, power and
-drop) rests on their typical-only view and is an estimate.
+Not run: nothing was run with the block in a top-level context, so there is
+no top-level timing, extraction or drop analysis. The sign-off DRC deck ran
+on 79 of the die's 391 windows. LVS traced the GDS's metal and vias to the
+cells' pins; the kit has no LVS deck, so no device was extracted.
+Equivalence was proved with ``scan_en`` = 0 only. Every figure that involves
+the SRAMs (setup and hold on their paths, power and drop) rests on their
+typical-only view and is an estimate.

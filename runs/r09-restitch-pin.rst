@@ -1,7 +1,7 @@
 r09: chains stitched by clock arrival, core clock pin over the centre
 =====================================================================
 
-``r09`` is the release build. It runs the whole flow on the frozen RTL with
+``r09`` was built as the release candidate (the release run is ``r11``). It runs the whole flow on the frozen RTL with
 the flow of commit ``7b66f2a`` (8 threads from the tree on; 7 before), with
 these changes against ``r08``:
 

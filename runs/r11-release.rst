@@ -214,3 +214,38 @@ Because the ECO stage was fixed between runs of the same checkout, the
 flow's stages ran at ``2899714`` and the ECO stage and sign-off at
 ``b05e2d5``; no stage input of the flow changed between the two. Run ``r13``
 repeats the whole ``make signoff`` from an empty ``build/`` at one commit.
+
+Release steps
+-------------
+
+From the same checkout and database, in this order (cores 0 to 14 shared
+with run ``r13``, which had started beside them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make handoff HANDOFF_CPU=0-7 HANDOFF_JOBS=8``
+     - 2 min 4 s
+     - 18 steps pass: GDS, LEF, Liberty at SS, TT and FF in ``func`` and at
+       SS in ``shift``, netlists, SPEF per corner, SDC per mode, each read
+       back
+   * - ``make results RESULTS_RUN=r11``
+     - 8 min 32 s
+     - ``RESULTS PASS: doc/results.rst from build/flow_eco/results/6_final.odb
+       (r11) at b05e2d5``; the lane simulation on the final netlist built in
+       342 s, ran 40,000 cycles in 30 s and matched the RTL run in all
+       39,952 cycles
+   * - ``make pin-order``
+     - 1 s
+     - ``PIN_ORDER PASS: 422 signal pins and 2 power layers``
+   * - ``make picture``
+     - 11 s
+     - ``doc/layout.png``, the same picture as ``r09``'s
+   * - ``signoff run signoff/rupert_trg.toml -D flow=build/flow_eco -j 5
+       --release``
+     - 32 min 32 s
+     - ``SIGNOFF PASS rupert_trg: 30 passed; not applicable: frozen,
+       antenna, rebuilt, levels``; ``PASS record 18 of 18 items passed``

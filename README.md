@@ -11,53 +11,60 @@ one hardened ASAP7 block, `rupert_trg`, with ten 256x64 SRAMs.
 
 ![Routed layout, cells coloured by unit](doc/layout.png)
 
-The picture is the routed database of run `r09` (`make picture`). Each gate
-takes the colour of the unit whose registers it connects to; SRAMs are
+The picture is the signed-off database of run `r11` (`make picture`). Each
+gate takes the colour of the unit whose registers it connects to; SRAMs are
 hatched, the clock tree, taps and fill are grey. The global route congestion
 map of `r07` is `doc/congestion.png` (`make congestion-picture`).
 
-**Status: not signed off, no release.** The latest routed database is run
-`r09` (`runs/r09-restitch-pin.rst`), built by the flow of commit `7b66f2a`.
-Its sign-off missed `func` setup at SS by 10.5 ps on 13 `u_fit_accum`
-endpoints (116 ps in all), the one item in `signoff/pending`. The ECO stage
-of `make signoff` repaired that miss on a copy of `r09` with two threshold
-swaps and no new wiring (+7.8 ps on its own extraction, `runs/e01-eco-r09.rst`).
-A clean `make signoff` from this repository, which carries the ECO stage, has
-not yet finished; until it does and `signoff run --release` passes, no
-release is named. Hold in both modes, shift setup, slew and capacitance are
-met on `r09`, and every project check passes on it: clock skew and insertion,
-utilization, SLVT share, Gray buses at SS, scan flush. DRC, LVS, IR drop,
-equivalence and gate simulation have not finished on `r09`; the last complete
-sign-off is `r07`'s (`runs/signoff.csv`). The RTL is frozen at commit
-`f8af905` (`rtl/` unchanged since `019df95`).
+**Status: release 1.0, signed off.** The release run is `r11`
+(`runs/r11-release.rst`): `make signoff` from a clean checkout with an empty
+`build/`, whose flow stages ran at commit `2899714` and whose ECO stage,
+sign-off and release steps ran at commit `b05e2d5`, the release 1.0 build
+(the ECO stage was fixed between runs of the same checkout; no input of the
+flow's stages changed). It ended with `SIGNOFF PASS rupert_trg: 29 passed`
+and `make signoff: the sign-off command and every project check passed`.
+On the same database, `signoff run signoff/rupert_trg.toml --release`
+printed `SIGNOFF PASS rupert_trg: 30 passed` with nothing open and the record
+matching `runs/signoff.csv`. The ECO stage closed the last setup class, -10.5
+ps on 13 `u_fit_accum` endpoints, with two threshold swaps in place and no
+new wiring, to +7.5 ps. `signoff/pending` is empty. The RTL is frozen at
+commit `f8af905` (`rtl/` unchanged since `019df95`).
 
 ## Targets and measured results
 
-Figures come from the run or check named in the last column; runs are
-recorded in `runs/`. Figures that involve the SRAMs rest on their
-typical-only timing view and are estimates.
+Figures come from the sign-off and project checks of the release run `r11`
+unless the last column names another run; runs are recorded in `runs/`.
+Figures that involve the SRAMs rest on their typical-only timing and power
+view and are estimates.
 
-| target | specification | measured | source |
+| target | specification | measured (r11) | source |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV | setup -10.5 ps at SS on 13 endpoints (miss, listed); hold met at every corner (r09) | sign-off `slack` |
-| lane clocks, ring clock | 562.5 MHz, 100 MHz | met at every corner (r09) | sign-off `slack` |
-| scan shift | 100 MHz on every clock pin | setup and hold met at every corner (r09) | sign-off `slack` |
-| slew, capacitance | Liberty and SDC limits | met (r09) | sign-off `electrical` |
+| core clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV | setup +7.5 ps at SS, +102.1 ps at TT, +150.1 ps at FF; hold +20.1 ps at SS, +6.2 ps at FF | sign-off `slack` |
+| lane clocks, ring clock | 562.5 MHz, 100 MHz | met at every corner | sign-off `slack` |
+| scan shift | 100 MHz on every clock pin | setup +20.5 ps, hold +20.1 ps at SS; hold +6.2 ps at FF | sign-off `slack` |
+| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 295.2 ps of 320 ps | sign-off `electrical` |
 | sustained throughput | 16 samples per core cycle | 16.000 | bench `workload`, sign-off `bench` |
 | trigger latency | at most 43 core cycles | 30 (worst, zero and four words of skew) | bench `workload` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, `runs/m01-mutants.rst` |
 | coverage | 90% of lines and branches | 99.2% of lines, 96.8% of branches, no exclusions | sign-off `coverage`, `runs/c01-coverage.rst` |
-| skew, every domain | 80 ps at SS | 63.9 ps (`core_clk`), 9.9 to 19.1 ps (others) (r09) | `make check-clock-tree` |
-| insertion delay, every domain | 350 ps at SS | 323.1 ps (`core_clk`), 192.0 to 196.2 ps (others) (r09) | `make check-clock-tree` |
-| Gray pointer buses | spread 150 ps, delay 700 ps | spread 49.7 ps, delay 156.8 ps at SS (r09) | `make check-gray`, `doc/results.rst` |
-| static IR drop | 3% per rail at SS, 3 mW per SRAM | 1.77% (11.2 mV), 65.5 mW in all (r07; not yet measured on r09) | sign-off `ir` |
-| utilization | 56% | 57.3% routed (r09) | `make check-utilization` |
-| aspect, outline | about 1.4; die at most 35,735 um² | core 217.728 x 156.600 um (1.390), die 35,732 um² | `make check-floorplan` |
-| SLVT share | at most 28% of cells | 9.7% of 90,079 cells (r09) | `make check-vt` |
-| scan | 8 chains, balanced to 5% | 8 chains of 1,592 to 1,594 flops, flushed (r09 netlist) | `make scan-flush` |
-| lane simulation | 40,000 cycles, wander, four words of skew, a dropout | 34,968 blocks checked, no false trigger, on RTL and on the r07 netlist | `make results`, `doc/results.rst` |
-| crossing slots K | 2 to 3, nearest to 50,000 placed cells | K = 2: 72,398 cells at synthesis (K = 3: 82,966); 90,079 cells routed (r09) | r01, r02, r09 |
-| signals, DRC, LVS | M1 to M7, no class of error beyond a stock block's | 0 detailed-route violations (r09); sign-off DRC and LVS clean on r07, not finished on r09 | sign-off `drc`, `lvs`, `routing` |
+| skew, every domain | 80 ps at SS | 63.9 ps (`core_clk`) | `make check-clock-tree` |
+| insertion delay, every domain | 350 ps at SS | 323.1 ps (`core_clk`) | `make check-clock-tree` |
+| Gray pointer buses | spread 150 ps, delay 700 ps | spread 49.7 ps, delay 156.8 ps at SS; 25.9 ps, 80.5 ps at FF | `make check-gray`, `doc/results.rst` |
+| static IR drop | 3% per rail at SS, 3 mW per SRAM | VDD 1.77% (11.2 mV), VSS 1.70% (10.7 mV); 63.6 mW in all, 49.2 mW in the SRAMs (estimates) | sign-off `ir`, `power` |
+| utilization | 56% | 57.3% | `make check-utilization` |
+| aspect, outline | about 1.4; die at most 35,735 um² | core 217.728 x 156.600 um (1.390), die 35,732 um² | sign-off `size`, `make check-floorplan` |
+| SLVT share | at most 28% of cells | 9.7% of 90,079 cells | `make check-vt` |
+| scan | 8 chains, balanced to 5% | 8 chains of 1,592 to 1,594 flops, flushed | `make scan-flush` |
+| lane simulation | 40,000 cycles, wander, four words of skew, a dropout | 34,968 blocks checked, 1 loss, no false trigger, on RTL and on the final netlist | `make results`, `doc/results.rst` |
+| crossing slots K | 2 to 3, nearest to 50,000 placed cells | K = 2: 72,398 cells at synthesis (K = 3: 82,966); 84,533 after scan swap, 90,079 placed | r01, r02, sign-off `size` |
+| signals, DRC, LVS | M1 to M7, no class of error beyond a stock block's | 0 router violations, 0 opens or shorts, 0 judged DRC markers (79 of 391 windows), GDS matches the database; wiring on M2 to M7 | sign-off `drc`, `lvs`, `routing` |
+| equivalence, gate simulation | final netlist equals the synthesised one | 50 of 50 outputs, 12,768 registers proved (scan_en = 0); gate simulation 24 of 24 | sign-off `equiv`, `gatesim` |
+
+What is open: the ECO stage's routed pass (a repair that adds or moves cells)
+has never finished and writes a database without the wires' patches, so only
+swaps in place are fit for sign-off (`runs/r11-release.rst`). The SRAM
+figures are estimates. Nothing was run with the block in a top-level
+context.
 
 ## Building and testing
 
@@ -76,15 +83,20 @@ reset simulation, the flow through placement with its floorplan and scan
 check, and `signoff run --early` on the placed database.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the ECO
-stage on the routed database (`flow/eco.tcl`: repair on extracted
-parasitics, incremental routing, and nothing at all when there is nothing to
-repair), runs the sign-off command on the ECO stage's database and then the
-project's own checks: clock skew and insertion per domain, Gray bus spread
-and delay at SS and FF, SLVT share, utilization, the scan flush, the
-four-state reset simulation and the lane simulation. It fails unless the
-command prints SIGNOFF PASS and every check passes. It takes about four and a
-half hours on 8 threads and runs outside CI. Every flow stage reruns only
-when the content of its own inputs changed (`flow/flow.mk`).
+stage on the routed database, runs the sign-off command on the ECO stage's
+database and then the project's own checks: clock skew and insertion per
+domain, Gray bus spread and delay at SS and FF, SLVT share, utilization, the
+scan flush, the four-state reset simulation and the lane simulation. It
+fails unless the command prints SIGNOFF PASS and every check passes. The ECO
+stage repairs on extracted parasitics in two passes: `flow/eco.tcl` chooses
+the repair with the incremental global route open, and when the repair only
+swaps cells in place, `flow/eco_apply.tcl` applies the swaps to the routed
+database as the flow left it, so that every wire stands; with nothing to
+repair, the flow's database stands. Set `NUM_CORES` and `FLOW_CPUS` to pin
+the thread count (`r11`: `NUM_CORES=10 FLOW_CPUS=0-9`, about 1 hour 45
+minutes in all, `runs/r11-release.rst`); it runs outside CI.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Every flow stage reruns
+only when the content of its own inputs changed (`flow/flow.mk`).
 
 On the signed-off database, `make handoff` writes the integration views
 (GDS, LEF abstract, Liberty models, netlists, SPEF and flat SDC per mode)
