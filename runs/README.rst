@@ -148,3 +148,13 @@ routing). A record of each run is in the file named in the first column.
      -
      -
      -
+   * - ``r13`` (`r11-release.rst`)
+     - ``4824ed1``
+     - clean ``make signoff`` at one commit: GDS, ECO, SIGNOFF PASS, record matches ``r11``
+     - +7.5 (ECO stage's extraction)
+     - 0
+     - met in both modes (sign-off)
+     - 0
+     - 0
+     - 90,079 (2 swapped to SLVT)
+     - 12,348 (routed)

@@ -249,3 +249,20 @@ with run ``r13``, which had started beside them):
      - 32 min 32 s
      - ``SIGNOFF PASS rupert_trg: 30 passed; not applicable: frozen,
        antenna, rebuilt, levels``; ``PASS record 18 of 18 items passed``
+
+r13: the same make signoff at one commit
+----------------------------------------
+
+Because ``r11``'s flow stages and its ECO stage ran at different commits,
+``make signoff NUM_CORES=10 FLOW_CPUS=0-9`` (without ``--record``, so that the
+record check compares with ``r11``'s figures) ran again in a fresh clone with
+an empty ``build/`` at commit ``4824ed1``, beside the release steps above and
+a CI run. It took 108 min 38 s in all, from 20:53 to 22:42: synthesis to
+placement 12 min, tree 4, global route 9, detailed route 50 (26,131
+violations after the first pass, as in ``r11``, then 0), fill, report and
+stream 5, ECO stage 9 (the same two swaps, ``ECO after swaps, extracted:
+slow setup WNS 7.5 TNS 0.0``), sign-off 15, project checks 6::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rupert_trg: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    make signoff: the sign-off command and every project check passed

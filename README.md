@@ -27,7 +27,10 @@ On the same database, `signoff run signoff/rupert_trg.toml --release`
 printed `SIGNOFF PASS rupert_trg: 30 passed` with nothing open and the record
 matching `runs/signoff.csv`. The ECO stage closed the last setup class, -10.5
 ps on 13 `u_fit_accum` endpoints, with two threshold swaps in place and no
-new wiring, to +7.5 ps. `signoff/pending` is empty. The RTL is frozen at
+new wiring, to +7.5 ps. Run `r13` repeated the whole `make signoff` from an
+empty `build/` at one commit (`4824ed1`, 108 minutes at 10 threads): SIGNOFF
+PASS with the record matching `r11`'s figures, and every project check
+passed. `signoff/pending` is empty. The RTL is frozen at
 commit `f8af905` (`rtl/` unchanged since `019df95`).
 
 ## Targets and measured results
@@ -93,8 +96,8 @@ the repair with the incremental global route open, and when the repair only
 swaps cells in place, `flow/eco_apply.tcl` applies the swaps to the routed
 database as the flow left it, so that every wire stands; with nothing to
 repair, the flow's database stands. Set `NUM_CORES` and `FLOW_CPUS` to pin
-the thread count (`r11`: `NUM_CORES=10 FLOW_CPUS=0-9`, about 1 hour 45
-minutes in all, `runs/r11-release.rst`); it runs outside CI.
+the thread count (`r13`: `NUM_CORES=10 FLOW_CPUS=0-9`, 108 minutes in
+all, `runs/r11-release.rst`); it runs outside CI.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Every flow stage reruns
 only when the content of its own inputs changed (`flow/flow.mk`).
 
