@@ -305,6 +305,51 @@ Trigger word
 crossing's ``t16[31:0]``, the time of the trigger in 1/16 sample of the
 block time base. ``TRIG_COUNT`` counts triggers (16 bits, saturating).
 
+Trigger holdoff
+---------------
+
+Release 1.1 adds a holdoff for the acquisition memory, which after a
+trigger fills its post-trigger record and cannot take another trigger until
+then. The holdoff time ``H`` is 21 bits, ``HOLDOFF_HI[4:0]`` above
+``HOLDOFF_LO``, in whole core cycles: 0 to 2,097,151 cycles (1.864 ms at
+1.125 GHz). It resets to 0.
+
+Terms: the compare *fires* when it finds a match (the ``trigger_fire`` of
+the compare, unchanged from release 1.0); a fire is *issued* unless a
+holdoff is running, and then it is *held off*.
+
+- An issued trigger starts a holdoff of the value ``H`` that the registers
+  hold in the cycle of the fire. A fire ``d`` core cycles after an issued
+  one is held off when ``1 <= d <= H`` and issued when ``d > H``. With
+  ``H = 0`` every fire is issued and the block behaves exactly as
+  release 1.0.
+- An issued trigger is what release 1.0 called a trigger: ``trig_valid``
+  for one cycle, ``trig_word``, ``TRIG_COUNT``, the freeze of the trend and
+  log memories, and bit 2 of its segment's log word.
+- A held-off fire is seen nowhere: no ``trig_valid``, ``trig_word`` keeps
+  the last issued word, ``TRIG_COUNT`` stays, the memories do not freeze,
+  and its log word has bit 2 clear. Only ``HOLDOFF_COUNT`` (16 bits,
+  saturating) counts it. The compare is unchanged: it fires and clears its
+  prefix vector as in release 1.0 whether the fire is issued or held off.
+- ``STATUS`` bit 10 reads 1 while a holdoff is running.
+- A held-off fire starts no holdoff and does not extend the running one.
+- A write to ``HOLDOFF_LO`` or ``HOLDOFF_HI`` takes effect in the register
+  at once, but a running holdoff keeps the length it started with; the new
+  value applies from the next issued trigger. A write of 0 therefore does
+  not end a running holdoff. Each half acts alone, so a trigger issued
+  between the two writes of a new value takes the mixed value.
+- A core reset ends a running holdoff and clears ``HOLDOFF_LO``,
+  ``HOLDOFF_HI`` and ``HOLDOFF_COUNT``; the first fire after it is issued.
+- A ring reset does not touch the core, so a running holdoff runs on and
+  the registers keep their values.
+- A fire in the cycle in which a write of 0 to ``CTRL.freeze`` releases the
+  memories: an issued fire wins as in release 1.0 (the memories stay
+  frozen and the counts are not restarted); a held-off fire is not seen,
+  so the release takes place.
+- Latency: the issue gate is one AND of the compare's fire register with a
+  registered ``holding`` flag, ahead of the same port registers as in
+  release 1.0, so an issued trigger keeps release 1.0's latency.
+
 Trend and segment log
 ---------------------
 
@@ -330,7 +375,7 @@ of log SRAM ``g mod 2``:
    * - 3
      - ``start_valid``
    * - 2
-     - this segment fired the trigger
+     - this segment fired an issued trigger (release 1.1: not set for a held-off fire)
    * - 1
      - this segment was learned
    * - 0

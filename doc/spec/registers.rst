@@ -27,7 +27,7 @@ writes to them are ignored. A read-only register ignores writes.
      - ``STATUS``
      - R
      - 0
-     - bit 0 aligned, bit 1 frozen, bit 2 learning, bit 3 armed, bits 7:4 lane usable, bit 8 trend wrapped, bit 9 log wrapped
+     - bit 0 aligned, bit 1 frozen, bit 2 learning, bit 3 armed, bits 7:4 lane usable, bit 8 trend wrapped, bit 9 log wrapped, bit 10 holdoff running (release 1.1)
    * - 0x03
      - ``THR_HIGH``
      - RW
@@ -98,6 +98,21 @@ writes to them are ignored. A read-only register ignores writes.
      - R
      - 0
      - synchronized buffer occupancy, 4 bits per lane, lane 0 in bits 3:0
+   * - 0x11
+     - ``HOLDOFF_LO``
+     - RW
+     - 0
+     - trigger holdoff time in core cycles, bits 15:0 (release 1.1)
+   * - 0x12
+     - ``HOLDOFF_HI``
+     - RW
+     - 0
+     - trigger holdoff time, bits 20:16 in bits 4:0; bits 15:5 read 0 and ignore writes (release 1.1)
+   * - 0x13
+     - ``HOLDOFF_COUNT``
+     - R
+     - 0
+     - triggers held off since reset, saturating (release 1.1)
    * - 0x20
      - ``MEM_SELECT``
      - RW
