@@ -1,0 +1,158 @@
+include = "signoff/rupert_trg.limits.toml"
+name = "rupert_trg"
+design = "design.json"
+
+# about 90,000 instances: every tool gets four times its usual time-out
+patience = 4
+
+# Release 1.1 is judged from the release 1.1 source tree (make eco-source
+# builds it in build/eco/source), so that design.json, the bench and the
+# fault patch are those of 1.1. The folders below count from there: the
+# holdoff ECO's database, and release 1.0's as the start of [frozen].
+[vars]
+flow = "../../flow_eco11"
+start = "../../flow_eco"
+
+[files]
+synth = "$flow/results/1_synth.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_final.gds"
+
+# Only the holdoff ECO may differ from release 1.0's signed-off layout.
+# Removed cells: the logic that the patch leaves without a load, and the fill
+# cells under new cells.
+[frozen]
+start = "$start/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = []
+reason = "the holdoff ECO removes the logic that no longer drives a load and the fill where new cells are placed"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# scan ports: the tester's budget in both modes, 300 ps of a core cycle in func
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# Shift at 100 MHz: the project's own budgets, one group at a time, each named
+# by what drives or strobes it while the chains shift. Every group has 4 ns of
+# the 10 ns cycle for its latest change.
+
+# lane pins: the ADC interface of the ASIC, whose flops shift on the same
+# tester clock that reaches rx_clkn (or which is held still), so a lane bit
+# changes no earlier than the lane interface's functional minimum of 150 ps
+[[timing.port]]
+name = "lane*"
+modes = ["shift"]
+input_ns = [0.150, 4.0]
+
+# scan_in, the core reset and the timebase sync: driven by the tester itself,
+# which may change them right at its clock edge
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "timebase_sync"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+# scan_out and the trigger word: strobed by the tester
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "trig_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# the register ring: its neighbours' flops shift on the same tester clock as
+# ring_clk, so their data may change right at the clock edge
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# the four-state reset simulation must see a register that lost its reset
+[[fault]]
+patch = "tests/faults/trigger_valid_unreset.patch"
+command = "bash scripts/fourstate.sh"
+says = "FOURSTATE FAIL"
+
+# scan chains, their ports and the lockup latches come from the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches eight chains after placement; scan_en selects SI and is low in functional use"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock to another; transparent while their clock is low"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_align.g_lane_rx[*].u_lane_rx.write_gray_q"]
+reason = "lane write pointer in Gray code, one bit changes per rx_clk word; two flops on core_clk, bus held to 600 ps by the SDC"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_align.g_lane_rx[*].u_lane_rx.u_write_reset.second_q"]
+reason = "the lane's write reset, a level that follows the lock pin and lasts at least one rx_clk cycle; two flops on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_request", "u_core_regs.core_acknowledge", "u_core_reset_sync.second_q"]
+reason = "four-phase request and acknowledge between ring_clk and core_clk, and the core reset level seen by the ring node; two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_align.g_lane_rx[*].u_lane_rx.g_entry[*].entry_q"]
+reason = "elastic buffer entries, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_address", "u_ring_node.ring_wdata", "u_ring_node.ring_write"]
+reason = "held by the ring node from the request until the acknowledge; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.core_rdata"]
+reason = "held by the core from the acknowledge until the request falls; the ring node takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each clock domain"
