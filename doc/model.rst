@@ -32,6 +32,16 @@ visible in the results, and the model keeps them exactly:
 * Everything that ``A(b)`` decides (has a line, the closed segment record)
   uses the line register before any install at the same ``A``.
 
+The trigger port, the holdoff and the trend and log writes run in an output
+stage that the model keeps six blocks behind ``A``. Its cycle *t* (the fire
+time) sees the fire of hop block *t* and the crossings of block *t* + 6,
+which is where the trend writer stands when the fire comes out. A ring write
+during the stream is given with a block number *w* (``Model.write_at``): it
+acts before ``A(w)`` on the datapath registers and in fire time *w* on
+``CTRL.freeze`` and the holdoff registers. A write in the cycle of a fire
+acts after it, so an issued fire takes the holdoff that the registers held
+before the write, and wins over a release in that cycle.
+
 Running the model and the cases
 -------------------------------
 
@@ -61,7 +71,12 @@ a known line, one interpolation, a chirp slope), the pipeline offsets (a
 line first used by the residuals of block B+64, a solve in flight across a
 hop that is dropped, a first solve with too few crossings), the discard of
 a lineless tail, the compare on the overlap cases of the design review
-against the hardware form of the trigger, and every committed case.
+against the hardware form of the trigger, the holdoff and the freeze in the
+output stage (a fire at *H* - 1, *H* and *H* + 1 after an issued one, held-off
+fires that start nothing, writes during a holdoff and the mixed value of the
+two halves, the saturating count, and a release one cycle before, in and
+after the cycle of an issued and of a held-off fire), and every committed
+case, with the holdoff case's scenarios.
 
 Signal synthesis
 ----------------
@@ -93,6 +108,12 @@ regenerated.
        which are already in the trend writer when ``trig_valid`` rises. The
        segment that fired is written to the log with bit 2 set. Triggers
        still fire and count while frozen.
+   * - holdoff
+     - The fire distance *d* is the difference of hop blocks, since blocks
+       reach ``A`` one per core cycle. A fire with 1 <= *d* <= *H* after the
+       last issued one is held off: it counts in ``HOLDOFF_COUNT`` only, and
+       its log word has bit 2 clear. ``STATUS`` bit 10 is set in the fire
+       times for which that test holds.
    * - ``CTRL`` writes
      - Both bits act only on a change of state. Writing ``learn = 1`` while
        learning does not restart learning, and writing ``freeze = 0`` when

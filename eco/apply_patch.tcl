@@ -43,8 +43,13 @@ proc touch { net } {
   }
 }
 
+# The patch names things as Verilog does; the database escapes brackets.
+proc db_name { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_net { name } {
-  set net [$::block findNet $name]
+  set net [$::block findNet [db_name $name]]
   if { $net == "NULL" } {
     utl::error ECO 1 "no net $name"
   }
@@ -53,6 +58,7 @@ proc find_net { name } {
 
 # new nets
 foreach name [dict get $patch add_nets] {
+  set name [db_name $name]
   if { [$block findNet $name] != "NULL" } {
     utl::error ECO 2 "net $name exists already"
   }
@@ -67,7 +73,7 @@ set tie_count 0
 lassign $::env(TIELO_CELL_AND_PORT) tie_low_master tie_low_pin
 lassign $::env(TIEHI_CELL_AND_PORT) tie_high_master tie_high_pin
 foreach cell [dict get $patch add_cells] {
-  set name [dict get $cell name]
+  set name [db_name [dict get $cell name]]
   set master [$db findMaster [dict get $cell master]]
   if { $master == "NULL" } {
     utl::error ECO 3 "no master [dict get $cell master]"
@@ -137,7 +143,7 @@ set resized_cells {}
 set swapped 0
 if { [dict exists $patch resize] } {
   foreach change [dict get $patch resize] {
-    set inst [$block findInst [dict get $change inst]]
+    set inst [$block findInst [db_name [dict get $change inst]]]
     if { $inst == "NULL" || [[$inst getMaster] getName] ne [dict get $change old_master] } {
       utl::error ECO 16 "no cell [dict get $change inst] of [dict get $change old_master]"
     }
@@ -161,14 +167,14 @@ if { [dict exists $patch resize] } {
 # endpoints connected again
 set reconnected 0
 foreach change [dict get $patch reconnect] {
-  set inst [$block findInst [dict get $change inst]]
+  set inst [$block findInst [db_name [dict get $change inst]]]
   if { $inst == "NULL" } {
     utl::error ECO 6 "no cell [dict get $change inst]"
   }
   set iterm [$inst findITerm [dict get $change pin]]
   set old_net [$iterm getNet]
   set old_name [expr { $old_net == "NULL" ? "" : [$old_net getName] }]
-  if { $old_name ne [dict get $change old_net] } {
+  if { $old_name ne [db_name [dict get $change old_net]] } {
     utl::error ECO 7 "[dict get $change inst]/[dict get $change pin] is not on [dict get $change old_net]"
   }
   set net [find_net [dict get $change net]]
@@ -185,7 +191,7 @@ foreach change [dict get $patch reconnect] {
 set removed 0
 set dead [dict create]
 foreach name [dict get $patch remove_cells] {
-  dict set dead $name 1
+  dict set dead [db_name $name] 1
 }
 foreach name [dict keys $dead] {
   set inst [$block findInst $name]
@@ -307,14 +313,24 @@ proc successor { flop } {
   return "NULL"
 }
 
+# the leaf buffer of a flop whose clock comes from the core_clk port through
+# tree buffers alone; a leaf behind a clock gate lends nothing
 proc leaf_buffer { flop } {
   set net [[$flop findITerm CLK] getNet]
-  if { $net == "NULL" } { return "NULL" }
-  foreach iterm [$net getITerms] {
-    if { [$iterm getIoType] == "OUTPUT" } {
-      set master [[$iterm getInst] getMaster]
-      if { [string match BUF* [$master getName]] } { return [$iterm getInst] }
+  set leaf "NULL"
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [expr { [$bterm getName] eq "core_clk" ? $leaf : "NULL" }]
     }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "OUTPUT" } { set driver [$iterm getInst] }
+    }
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return "NULL"
+    }
+    if { $leaf == "NULL" } { set leaf $driver }
+    set net [[$driver findITerm A] getNet]
   }
   return "NULL"
 }
@@ -427,7 +443,53 @@ foreach filler $fillers {
   $inst setPlacementStatus $status
   incr fill_kept
 }
-filler_placement -prefix ECO_FILL_ $fill_masters
+# The gaps that a removed filler leaves beside new cells are filled again,
+# widest master first. filler_placement would fill over the kept fillers.
+set fill_widths {}
+foreach master $fill_masters {
+  lappend fill_widths [list [[$db findMaster $master] getWidth] $master]
+}
+set fill_widths [lsort -integer -decreasing -index 0 $fill_widths]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill_added 0
+foreach filler $fillers {
+  lassign $filler name master x y orient status
+  if { $name ni $fill_removed } { continue }
+  set x2 [expr { $x + [[$db findMaster $master] getWidth] }]
+  set y2 [expr { $y + [[$db findMaster $master] getHeight] }]
+  # free intervals of the filler's span
+  set free [list [list $x $x2]]
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if { !($y < $by2 && $y2 > $by1) } { continue }
+    set next {}
+    foreach interval $free {
+      lassign $interval fx1 fx2
+      if { $bx2 <= $fx1 || $bx1 >= $fx2 } {
+        lappend next $interval
+        continue
+      }
+      if { $bx1 > $fx1 } { lappend next [list $fx1 $bx1] }
+      if { $bx2 < $fx2 } { lappend next [list $bx2 $fx2] }
+    }
+    set free $next
+  }
+  foreach interval $free {
+    lassign $interval fx1 fx2
+    while { $fx2 - $fx1 >= $site_width } {
+      foreach entry $fill_widths {
+        lassign $entry width fill_master
+        if { $width <= $fx2 - $fx1 } { break }
+      }
+      set inst [odb::dbInst_create $block [$db findMaster $fill_master] "ECO_FILL_$fill_added"]
+      $inst setOrient $orient
+      $inst setLocation $fx1 $y
+      $inst setPlacementStatus $status
+      incr fill_added
+      set fx1 [expr { $fx1 + $width }]
+    }
+  }
+}
 global_connect
 check_placement -verbose
 
@@ -470,5 +532,5 @@ puts $handle [join [lsort $routed] \n]
 close $handle
 
 utl::report "ECO patch: [llength $new_cells] cells added ($tie_count ties), $removed removed, $swapped swapped in place, [llength $resized_cells] resized, $reconnected pins connected again, $spliced flops spliced into chains"
-utl::report "ECO patch: [llength $fill_removed] fill cells removed under new cells, $fill_kept kept, $nets_removed nets removed, [llength $routed] nets to route"
+utl::report "ECO patch: [llength $fill_removed] fill cells removed under new cells, $fill_kept kept, $fill_added added in the gaps, $nets_removed nets removed, [llength $routed] nets to route"
 write_db $output.odb

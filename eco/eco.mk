@@ -44,7 +44,7 @@ eco-synth: eco-source
 	$(MAKE) --no-print-directory -C $(ECO11_SOURCE) synth NUM_CORES=$(NUM_CORES) FLOW_CPUS=$(FLOW_CPUS)
 
 # The patch: the release 1.0 database's netlist against the new synthesis.
-ECO11_PATCH_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO11_SYNTH)/1_2_yosys.v eco/patch_netlist.py eco/write_netlist.tcl
+ECO11_PATCH_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO11_SYNTH)/1_2_yosys.v eco/patch_netlist.py eco/write_netlist.tcl eco/Makefile
 eco-patch: eco eco-synth
 	@mkdir -p $(ECO11_BUILD)/patch $(ECO11_STAMPS)
 	@signature=$$(cat $(ECO11_PATCH_INPUTS) | sha256sum | cut -d' ' -f1); \
@@ -52,11 +52,11 @@ eco-patch: eco eco-synth
 	  echo "eco-patch: inputs unchanged, keeping $(ECO11_BUILD)/patch/patch.json"; \
 	else \
 	  rm -f $(ECO11_STAMPS)/patch && \
-	  ECO_NETLIST_ODB=$(ECO_RESULTS)/6_final.odb ECO_NETLIST_OUT=$(ECO11_BUILD)/patch/release-1.0.v \
-	    taskset -c $(FLOW_CPUS) openroad -threads 1 -no_splash -no_init -exit eco/write_netlist.tcl && \
-	  taskset -c $(FLOW_CPUS) python3 eco/patch_netlist.py \
-	    --old $(ECO11_BUILD)/patch/release-1.0.v --new $(ECO11_SYNTH)/1_2_yosys.v \
-	    --out $(ECO11_BUILD)/patch/patch.json 2>&1 | tee $(ECO11_BUILD)/patch/patch.log && \
+	  $(MAKE) --no-print-directory -C eco netlist ECO_CPU=$(FLOW_CPUS) \
+	    ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb NETLIST=$(CURDIR)/$(ECO11_BUILD)/patch/release-1.0.v && \
+	  $(MAKE) --no-print-directory -C eco patch ECO_CPU=$(FLOW_CPUS) \
+	    OLD=$(CURDIR)/$(ECO11_BUILD)/patch/release-1.0.v NEW=$(CURDIR)/$(ECO11_SYNTH)/1_2_yosys.v \
+	    PATCH=$(CURDIR)/$(ECO11_BUILD)/patch/patch.json && \
 	  echo "$$signature" > $(ECO11_STAMPS)/patch; \
 	fi
 

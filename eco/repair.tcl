@@ -80,12 +80,15 @@ repair_timing -setup -setup_margin $margin
 repair_timing -hold -hold_margin $margin
 slack_report "after repair, global-route parasitics on changed nets"
 
-# the changes as a patch
+# the changes as a patch, named as Verilog does
+proc verilog_name { name } {
+  return [string map {\\[ [ \\] ]} $name]
+}
 set fill_masters $::env(FILL_CELLS)
 set add_nets {}
 foreach net [$block getNets] {
   if { ![dict exists $nets_before [$net getName]] } {
-    lappend add_nets [json::write string [$net getName]]
+    lappend add_nets [json::write string [verilog_name [$net getName]]]
   }
 }
 set add_cells {}
@@ -97,24 +100,24 @@ foreach inst [$block getInsts] {
   if { ![dict exists $before $name] } {
     set pins {}
     foreach {pin net} [pin_nets $inst] {
-      lappend pins $pin [json::write string $net]
+      lappend pins $pin [json::write string [verilog_name $net]]
     }
     lassign [$inst getLocation] x y
-    lappend add_cells [json::write object name [json::write string $name] master [json::write string $master] \
+    lappend add_cells [json::write object name [json::write string [verilog_name $name]] master [json::write string [verilog_name $master]] \
       location [json::write array $x $y] pins [json::write object {*}$pins]]
     continue
   }
   lassign [dict get $before $name] old_master old_pins
   if { $master ne $old_master } {
-    lappend resize [json::write object inst [json::write string $name] \
-      old_master [json::write string $old_master] master [json::write string $master]]
+    lappend resize [json::write object inst [json::write string [verilog_name $name]] \
+      old_master [json::write string [verilog_name $old_master]] master [json::write string [verilog_name $master]]]
   }
   set now [pin_nets $inst]
   foreach {pin net} $now {
     set old_net [expr { [dict exists $old_pins $pin] ? [dict get $old_pins $pin] : "" }]
     if { $old_net ne $net } {
-      lappend reconnect [json::write object inst [json::write string $name] pin [json::write string $pin] \
-        old_net [json::write string $old_net] net [json::write string $net]]
+      lappend reconnect [json::write object inst [json::write string [verilog_name $name]] pin [json::write string [verilog_name $pin]] \
+        old_net [json::write string [verilog_name $old_net]] net [json::write string [verilog_name $net]]]
     }
   }
 }
@@ -122,7 +125,7 @@ set remove_cells {}
 dict for {name info} $before {
   if { [lindex $info 0] in $fill_masters } { continue }
   if { [$block findInst $name] == "NULL" } {
-    lappend remove_cells [json::write string $name]
+    lappend remove_cells [json::write string [verilog_name $name]]
   }
 }
 set handle [open $output.json w]

@@ -22,13 +22,16 @@ foreach name [split [string trim [read $handle]] \n] {
 close $handle
 utl::report "ECO route: [dict size $to_route] nets to route"
 
-# Shape ids are the decoder's junction ids: a point that ends a segment, a
-# via or a patch. dbWire::getShape gives the same boxes as the layout.
+# Segments and vias come from dbWire::getShape at the decoder's junction id,
+# as the layout has them. A patch (RECT) has no shape: its box counts from
+# the last point, on the path's layer.
 proc wire_shapes { wire } {
   set shapes {}
   set decoder [odb::new_dbWireDecoder]
   $decoder begin $wire
   set in_path 0
+  set x 0
+  set y 0
   while { 1 } {
     set opcode [$decoder next]
     if { $opcode == $::odb::dbWireDecoder_END_DECODE } { break }
@@ -42,35 +45,50 @@ proc wire_shapes { wire } {
       $::odb::dbWireDecoder_POINT - \
       $::odb::dbWireDecoder_POINT_EXT {
         if { $in_path } {
-          lappend shapes [$decoder getJunctionId]
+          lappend shapes [list shape [$decoder getJunctionId]]
         }
+        lassign [$decoder getPoint] x y
         set in_path 1
       } \
       $::odb::dbWireDecoder_VIA - \
-      $::odb::dbWireDecoder_TECH_VIA - \
+      $::odb::dbWireDecoder_TECH_VIA {
+        lappend shapes [list shape [$decoder getJunctionId]]
+      } \
       $::odb::dbWireDecoder_RECT {
-        lappend shapes [$decoder getJunctionId]
+        # getRect has no binding that returns values; the four operands
+        # follow the RECT opcode in the wire's data
+        set id [$decoder getJunctionId]
+        lassign [lmap offset {0 1 2 3} { $wire getData [expr { $id + $offset }] }] dx1 dy1 dx2 dy2
+        lappend shapes [list rect [$decoder getLayer] [expr { $x + $dx1 }] [expr { $y + $dy1 }] [expr { $x + $dx2 }] [expr { $y + $dy2 }]]
       }
   }
   odb::delete_dbWireDecoder $decoder
   return $shapes
 }
 
+# Pin access runs while every net is regular: on special nets it crashes
+# writing the access points back (DRT updateDbAccessPoints), and the global
+# router needs them to reach the pins that the detailed router will use.
+pin_access
+
 # held nets: special, with their shapes as special wires
 set held {}
 set held_shapes 0
-set shape [odb::new_dbShape]
 foreach net [$block getNets] {
   if { [$net isSpecial] || [dict exists $to_route [$net getName]] } { continue }
   set wire [$net getWire]
   if { $wire == "NULL" } { continue }
   set swire [odb::dbSWire_create $net ROUTED]
-  foreach id [wire_shapes $wire] {
-    $wire getShape $id $shape
+  foreach item [wire_shapes $wire] {
+    if { [lindex $item 0] eq "rect" } {
+      lassign $item kind layer x1 y1 x2 y2
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      incr held_shapes
+      continue
+    }
+    set shape [$wire getShape [lindex $item 1]]
     if { [$shape isVia] } {
-      set point [$shape getViaXY]
-      set x [lindex $point 0]
-      set y [lindex $point 1]
+      lassign [$shape getViaXY] x y
       if { [$shape getTechVia] != "NULL" } {
         odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
       } else {
@@ -86,22 +104,25 @@ foreach net [$block getNets] {
 }
 utl::report "ECO route: [llength $held] nets held, $held_shapes shapes"
 
-# a fingerprint of every held wire, to show after routing that none changed
+# every opcode and operand of each held wire, to show after routing that
+# none changed
 proc wire_fingerprint { net } {
   set wire [$net getWire]
-  set box [$wire getBBox]
-  return [list [$wire length] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set words {}
+  for { set index 0 } { $index < [$wire length] } { incr index } {
+    lappend words [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $words
 }
 set fingerprints [dict create]
 foreach net $held {
   dict set fingerprints [$net getName] [wire_fingerprint $net]
 }
 
-# route
+# route, with the flow's own settings
 source $::env(FASTROUTE_TCL)
-global_route -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
-  -via_in_pin_bottom_layer M2 -via_in_pin_top_layer M3 -droute_end_iter 64 -verbose 1
+global_route -congestion_iterations 30 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1
 
 # held nets back to regular, as they were
 foreach net $held {
