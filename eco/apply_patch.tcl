@@ -511,8 +511,11 @@ if { $moved } {
   utl::error ECO 15 "$moved cells of the start moved"
 }
 
-set handle [open $output.fill_removed w]
-puts $handle [join $fill_removed \n]
+# every start cell that is gone: fill under new cells and dead logic
+set handle [open $output.removed w]
+foreach name [concat $fill_removed [dict keys $dead]] {
+  puts $handle [string map {\\[ [ \\] ]} $name]
+}
 close $handle
 
 # nets to route: every touched net that still exists and has two pins or more

@@ -17,7 +17,7 @@ ECO11_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	RTL_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))"
 
-.PHONY: eco-source eco-synth eco-patch eco11 eco-diff
+.PHONY: eco-source eco-synth eco-patch eco11 eco11-repair eco-diff eco-frozen
 
 # The release 1.1 tree: the checkout's files with the release patch applied.
 # Its build folder lies beside it, so a new copy keeps the synthesis.
@@ -60,24 +60,72 @@ eco-patch: eco eco-synth
 	  echo "$$signature" > $(ECO11_STAMPS)/patch; \
 	fi
 
-# $(1) stage, $(2) script, $(3) input stem, $(4) output stem, $(5) inputs
+# $(1) stage, $(2) script, $(3) input stem, $(4) output stem, $(5) inputs,
+# $(6) patch; a stage runs again only when its inputs' contents change
 define eco11_stage
 	@signature=$$(cat $(5) $(2) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(ECO11_RESULTS)/$(4).odb ] && [ "$$signature" = "$$(cat $(ECO11_STAMPS)/$(1) 2>/dev/null)" ]; then \
-	  echo "$(1): inputs unchanged, keeping $(ECO11_RESULTS)/$(4).odb"; \
+	if [ -f $(ECO11_RESULTS)/$(4).done ] && [ "$$signature" = "$$(cat $(ECO11_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(ECO11_RESULTS)/$(4).*"; \
 	else \
 	  rm -f $(ECO11_STAMPS)/$(1) $(ECO11_RESULTS)/$(4).* && \
-	  env ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_PATCH=$(CURDIR)/$(ECO11_BUILD)/patch/patch.json \
+	  env ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_PATCH=$(6) ECO_REPAIR_MARGIN=$(ECO11_REPAIR_MARGIN) ECO_ROUTE_HALO=$(ECO11_ROUTE_HALO) \
 	    $(ECO11_ORFS) RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(4) run && \
 	  cp $(ECO11_RESULTS)/$(3).sdc $(ECO11_RESULTS)/$(4).sdc && \
+	  touch $(ECO11_RESULTS)/$(4).done && \
 	  echo "$$signature" > $(ECO11_STAMPS)/$(1); \
 	fi
 endef
 
-# the release 1.1 database: patch, route, then report and stream
+# Setup and hold must hold this much at SS and FF on the stage's extraction
+# before the database is taken; the repair works to it.
+ECO11_REPAIR_MARGIN ?= 2
+
+# held wires within this many um of a routed net are shown to the router
+ECO11_ROUTE_HALO ?= 10
+
+# The release 1.1 database: the patch and its routing, then the timing and one
+# repair round if it needs one, then the flow's final report and stream.
+ECO11_R := $(ECO11_RESULTS)
 eco11: eco-patch
 	@mkdir -p $(ECO11_RESULTS) $(ECO11_STAMPS)
-	@cp $(ECO_RESULTS)/6_final.odb $(ECO11_RESULTS)/6_0_start.odb
+	@cmp -s $(ECO_RESULTS)/6_final.odb $(ECO11_RESULTS)/6_0_start.odb || cp $(ECO_RESULTS)/6_final.odb $(ECO11_RESULTS)/6_0_start.odb
 	@cp $(ECO_RESULTS)/6_final.sdc $(ECO11_RESULTS)/6_0_start.sdc
-	$(call eco11_stage,apply,eco/apply_patch.tcl,6_0_start,6_1_patched,$(ECO11_RESULTS)/6_0_start.odb $(ECO11_BUILD)/patch/patch.json)
-	$(call eco11_stage,route,eco/route_nets.tcl,6_1_patched,6_2_routed,$(ECO11_RESULTS)/6_1_patched.odb $(ECO11_RESULTS)/6_1_patched.nets)
+	$(call eco11_stage,apply,eco/apply_patch.tcl,6_0_start,6_1_patched,$(ECO11_R)/6_0_start.odb $(ECO11_BUILD)/patch/patch.json,$(CURDIR)/$(ECO11_BUILD)/patch/patch.json)
+	$(call eco11_stage,route,eco/route_nets.tcl,6_1_patched,6_2_routed,$(ECO11_R)/6_1_patched.odb $(ECO11_R)/6_1_patched.nets,)
+	$(call eco11_stage,timing,eco/repair.tcl,6_2_routed,6_3_timing,$(ECO11_R)/6_2_routed.odb,)
+	@if [ -f $(ECO11_R)/6_3_timing.met ]; then \
+	  cp $(ECO11_R)/6_2_routed.odb $(ECO11_R)/6_1_fill.odb && cp $(ECO11_R)/6_2_routed.sdc $(ECO11_R)/6_1_fill.sdc; \
+	else \
+	  $(MAKE) --no-print-directory eco11-repair && \
+	  cp $(ECO11_R)/6_5_repaired.odb $(ECO11_R)/6_1_fill.odb && cp $(ECO11_R)/6_5_repaired.sdc $(ECO11_R)/6_1_fill.sdc; \
+	fi
+	@signature=$$(cat $(ECO11_R)/6_1_fill.odb | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO11_R)/6_final.gds ] && [ "$$signature" = "$$(cat $(ECO11_STAMPS)/final 2>/dev/null)" ]; then \
+	  echo "final: inputs unchanged, keeping $(ECO11_R)/6_final.gds"; \
+	else \
+	  rm -f $(ECO11_STAMPS)/final $(ECO11_R)/6_final.* && \
+	  $(ECO11_ORFS) do-6_report do-gds && \
+	  echo "$$signature" > $(ECO11_STAMPS)/final; \
+	fi
+	@cp $(ECO11_R)/6_final.odb $(ECO11_R)/6_final.gds $(ECO11_R)/6_final.v $(ECO11_BUILD)/results/
+	@cp $(ECO11_SOURCE_BUILD)/flow/results/1_synth.v $(ECO11_BUILD)/results/1_synth.v
+
+# one repair round: the repair's patch made on the routed database, routed,
+# and its timing, which must then be met
+eco11-repair:
+	$(call eco11_stage,repair-apply,eco/apply_patch.tcl,6_2_routed,6_4_repair_patched,$(ECO11_R)/6_2_routed.odb $(ECO11_R)/6_3_timing.json,$(CURDIR)/$(ECO11_R)/6_3_timing.json)
+	$(call eco11_stage,repair-route,eco/route_nets.tcl,6_4_repair_patched,6_5_repaired,$(ECO11_R)/6_4_repair_patched.odb $(ECO11_R)/6_4_repair_patched.nets,)
+	$(call eco11_stage,repair-timing,eco/repair.tcl,6_5_repaired,6_6_timing,$(ECO11_R)/6_5_repaired.odb,)
+	@test -f $(ECO11_R)/6_6_timing.met || { echo "eco11: timing not met after the repair round (see $(ECO11_R)/6_6_timing.json)"; exit 1; }
+
+# The start cells that the ECO removed, for the [frozen] check's except list.
+# Run after a good eco11 and commit the file.
+eco-frozen:
+	@{ echo "# Start cells that the holdoff ECO removes: fill under new cells and logic"; \
+	  echo "# left without a load. Generated by make eco-frozen from the ECO stage's"; \
+	  echo "# lists; do not edit."; \
+	  echo "[frozen]"; \
+	  echo "except = ["; \
+	  cat $(wildcard $(ECO11_R)/*.removed) | sort -u | sed 's/.*/  "&",/'; \
+	  echo "]"; } > signoff/rupert_trg_eco.frozen.toml
+	@echo "eco-frozen: $$(grep -c '^  "' signoff/rupert_trg_eco.frozen.toml) cells in signoff/rupert_trg_eco.frozen.toml"

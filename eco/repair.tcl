@@ -44,7 +44,7 @@ set met 1
 foreach figure $figures {
   if { $figure < $margin } { set met 0 }
 }
-if { $met && ![llength [sta::check_slew_violators]] } {
+if { $met && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 } {
   set handle [open $output.met w]
   puts $handle $figures
   close $handle

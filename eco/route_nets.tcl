@@ -71,13 +71,59 @@ proc wire_shapes { wire } {
 # router needs them to reach the pins that the detailed router will use.
 pin_access
 
-# held nets: special, with their shapes as special wires
+# Held nets: special, those near a net to route with their shapes as special
+# wires. The others are hidden as special nets without shapes, so the detailed
+# router's passes over the die find nothing to do there. Near means within
+# ECO_ROUTE_HALO um of a routed net's pins, on a grid of that pitch.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pitch [expr { int($::env(ECO_ROUTE_HALO) * $dbu) }]
+proc net_box { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+set near [dict create]
+dict for {name dummy} $to_route {
+  lassign [net_box [$block findNet $name]] x1 y1 x2 y2
+  for { set i [expr { $x1 / $pitch - 1 }] } { $i <= $x2 / $pitch + 1 } { incr i } {
+    for { set j [expr { $y1 / $pitch - 1 }] } { $j <= $y2 / $pitch + 1 } { incr j } {
+      dict set near "$i,$j" 1
+    }
+  }
+}
+proc is_near { net } {
+  lassign [net_box $net] x1 y1 x2 y2
+  for { set i [expr { $x1 / $::pitch }] } { $i <= $x2 / $::pitch } { incr i } {
+    for { set j [expr { $y1 / $::pitch }] } { $j <= $y2 / $::pitch } { incr j } {
+      if { [dict exists $::near "$i,$j"] } { return 1 }
+    }
+  }
+  return 0
+}
+
 set held {}
+set hidden 0
 set held_shapes 0
 foreach net [$block getNets] {
   if { [$net isSpecial] || [dict exists $to_route [$net getName]] } { continue }
   set wire [$net getWire]
   if { $wire == "NULL" } { continue }
+  lappend held $net
+  if { ![is_near $net] } {
+    $net setSpecial
+    incr hidden
+    continue
+  }
   set swire [odb::dbSWire_create $net ROUTED]
   foreach item [wire_shapes $wire] {
     if { [lindex $item 0] eq "rect" } {
@@ -100,9 +146,8 @@ foreach net [$block getNets] {
     incr held_shapes
   }
   $net setSpecial
-  lappend held $net
 }
-utl::report "ECO route: [llength $held] nets held, $held_shapes shapes"
+utl::report "ECO route: [llength $held] nets held, [expr { [llength $held] - $hidden }] of them near a routed net as $held_shapes shapes"
 
 # every opcode and operand of each held wire, to show after routing that
 # none changed

@@ -62,7 +62,8 @@ release 1.0 logic: ``fit_solve.sv:383`` and ``:620``, ``freq_recip.sv:128``,
 ``template_compare.sv:96``, ``:99`` and ``:101``, the address of log SRAM 1,
 ``lane_align.sv:205``, ``ring_node.sv:223``, ``core_regs.sv:183``
 (``mem_write`` inverted) and ``crossing_detect.sv:46``. They are a weakness
-of the 1.0 bench under another draw, and no test was added for them.
+of the 1.0 bench under another draw. The section "Seed-2 draw answered"
+below gives the tests added for them.
 
 Boundaries
 ----------
@@ -147,3 +148,208 @@ only by the unit bench of ``trigger_out``; the top-level bench holds a 1 ms
 holdoff for about 11,000 core cycles but does not see it end. The release in the
 cycle of a fire is reached only with the locked ring clock (93.75 MHz); with
 the free-running clock a ring write can't be placed to one core cycle.
+
+Seed-2 draw answered
+--------------------
+
+The review draw failed its bar, so we gave each of its eleven survivors a
+better test or a reason. The RTL is still that of ``2bf8814``. The draw was
+run again at ``bc91651`` (bench of ``73263ba``) as
+
+    taskset -c 11-14 signoff run signoff/rupert_trg.toml --only mutants --seed 2 -j 4
+
+(with ``--out`` to a folder of its own under ``build/signoff``, as for the runs
+below) and gave
+
+    FAIL  mutants      1 of 2 items passed, 974 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+Six of the survivors needed an input that no run gave. A stuck address bit
+of log SRAM 1 shows only when two words one bit apart are both written, and
+the ``registers`` run used words 0, 5a and ff. A response that may start
+while a header is arriving needs the core's answer to land in that cycle,
+and the three reads among passing packets never met it. The three
+``template_compare`` survivors lie in the frequency window and in the slope
+window of sweep slot 1, bank 1. No case had a trigger that the frequency
+window alone refused, or a segment that matched entry 0 in slope and
+duration only, and no trigger of ``sequence`` hung on a bank 1 entry stepped
+in slot 1. A lane clock that stops with lock high
+is caught by the stall watchdog, but while aligned the failed read finds it
+first, so only an unaligned stream shows the watchdog. The seventh, a slot 0
+interval of 513 to 546, needs a first crossing in its block about two
+samples after the last crossing of the block before, where no crossing was
+dropped. A steady tone that fast overflows both slots in every block, so no
+case had one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - answer
+     - caught by
+   * - ``sram_256x64.sv:11``, address bit 7 of log SRAM 1 stuck at 1
+     - ``registers`` writes and reads word 0 and the eight words one
+       address bit from it in all ten SRAMs
+     - ``registers``: ``SRAM 9 word 00000000 reads 00090080a108cfb1``
+   * - ``ring_node.sv:223``, ``~forward_valid`` stuck at 1 (control)
+     - six more reads among packets for other nodes, with the traffic
+       started one to five ring cycles late
+     - ``registers``: ``forwarded packet has 2 words, expected 1``
+   * - ``template_compare.sv:96``, slope high bound of sweep slot 1, bank 1
+       inverted
+     - the ``windows`` case, played after ``sequence`` in the same run:
+       tones A to E of 160 blocks against a five-entry template with the
+       default tolerances, so two sweeps always run and the tap ``live[1]``
+       is stepped in either slot
+     - ``sequence,windows``: ``windows: 2 triggers, the case expects 6``
+   * - ``template_compare.sv:101``, frequency test of entry 0 stuck at 1
+     - ``windows``: B to E match entry 0 in slope and duration only, and
+       their log words carry bit 0 clear
+     - ``sequence,windows``: ``log segment 2 reads 222200000000a039,
+       expected 222200000000a038``
+   * - ``template_compare.sv:99``, low frequency bound of entry P - 2
+       stuck at 1 (control)
+     - ``windows``: A B C D' E with D' 300 codes above entry 3 must not fire
+     - ``sequence,windows``: ``windows: 7 triggers, the case expects 6``
+   * - ``lane_align.sv:205``, stall count of lane 2 never counting (control)
+     - ``lanes`` drops lane 0, stops the clock of lane 2 with its lock high,
+       and reads ``STATUS``, where lane 2 must no longer be usable
+     - ``lanes``: ``STATUS 01e8 with lane 0 dropped and lane 2 stopped with
+       lock high``
+   * - ``freq_recip.sv:128``, ``interval[14]`` inverted in the compare with
+       546 of slot 0
+     - ``limits`` part 7: crossings at samples 15 and 1 of two blocks, an
+       interval of 532 in slot 0
+     - ``limits``: ``trend crossing 9997 (bank 1 word 195) reads
+       0000030190b0efff, expected 0000030190b0f660``
+   * - ``fit_solve.sv:620``, ``pick[1] || pick[2]`` inverted in the adjacent
+       digit for a positive X
+     - equivalent, see below
+     - none
+   * - ``fit_solve.sv:383``, constant 26 read as 24 in ``spill_mask``
+     - equivalent, see below
+     - none
+   * - ``core_regs.sv:183``, ``mem_write`` inverted (control)
+     - a miss, see below
+     - none
+   * - ``crossing_detect.sv:46``, ``fire_disarmed_1[10]`` stuck at 0 in a
+       pair term of the count (control)
+     - a miss, see below
+     - none
+
+``fit_solve.sv:620`` is equivalent. The mutant changes ``adjacent_digit`` only
+in the branch for a positive X. There ``intercept_round`` is 0, because it
+needs X negative, so ``round_up`` is 0, ``result_a`` takes
+``intercept_quotient`` and the saturation term with ``intercept_adjacent``
+is 0. ``intercept_adjacent`` is loaded again at every intercept, so nothing
+of it reaches the next solve either.
+
+``fit_solve.sv:383`` is equivalent too. The mutant moves the spill test of
+dividend bit 26 from a shift of 42 or more to 44 or more, so it differs only
+for a shift of 42 or 43, which is a ``det`` of 22 or 23 bits. The solver
+runs only for at least 8 crossings whose first and last blocks lie 32 or
+more apart, which puts two crossings at least 7,921 fit-time units apart.
+Then ``det = S0 * sum((t - mean)^2)`` is at least 8 x 7,921^2 / 2, about
+2.5e8, which needs 28 bits, so the shift is at most 37 and both forms read 0.
+
+``core_regs.sv:183`` stays a miss. The inverted output also feeds the hold
+path of the register, so ``mem_write`` toggles in every cycle after the
+command and is right in the cycle where a free bank takes the access. It is
+wrong only for an access that waits an odd number of cycles behind a
+datapath request on its bank. The trend banks are that busy only while the
+stream writes them, when the bench can't know what a word holds, and a
+template bank is busy for one cycle in 256 with the cases' templates of up
+to nine entries. A test needs a template of hundreds of entries armed while
+segments close, with ring reads of it during the sweeps.
+
+``crossing_detect.sv:46`` stays a miss. The term counts two crossings in
+samples 9 and 10, or 10 and 11, of one block. After a crossing the sample is
+at least ``THR_HIGH``, so with ``THR_LOW < THR_HIGH`` the next sample can't
+be armed and fire. Only ``THR_LOW >= THR_HIGH`` gives crossings in
+neighbouring samples. The specification defines that setting, but the bench
+needs an idle level between the thresholds and never uses it.
+
+The tests went in as four commits:
+``dbab0d4`` (the SRAM words and the reads with late traffic in
+``registers``), ``d51560b`` (the ``windows`` case, and ``+test=sequence,windows``
+in ``design.json`` in place of ``+test=sequence``), ``b7bc918`` (the stopped
+lane clock in ``lanes``) and ``3b8fc3a`` (part 7 of ``limits``). Each new
+check failed on its mutant before it went in, with the lines in the table
+above. The generator's new assertions failed once on a bad input too: with
+D' and A' only 200 codes off their entries, ``AssertionError: ('a', 7481)``,
+and with the slot 0 burst at 250 instead of 230, an interval of 526 in
+place of 532. Every other case regenerates unchanged.
+
+Both draws were run again at ``3b8fc3a``, the review draw with the command
+above and the default draw with ``--only bench,coverage,mutants``. From
+their reports:
+
+    PASS  mutants      2 of 2 items passed, 629 s            (--seed 2)
+            all: 28 of 30 caught; control: 18 of 20 caught (1 others proved equivalent)
+    PASS  bench        20 of 20 items passed, 97 s           (default)
+    PASS  coverage     3 of 3 items passed, 101 s
+    PASS  mutants      2 of 2 items passed, 471 s
+            all: 28 of 30 caught; control: 19 of 20 caught
+
+The default draw's survivors are the three of release 1.0 that record m01
+lists, and coverage is unchanged (1,803 of 1,818 lines, 552 of 570
+branches). At
+``b7bc918``, before part 7 of ``limits``, they gave 27 of 30 and 18 of 20
+(seed 2) and 28 of 30 and 19 of 20 (default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - ``bc91651`` (bench of ``73263ba``)
+     - ``b7bc918``
+     - ``3b8fc3a``
+   * - ``--seed 2``, general (bar 26 of 30)
+     - 24 of 30, FAIL
+     - 27 of 30, PASS
+     - 28 of 30, PASS
+   * - ``--seed 2``, control (bar 14 of 20)
+     - 15 of 20
+     - 18 of 20, PASS
+     - 18 of 20, PASS
+   * - default, general
+     - 28 of 30
+     - 28 of 30, PASS
+     - 28 of 30, PASS
+   * - default, control
+     - 19 of 20
+     - 19 of 20, PASS
+     - 19 of 20, PASS
+
+The bench check at ``3b8fc3a`` passed 20 of 20 items in 97 s, and its 12
+runs took 19.5 s of processor time together, against 15.9 s at ``73263ba``.
+The longest run is still ``holdoff`` (5.2 s), well inside the 16 s of a run.
+Times shift by a few tenths of a second between two runs of the same bench
+here, so we also timed the three changed runs on one binary, the mutant
+bench of the draw with no mutant on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench of ``73263ba``
+     - bench of ``b7bc918``
+   * - ``registers``
+     - 0.26 s
+     - 0.82 s
+   * - ``sequence``, then ``sequence,windows``
+     - 0.64 s
+     - 1.38 s
+   * - ``lanes``
+     - 1.69 s
+     - 1.82 s
+
+At ``3b8fc3a``, ``python3 model/test_model.py`` passes 17 of 17 checks,
+``make units`` passes every unit bench and ``bash scripts/fourstate.sh`` gives
+``FOURSTATE PASS: 2140 core cycles checked``.
+
+Not run: gate simulation, the rest of the sign-off, and any draw other than
+the default and ``--seed 2``. The two misses, ``core_regs.sv:183`` and
+``crossing_detect.sv:46``, have no test. The equivalence of
+``fit_solve.sv:383`` and ``:620`` rests on the reasoning above, since the
+sign-off proof did not finish for either within its minute.

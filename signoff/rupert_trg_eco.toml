@@ -1,4 +1,4 @@
-include = "signoff/rupert_trg.limits.toml"
+include = ["signoff/rupert_trg.limits.toml", "signoff/rupert_trg_eco.frozen.toml"]
 name = "rupert_trg"
 design = "design.json"
 
@@ -18,13 +18,12 @@ synth = "$flow/results/1_synth.v"
 odb = "$flow/results/6_final.odb"
 gds = "$flow/results/6_final.gds"
 
-# Only the holdoff ECO may differ from release 1.0's signed-off layout.
-# Removed cells: the logic that the patch leaves without a load, and the fill
-# cells under new cells.
+# Only the holdoff ECO may differ from release 1.0's signed-off layout. The
+# start cells that it removes, fill under new cells and logic left without a
+# load, are listed in rupert_trg_eco.frozen.toml (make eco-frozen).
 [frozen]
 start = "$start/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
 reason = "the holdoff ECO removes the logic that no longer drives a load and the fill where new cells are placed"
 
 [[mode]]
