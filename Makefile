@@ -6,7 +6,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all test model cases units fourstate picture signoff signoff-1.0 clean
+.PHONY: all test model cases units fourstate picture signoff signoff-eco signoff-full clean
 
 all: test
 
@@ -62,37 +62,46 @@ picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=build/picture/boxes.csv taskset -c $(PICTURE_CPU) openroad -threads 1 -no_splash -exit scripts/layout_boxes.tcl
 	taskset -c $(PICTURE_CPU) $(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.csv doc/layout.png
 
-# Full rebuild to GDS: release 1.0's flow and ECO stage, then the holdoff
-# ECO of release 1.1 on that database (eco/eco.mk), then the sign-off command
-# and the project's own checks on the 1.1 database, from the release 1.1 tree.
-# Every check runs even when an earlier one fails; the target fails if any did.
+# Full rebuild to GDS of release 1.1. The routed ECO of eco/eco.mk did not
+# finish (runs/r15-holdoff-eco.rst), so release 1.1 is built by a full run of
+# its own sources: the release patch is applied to a copy of the checkout
+# (make eco-source) and that copy's signoff-full runs there.
 SIGNOFF_CHECKS = check-clock-tree check-gray check-vt check-utilization scan-flush fourstate lanesim
 SIGNOFF_JOBS ?= 12
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures (the
 # record check compares against it); commit the file after such a run.
 SIGNOFF_ARGS ?=
-signoff: eco11
+signoff: eco-source
+	$(MAKE) --no-print-directory -C $(ECO11_SOURCE) signoff-full NUM_CORES=$(NUM_CORES) FLOW_CPUS=$(FLOW_CPUS) \
+	  SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+
+# The holdoff ECO on release 1.0's routed database, then the sign-off command
+# and every project check on it, from the release 1.1 tree. Open: its routing
+# stops in the detailed router (runs/r15-holdoff-eco.rst).
+signoff-eco: eco11
 	@failed=""; \
 	mkdir -p $(BUILD)/logs; \
-	( cd $(ECO11_SOURCE) && signoff run signoff/rupert_trg_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) ) 2>&1 | tee $(BUILD)/logs/signoff.log; \
-	tail -n 1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
+	( cd $(ECO11_SOURCE) && signoff run signoff/rupert_trg_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) ) 2>&1 | tee $(BUILD)/logs/signoff-eco.log; \
+	tail -n 1 $(BUILD)/logs/signoff-eco.log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory -C $(ECO11_SOURCE) $$check SIGNED_BUILD=$(CURDIR)/$(ECO11_BUILD) || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the sign-off command and every project check passed"
+	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-eco: the sign-off command and every project check passed"
 
-# release 1.0 alone, as it was signed off
-signoff-1.0: eco
+# The flow's own database and its ECO stage, from this checkout's sources (in
+# the release 1.1 tree, those of 1.1), then the sign-off command and every
+# project check on it. Here, with rtl/ of release 1.0, it rebuilds release 1.0.
+signoff-full: eco
 	@failed=""; \
 	mkdir -p $(BUILD)/logs; \
-	signoff run signoff/rupert_trg.toml -D flow=$(ECO_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff-1.0.log; \
-	tail -n 1 $(BUILD)/logs/signoff-1.0.log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
+	signoff run signoff/rupert_trg.toml -D flow=$(ECO_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log; \
+	tail -n 1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.0: failed:$$failed"; exit 1; fi; \
-	echo "make signoff-1.0: the sign-off command and every project check passed"
+	if [ -n "$$failed" ]; then echo "make signoff-full: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-full: the sign-off command and every project check passed"
 
 # the test command that CI runs
 test:

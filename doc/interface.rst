@@ -145,6 +145,18 @@ Where requests meet
    * - trend and log SRAMs
      - release (``CTRL.freeze`` written 0) and new crossings
      - writing restarts at crossing 0 and segment 0 in the cycle after the release
+   * - trigger holdoff (release 1.1)
+     - a fire while a holdoff runs
+     - held off: no ``trig_valid``, no count in ``TRIG_COUNT``, no freeze and no mark in the log; ``HOLDOFF_COUNT`` counts it, and it starts no holdoff of its own
+   * - trigger holdoff (release 1.1)
+     - ``HOLDOFF_LO`` or ``HOLDOFF_HI`` written while a holdoff runs
+     - the running holdoff keeps its length; the new value applies from the next issued trigger
+   * - trigger holdoff (release 1.1)
+     - release (``CTRL.freeze`` written 0) and a fire in the same cycle
+     - an issued fire wins and the memories stay frozen; a held-off fire is not seen, so the release takes place
+   * - trigger holdoff (release 1.1)
+     - core reset or ring reset during a holdoff
+     - a core reset ends it and clears the holdoff registers; a ring reset leaves it running
    * - ring transfer
      - core reset during the transfer
      - the response is error (opcode 0x9) and carries no data

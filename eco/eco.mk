@@ -17,7 +17,7 @@ ECO11_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	RTL_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))"
 
-.PHONY: eco-source eco-synth eco-patch eco11 eco11-repair eco-diff eco-frozen
+.PHONY: eco-source eco-synth eco-patch eco11 eco11-repair eco-diff eco-frozen eco-release-docs
 
 # The release 1.1 tree: the checkout's files with the release patch applied.
 # Its build folder lies beside it, so a new copy keeps the synthesis.
@@ -129,3 +129,12 @@ eco-frozen:
 	  cat $(wildcard $(ECO11_R)/*.removed) | sort -u | sed 's/.*/  "&",/'; \
 	  echo "]"; } > signoff/rupert_trg_eco.frozen.toml
 	@echo "eco-frozen: $$(grep -c '^  "' signoff/rupert_trg_eco.frozen.toml) cells in signoff/rupert_trg_eco.frozen.toml"
+
+# Release steps of 1.1 on its database, from the release 1.1 tree: hand-off
+# views, results, pin order and picture; the generated documents come back
+# into doc/. The tree is no git checkout, so git is pointed at this one.
+ECO11_RUN ?= r15
+eco-release-docs:
+	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(ECO11_SOURCE) handoff results pin-order picture \
+	  SIGNED_BUILD=$(CURDIR)/$(ECO11_BUILD) RESULTS_RUN=$(ECO11_RUN) PIN_ORDER_RUN=$(ECO11_RUN)
+	cp $(ECO11_SOURCE)/doc/results.rst $(ECO11_SOURCE)/doc/occupancy.png $(ECO11_SOURCE)/doc/pin_order.rst $(ECO11_SOURCE)/doc/layout.png doc/

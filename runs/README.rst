@@ -158,3 +158,23 @@ routing). A record of each run is in the file named in the first column.
      - 0
      - 90,079 (2 swapped to SLVT)
      - 12,348 (routed)
+   * - ``r14`` (`r15-holdoff-eco.rst`)
+     - ``d87e39e``
+     - clean clone, release 1.0 rebuilt (``make eco``), 101 minutes at 10 threads
+     - +7.5 (ECO stage's extraction; -10.5 before it)
+     - 0
+     - +6.2 at FF, +24.7 at SS (ECO stage's extraction)
+     - 0
+     - 0 (router)
+     - 90,079 (2 swapped to SLVT)
+     -
+   * - ``e02`` (`e02-eco-routing.rst`)
+     - ``3b03865``
+     - routing of 60 cut nets on ``r14``'s database, four forms of the ECO route
+     -
+     -
+     -
+     -
+     - 680 after the first pass (attempt 4)
+     -
+     -
