@@ -65,13 +65,14 @@ picture:
 # Full rebuild to GDS of release 1.1. The routed ECO of eco/eco.mk did not
 # finish (runs/r15-holdoff-eco.rst), so release 1.1 is built by a full run of
 # its own sources: the release patch is applied to a copy of the checkout
-# (make eco-source) and that copy's signoff-full runs there.
+# (make eco-source) and that copy's signoff-full runs there. Release 1.0 is
+# built first, because the [frozen] check of 1.1 compares with its database.
 SIGNOFF_CHECKS = check-clock-tree check-gray check-vt check-utilization scan-flush fourstate lanesim
 SIGNOFF_JOBS ?= 12
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures (the
 # record check compares against it); commit the file after such a run.
 SIGNOFF_ARGS ?=
-signoff: eco-source
+signoff: eco eco-source
 	$(MAKE) --no-print-directory -C $(ECO11_SOURCE) signoff-full NUM_CORES=$(NUM_CORES) FLOW_CPUS=$(FLOW_CPUS) \
 	  SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 

@@ -55,7 +55,7 @@ step fourstate taskset -c 8-14 bash scripts/fourstate.sh
 step eco-source make eco-source
 step model-1.1 bash -c 'cd build/eco/source && python3 model/test_model.py'
 step units-1.1 taskset -c 8-14 make -C build/eco/source units
-step signoff-function-1.1 bash -c 'cd build/eco/source && { signoff run signoff/rupert_trg_eco.toml --only lock,design,bench,coverage,mutants -j 6 > ../signoff-function-1.1.out 2>&1; status=$?; tail -n 30 ../signoff-function-1.1.out; [ $status -eq 0 ] && grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)" ../signoff-function-1.1.out; }'
+step signoff-function-1.1 bash -c 'cd build/eco/source && { signoff run signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants -j 6 > ../signoff-function-1.1.out 2>&1; status=$?; tail -n 30 ../signoff-function-1.1.out; [ $status -eq 0 ] && grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)" ../signoff-function-1.1.out; }'
 step fourstate-1.1 bash -c 'cd build/eco/source && taskset -c 8-14 bash scripts/fourstate.sh'
 
 wait $place_pid

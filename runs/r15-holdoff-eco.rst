@@ -1,0 +1,107 @@
+r14 to r16: release 1.1, the trigger holdoff
+============================================
+
+Release 1.1 adds the trigger holdoff (Trigger holdoff, in the datapath part
+of the specification). It was to be made as a functional ECO on release
+1.0's routed database. The patch and its placement worked; its routing did
+not finish, so release 1.1 was built by a full run of its own sources
+instead. All three runs are in one clean clone, whose stage stamps carried
+each stage from one run to the next while its inputs' contents stayed the
+same.
+
+r14: release 1.0 rebuilt
+------------------------
+
+``make eco NUM_CORES=10 FLOW_CPUS=0-9`` in a fresh clone at ``d87e39e``
+(``rtl/`` of release 1.0), from an empty ``build/``. It took 101 minutes and
+repeated ``r11`` exactly: the flow's database missed setup by -10.5 ps (TNS
+-116.3 ps), the ECO stage made the same two threshold swaps and ended at
++7.5 ps at SS with hold +24.7 ps at SS and +6.2 ps at FF. This is the start
+database of the ECO.
+
+r15: the holdoff ECO
+--------------------
+
+``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` in the same clone at
+``3b03865``, when ``make signoff`` meant the ECO (``make signoff-eco`` now).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - release patch applied to a copy, synthesis and scan swap of 1.1
+     - 2.3 min
+     - 85,299 cells, 12,800 scan flops (release 1.0: 84,533 and 12,741)
+   * - patch (``eco/patch_netlist.py``)
+     - 17 s
+     - 148 of 13,688 endpoints changed; 401 cells added (59 scan flops,
+       342 gates), 20 pins connected again, no cell removed; self-check PASS
+       on every endpoint with another seed and 16,384 patterns
+   * - patch applied (``eco/apply_patch.tcl``)
+     - 1.2 min
+     - new cells legalized with every start cell locked, none moved; 574
+       fill cells removed under them, 396 fill cells put in the gaps left
+       beside them; each new flop hung on the leaf of the nearest flop of
+       the ungated ``core_clk`` tree and spliced after it in its chain;
+       594 nets to route
+   * - routing (``eco/route_nets.tcl``)
+     - 33 min, stopped
+     - see below
+
+The patch stays small because the generator reuses what the old netlist
+already computes. The compare's fire keeps its register, and its four
+functional loads move to a three-cell "fire and not holding" net, which
+fixes 73 endpoints at once. Each bit of the register read data becomes the
+old function with the new terms added, so the read mux is not rebuilt
+(95 cells in place of 305). The plain method, every changed cone copied from
+the new netlist, gave 726 cells added and 359 removed on the same inputs.
+
+The routing stage held the 90,581 other nets with wiring as special nets,
+the 71,553 of them near a routed net with their 1,420,811 shapes as special
+wires, and routed the 594 nets on 12 threads at up to 36.6 GB::
+
+    [INFO GRT-0014] Routed nets: 594
+    [INFO DRT-0199]   Number of violations = 3770.     (first pass, 10.4 min)
+    [INFO DRT-0199]   Number of violations = 1351.     (second pass, 10.5 min)
+    [ERROR DRT-1231] Pin u_lane_align.g_lane_rx\[3\].u_lane_rx.g_entry\[4\].entry_q\[56\]/D does not have access point
+
+After the second pass, 288 shorts and 361 spacing markers were left on M2,
+and 152 M1 spacing markers had not changed from the first pass. The
+detailed router computes access points only for the pins of regular nets
+(4,397 pins here), and in its third pass it turned to a pin of a held net,
+which has none. The documented way on, routing those nets too, would make
+them changed nets, and each such stop costs another 25 minutes before the
+third pass is reached.
+
+What stopped each attempt at the routed ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - record
+     - stop
+   * - nets held as special wiring, global route without pin access
+     - ``e02``, attempt 1
+     - ``DRT-0218`` guides not connected to the design
+   * - pin access with the nets held
+     - ``e02``, attempt 2
+     - crash in ``odb::dbITerm::setAccessPoint`` (``updateDbAccessPoints``)
+   * - pin access first, nets near the routed ones held as special wires,
+       the others hidden
+     - ``e02`` attempt 3 (60 nets) and ``r15`` (594 nets)
+     - ``DRT-1231`` in the third pass, on a pin of a held net
+
+Attempt 4 of ``e02`` (every net regular, the held nets' guides cleared) was
+stopped in its second pass for time, so whether the router keeps the held
+nets' wiring that way is not known.
+
+r16: release 1.1 by a full run
+------------------------------
+
+``make signoff NUM_CORES=14 FLOW_CPUS=0-13 SIGNOFF_ARGS=--record`` in the
+same clone at ``0fa6920``: the release patch applied to a copy of the
+checkout, and that copy's ``signoff-full``, the flow, its ECO stage, the
+sign-off command and every project check on 1.1's own sources.
