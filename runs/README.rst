@@ -178,3 +178,23 @@ routing). A record of each run is in the file named in the first column.
      - 680 after the first pass (attempt 4)
      -
      -
+   * - ``r15`` (`r15-holdoff-eco.rst`)
+     - ``3b03865``
+     - holdoff ECO on ``r14``'s database: patch of 401 cells placed, routing of 594 nets stopped (``DRT-1231``, third pass)
+     -
+     -
+     -
+     - 0
+     - 3,770 after the first pass, 1,351 after the second
+     - 90,480 (401 added)
+     -
+   * - ``r16`` (`r15-holdoff-eco.rst`)
+     - ``0fa6920`` (flow), ``3c994db`` (ECO stage)
+     - release 1.1 by a full run: GDS, ECO stage routing two buffers
+     - +10.5 (flow's final database)
+     - 0
+     - +7.2 at FF, +18.8 at SS (ECO stage's extraction)
+     - 0
+     - 0 (router, flow)
+     -
+     -

@@ -102,6 +102,27 @@ r16: release 1.1 by a full run
 ------------------------------
 
 ``make signoff NUM_CORES=14 FLOW_CPUS=0-13 SIGNOFF_ARGS=--record`` in the
-same clone at ``0fa6920``: the release patch applied to a copy of the
-checkout, and that copy's ``signoff-full``, the flow, its ECO stage, the
-sign-off command and every project check on 1.1's own sources.
+same clone: the release patch applied to a copy of the checkout, and that
+copy's ``signoff-full``, the flow, its ECO stage, the sign-off command and
+every project check on 1.1's own sources.
+
+The first run, at ``0fa6920``, took the flow to GDS in 85 minutes: global
+route without overflow at +12.9 ps, detailed route from 26,249 violations
+after the first pass to 0, and a final database at +10.5 ps setup at SS and
++7.2 ps hold at FF. The ECO stage then found three slew misses (352.1 ps
+against 320 ps at ``_107725_/B``), on two SRAM read-data nets about 100 um
+long, and ``repair_design`` added a buffer on each. That sends
+``flow/eco.tcl`` into its routed pass, which is the one ``r11`` found unfit,
+and it did the same again: the detailed router read 800,000 guides, one set
+for every net, and began to route the whole design over its old wires. This
+is the cause of ``r11``'s 1,041,702 violations. The router routes every net
+that has guides, and the flow's global route leaves guides on every net in
+the database. The run was stopped.
+
+From ``3c994db`` the routing stage clears the guides of every net that keeps
+its wiring, and the global router routes only nets without wiring. Release
+1.1's ECO stage makes a repair that adds cells by the holdoff ECO's own
+stages on the untouched routed database: ``eco/repair.tcl`` chooses it and
+writes it as a patch, ``eco/apply_patch.tcl`` places it, and
+``eco/route_nets.tcl`` routes its nets. The rerun of the same command kept
+every flow stage by their stamps and started at the ECO stage.

@@ -16,27 +16,42 @@ gate takes the colour of the unit whose registers it connects to; SRAMs are
 hatched, the clock tree, taps and fill are grey. The global route congestion
 map of `r07` is `doc/congestion.png` (`make congestion-picture`).
 
-**Status: release 1.0, signed off.** The release run is `r11`
-(`runs/r11-release.rst`): `make signoff` from a clean checkout with an empty
-`build/`, whose flow stages ran at commit `2899714` and whose ECO stage,
-sign-off and release steps ran at commit `b05e2d5`, the release 1.0 build
-(the ECO stage was fixed between runs of the same checkout; no input of the
-flow's stages changed). It ended with `SIGNOFF PASS rupert_trg: 29 passed`
-and `make signoff: the sign-off command and every project check passed`.
-On the same database, `signoff run signoff/rupert_trg.toml --release`
-printed `SIGNOFF PASS rupert_trg: 30 passed` with nothing open and the record
-matching `runs/signoff.csv`. The ECO stage closed the last setup class, -10.5
-ps on 13 `u_fit_accum` endpoints, with two threshold swaps in place and no
-new wiring, to +7.5 ps. Run `r13` repeated the whole `make signoff` from an
-empty `build/` at one commit (`4824ed1`, 108 minutes at 10 threads): SIGNOFF
-PASS with the record matching `r11`'s figures, and every project check
-passed. `signoff/pending` is empty. The RTL is frozen at
-commit `f8af905` (`rtl/` unchanged since `019df95`).
+**Status: release 1.1 (trigger holdoff), see below; release 1.0 signed
+off.** Release 1.1 adds a programmable trigger holdoff for the acquisition
+memory (`HOLDOFF_LO`, `HOLDOFF_HI`, `HOLDOFF_COUNT`, `STATUS` bit 10; Trigger
+holdoff in `doc/spec/datapath.rst`). Its RTL, model, cases, benches and
+sign-off configuration are the release patch `eco/release-1.1.patch`, which
+`make eco-source` applies to a copy of this checkout, so that `rtl/` and the
+tests here stay those of release 1.0 and `make signoff-full` still rebuilds
+it. With a holdoff of 0 the block behaves as release 1.0, and an issued
+trigger keeps its latency (30 core cycles on the workload).
+
+Release 1.1 was to be a functional ECO on release 1.0's routed database. The
+patch generator (`eco/patch_netlist.py`) derives a patch of 401 cells (59
+scan flops) from the 1.1 synthesis, and the patch stage places it with every
+start cell locked; the routing of its 594 nets stopped in the detailed
+router (`DRT-1231` in its third pass, run `r15`). That routed ECO is open,
+with its records in `runs/r15-holdoff-eco.rst` and `runs/e02-eco-routing.rst`.
+Release 1.1 is therefore built by a full run of its own sources (`r16`,
+`make signoff`). **Release 1.1 is not signed off yet**: `r16` took its flow
+to GDS with setup +10.5 ps at SS and hold +7.2 ps at FF, and its ECO stage
+was still routing the two buffers that mend three slew misses when this
+status was last written. Its release steps (`signoff run --release`, the
+hand-off views, `make results`, the pin order and the picture) have not been
+run on 1.1.
+
+Release 1.0 stays as it was signed off: the release run `r11`
+(`runs/r11-release.rst`), flow stages at `2899714`, ECO stage, sign-off and
+release steps at `b05e2d5`, `SIGNOFF PASS rupert_trg: 29 passed` and
+`signoff run --release` `SIGNOFF PASS rupert_trg: 30 passed` with nothing
+open; `r13` repeated it from an empty `build/` at `4824ed1`, and `r14`
+rebuilt its database again at `d87e39e` with the same figures.
 
 ## Targets and measured results
 
-Figures come from the sign-off and project checks of the release run `r11`
-unless the last column names another run; runs are recorded in `runs/`.
+Figures are release 1.0's. They come from the sign-off and project checks of
+the release run `r11` unless the last column names another run; runs are
+recorded in `runs/`.
 Figures that involve the SRAMs rest on their typical-only timing and power
 view and are estimates.
 
@@ -63,11 +78,14 @@ view and are estimates.
 | signals, DRC, LVS | M1 to M7, no class of error beyond a stock block's | 0 router violations, 0 opens or shorts, 0 judged DRC markers (79 of 391 windows), GDS matches the database; wiring on M2 to M7 | sign-off `drc`, `lvs`, `routing` |
 | equivalence, gate simulation | final netlist equals the synthesised one | 50 of 50 outputs, 12,768 registers proved (scan_en = 0); gate simulation 24 of 24 | sign-off `equiv`, `gatesim` |
 
-What is open: the ECO stage's routed pass (a repair that adds or moves cells)
-has never finished and writes a database without the wires' patches, so only
-swaps in place are fit for sign-off (`runs/r11-release.rst`). The SRAM
-figures are estimates. Nothing was run with the block in a top-level
-context.
+What is open: the sign-off and release of 1.1 (above); the holdoff ECO's
+routing on release 1.0's database, which stopped on `DRT-1231` with its
+other nets held as special wiring, and whose form with the guides cleared
+has not been run on the patch (`runs/r15-holdoff-eco.rst`). In release 1.0,
+`flow/eco.tcl`'s own routed pass writes a database without the wires'
+patches and routes every net again, so only its swaps in place are used.
+The SRAM figures are estimates. Nothing was run with the block in a
+top-level context.
 
 ## Building and testing
 
@@ -82,24 +100,32 @@ The test command, which CI runs, is
 
 It runs the model's self-checks, the unit benches, `signoff run
 signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants`, the four-state
-reset simulation, the flow through placement with its floorplan and scan
-check, and `signoff run --early` on the placed database.
+reset simulation, the same four on the release 1.1 tree, the flow through
+placement with its floorplan and scan check, and `signoff run --early` on the
+placed database.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the ECO
-stage on the routed database, runs the sign-off command on the ECO stage's
-database and then the project's own checks: clock skew and insertion per
-domain, Gray bus spread and delay at SS and FF, SLVT share, utilization, the
-scan flush, the four-state reset simulation and the lane simulation. It
-fails unless the command prints SIGNOFF PASS and every check passes. The ECO
-stage repairs on extracted parasitics in two passes: `flow/eco.tcl` chooses
-the repair with the incremental global route open, and when the repair only
-swaps cells in place, `flow/eco_apply.tcl` applies the swaps to the routed
-database as the flow left it, so that every wire stands; with nothing to
-repair, the flow's database stands. Set `NUM_CORES` and `FLOW_CPUS` to pin
-the thread count (`r13`: `NUM_CORES=10 FLOW_CPUS=0-9`, 108 minutes in
-all, `runs/r11-release.rst`); it runs outside CI.
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Every flow stage reruns
-only when the content of its own inputs changed (`flow/flow.mk`).
+`make signoff` rebuilds release 1.1 from a clean checkout: first release 1.0
+to GDS with its ECO stage (`make eco`, whose database is the start of 1.1's
+`[frozen]` check of ports, pins, pin order and outline), then the release
+patch applied to a copy (`make eco-source`, in `build/eco/source`), and in
+that copy `make signoff-full`: the flow of the 1.1 sources to GDS, the ECO
+stage, the sign-off command and the project's own checks (clock skew and
+insertion per domain, Gray bus spread and delay at SS and FF, SLVT share,
+utilization, the scan flush, the four-state reset simulation and the lane
+simulation). It fails unless the command prints SIGNOFF PASS and every check
+passes. `make signoff-full` here rebuilds and signs off release 1.0 the same
+way. The ECO stage repairs on extracted parasitics: `flow/eco.tcl` chooses
+the repair with the incremental global route open; swaps in place are applied
+to the routed database by `flow/eco_apply.tcl`, and in release 1.1 a repair
+that adds cells is made on the untouched routed database by
+`eco/repair.tcl`, `eco/apply_patch.tcl` and `eco/route_nets.tcl`. Set
+`NUM_CORES` and `FLOW_CPUS` to pin the thread count (`r16`: `NUM_CORES=14
+FLOW_CPUS=0-13`); it runs outside CI. `SIGNOFF_ARGS=--record` renews the
+tree's `runs/signoff.csv`. Every flow stage reruns only when the content of
+its own inputs changed (`flow/flow.mk`). `make signoff-eco` runs the
+holdoff ECO on release 1.0's database (`eco/eco.mk`: `make eco-patch`, the
+patch and its self-check, then the patch, routing, timing and repair stages)
+and its sign-off with `signoff/rupert_trg_eco.toml`; it is open, as above.
 
 On the signed-off database, `make handoff` writes the integration views
 (GDS, LEF abstract, Liberty models, netlists, SPEF and flat SDC per mode)
@@ -111,6 +137,8 @@ the final netlist), `make pin-order` regenerates `doc/pin_order.rst`, and
 Other targets: `make cases` (regenerates `tests/cases/` from the model),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route`, `make final`, `make eco`, `make congestion-picture`,
+`make eco-source`, `make eco-diff`, `make eco-patch`, `make eco11`,
+`make eco-frozen`, `make eco-release-docs`, `make -C eco test`,
 `make fourstate`, `make units`, `make lanesim`, `make lanesim-netlist`,
 `make scan-flush`, `make project-checks`, and the failing demonstrations
 `make check-floorplan-fails`, `make project-checks-fails`,
