@@ -190,11 +190,11 @@ routing). A record of each run is in the file named in the first column.
      -
    * - ``r16`` (`r15-holdoff-eco.rst`)
      - ``0fa6920`` (flow), ``3c994db`` (ECO stage)
-     - release 1.1 by a full run: GDS, ECO stage routing two buffers
-     - +10.5 (flow's final database)
+     - release 1.1 by a full run: GDS; ECO stage stopped (``DRT-1231``); sign-off of the flow's database FAIL on 3 slew pins and the record
+     - +10.5 (sign-off, flow's database)
      - 0
-     - +7.2 at FF, +18.8 at SS (ECO stage's extraction)
+     - +6.3 (sign-off)
      - 0
-     - 0 (router, flow)
-     -
-     -
+     - 0 (router, sign-off DRC)
+     - 90,597
+     - 12,397

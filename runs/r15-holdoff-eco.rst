@@ -126,3 +126,74 @@ stages on the untouched routed database: ``eco/repair.tcl`` chooses it and
 writes it as a patch, ``eco/apply_patch.tcl`` places it, and
 ``eco/route_nets.tcl`` routes its nets. The rerun of the same command kept
 every flow stage by their stamps and started at the ECO stage.
+
+The rerun stopped in the same way as ``r15``. The patch of the repair (two
+buffers, two pins connected again, three fill cells removed under the
+buffers) was placed and its four nets routed, with the 91,311 other nets
+keeping their wiring and their guides cleared::
+
+    [INFO GRT-0014] Routed nets: 4
+    [INFO DRT-0199]   Number of violations = 504.     (first pass)
+    [INFO DRT-0199]   Number of violations = 504.     (second pass)
+    [ERROR DRT-1231] Pin g_recip\[1\].u_freq_recip.multiples_1\[59\]/SE does not have access point
+
+The router computed access points for 4,335 pins only and found 504
+violations in wiring that the flow's own route had left with none, which
+its second pass did not change. So in both forms, the other nets held as
+special wiring and the other nets regular with their guides cleared, the
+router stops on a pin of a net that was not to be routed. Its documented
+way on, routing that net too, was not tried.
+
+The sign-off command was then run on the flow's own final database of 1.1,
+without the ECO stage, to have its figures (``signoff run
+signoff/rupert_trg.toml -D flow=build/flow`` in the release 1.1 tree).
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 3 pins over; worst _107725_/B 0.3521 ns (at most 0.32), _107736_/B 0.3392 ns (at most 0.32)
+    PASS  slack        48 of 48 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  lvs, equiv, rtl, gatesim (24 of 24), drc, routing, power, ir, mutants, faults
+    FAIL  record       17 of 18 items passed
+            fail excepted_endpoints: 2526, recorded as 2442 (within 0.02)
+    SIGNOFF FAIL rupert_trg (not signed off): 28 passed; failed: electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (``r11``)
+     - release 1.1, flow's database (``r16``)
+   * - setup at SS, hold (sign-off)
+     - +7.5 ps, +6.2 ps
+     - +10.5 ps, +6.3 ps
+   * - slew
+     - 0 pins over
+     - 3 pins over, worst 352.1 ps against 320 ps
+   * - power at SS (estimate)
+     - 63.6 mW
+     - 63.8 mW
+   * - cells at synthesis, standard cells placed
+     - 84,533, 90,079
+     - 85,299, 90,597
+   * - SLVT share, utilization
+     - 9.7%, 57.3%
+     - 10.2%, 57.4%
+   * - ``core_clk`` skew, insertion
+     - 63.9 ps, 323.1 ps
+     - 50.2 ps, 317.0 ps
+   * - scan chains
+     - 1,592 to 1,594 flops
+     - 1,599 to 1,601 flops, flushed
+   * - ports, pin shapes, pin order, outline
+     -
+     - equal to release 1.0's (``frozen``)
+
+The slew misses are the two buffers that the ECO stage could not route. The
+record's miss is the 1.1 design itself: 2,526 endpoints under exceptions
+against 2,442 in release 1.0's record, which a 1.1 record
+(``SIGNOFF_ARGS=--record``) would replace. The project checks ``make
+check-clock-tree``, ``check-vt``, ``check-utilization`` and ``scan-flush``
+passed on the same database; the Gray bus check, the four-state and lane
+simulations and the release steps were not run on it.

@@ -53,6 +53,7 @@ step fourstate taskset -c 8-14 bash scripts/fourstate.sh
 # release 1.1: the release patch applied to a copy of the checkout, and the
 # same function checks there
 step eco-source make eco-source
+step eco-patch-tests make -C eco test FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 step model-1.1 bash -c 'cd build/eco/source && python3 model/test_model.py'
 step units-1.1 taskset -c 8-14 make -C build/eco/source units
 step signoff-function-1.1 bash -c 'cd build/eco/source && { signoff run signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants -j 6 > ../signoff-function-1.1.out 2>&1; status=$?; tail -n 30 ../signoff-function-1.1.out; [ $status -eq 0 ] && grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)" ../signoff-function-1.1.out; }'

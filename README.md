@@ -33,12 +33,17 @@ start cell locked; the routing of its 594 nets stopped in the detailed
 router (`DRT-1231` in its third pass, run `r15`). That routed ECO is open,
 with its records in `runs/r15-holdoff-eco.rst` and `runs/e02-eco-routing.rst`.
 Release 1.1 is therefore built by a full run of its own sources (`r16`,
-`make signoff`). **Release 1.1 is not signed off yet**: `r16` took its flow
-to GDS with setup +10.5 ps at SS and hold +7.2 ps at FF, and its ECO stage
-was still routing the two buffers that mend three slew misses when this
-status was last written. Its release steps (`signoff run --release`, the
-hand-off views, `make results`, the pin order and the picture) have not been
-run on 1.1.
+`make signoff`). **Release 1.1 is not signed off**: `r16` took its flow to GDS (setup +10.5 ps
+at SS, hold +6.3 ps), but its ECO stage stopped on the same router fault
+while routing the two buffers that mend three slew misses. The sign-off
+command on the flow's own 1.1 database gave `SIGNOFF FAIL rupert_trg: 28
+passed; failed: electrical, record`: slew 352.1 ps against 320 ps on three
+pins of two SRAM read-data nets, and an endpoint count that differs from
+release 1.0's record. Equivalence with the 1.1 synthesis, gate simulation
+of the 1.1 bench (24 of 24), `[frozen]` (ports, pins, pin order and outline
+equal to release 1.0's), LVS, DRC and IR passed. The release steps
+(`signoff run --release`, the hand-off views, `make results`, the pin order
+and the picture) were not run on 1.1.
 
 Release 1.0 stays as it was signed off: the release run `r11`
 (`runs/r11-release.rst`), flow stages at `2899714`, ECO stage, sign-off and
