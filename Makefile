@@ -6,7 +6,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all test model cases units fourstate picture signoff signoff-eco signoff-full clean
+.PHONY: all test model cases units fourstate picture signoff signoff-1.1 signoff-eco signoff-full clean
 
 all: test
 
@@ -62,17 +62,22 @@ picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=build/picture/boxes.csv taskset -c $(PICTURE_CPU) openroad -threads 1 -no_splash -exit scripts/layout_boxes.tcl
 	taskset -c $(PICTURE_CPU) $(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.csv doc/layout.png
 
-# Full rebuild to GDS of release 1.1. The routed ECO of eco/eco.mk did not
-# finish (runs/r15-holdoff-eco.rst), so release 1.1 is built by a full run of
-# its own sources: the release patch is applied to a copy of the checkout
-# (make eco-source) and that copy's signoff-full runs there. Release 1.0 is
-# built first, because the [frozen] check of 1.1 compares with its database.
+# make signoff rebuilds and signs off the last signed-off release, 1.0: its
+# flow to GDS, its ECO stage, the sign-off command and every project check
+# (signoff-full below). Release 1.1 has targets of its own until it passes:
+# signoff-eco (the holdoff ECO on release 1.0's routed database) and
+# signoff-1.1 (the fallback, a full run of the 1.1 sources in a patched copy).
 SIGNOFF_CHECKS = check-clock-tree check-gray check-vt check-utilization scan-flush fourstate lanesim
 SIGNOFF_JOBS ?= 12
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures (the
 # record check compares against it); commit the file after such a run.
 SIGNOFF_ARGS ?=
-signoff: eco eco-source
+signoff: signoff-full
+
+# Release 1.1 by a full run of its own sources: the release patch applied to
+# a copy of the checkout (make eco-source), and that copy's signoff-full.
+# Release 1.0 is built first, since 1.1's [frozen] check compares with it.
+signoff-1.1: eco eco-source
 	$(MAKE) --no-print-directory -C $(ECO11_SOURCE) signoff-full NUM_CORES=$(NUM_CORES) FLOW_CPUS=$(FLOW_CPUS) \
 	  SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 

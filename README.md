@@ -32,8 +32,8 @@ scan flops) from the 1.1 synthesis, and the patch stage places it with every
 start cell locked; the routing of its 594 nets stopped in the detailed
 router (`DRT-1231` in its third pass, run `r15`). That routed ECO is open,
 with its records in `runs/r15-holdoff-eco.rst` and `runs/e02-eco-routing.rst`.
-Release 1.1 is therefore built by a full run of its own sources (`r16`,
-`make signoff`). **Release 1.1 is not signed off**: `r16` took its flow to GDS (setup +10.5 ps
+Release 1.1 was therefore also built by a full run of its own sources (`r16`,
+`make signoff-1.1`). **Release 1.1 is not signed off**: `r16` took its flow to GDS (setup +10.5 ps
 at SS, hold +6.3 ps), but its ECO stage stopped on the same router fault
 while routing the two buffers that mend three slew misses. The sign-off
 command on the flow's own 1.1 database gave `SIGNOFF FAIL rupert_trg: 28
@@ -109,17 +109,19 @@ reset simulation, the same four on the release 1.1 tree, the flow through
 placement with its floorplan and scan check, and `signoff run --early` on the
 placed database.
 
-`make signoff` rebuilds release 1.1 from a clean checkout: first release 1.0
-to GDS with its ECO stage (`make eco`, whose database is the start of 1.1's
-`[frozen]` check of ports, pins, pin order and outline), then the release
-patch applied to a copy (`make eco-source`, in `build/eco/source`), and in
-that copy `make signoff-full`: the flow of the 1.1 sources to GDS, the ECO
-stage, the sign-off command and the project's own checks (clock skew and
+`make signoff` rebuilds and signs off release 1.0, the last signed-off
+release, from a clean checkout (`make signoff-full`): the flow to GDS, the
+ECO stage, the sign-off command and the project's own checks (clock skew and
 insertion per domain, Gray bus spread and delay at SS and FF, SLVT share,
 utilization, the scan flush, the four-state reset simulation and the lane
 simulation). It fails unless the command prints SIGNOFF PASS and every check
-passes. `make signoff-full` here rebuilds and signs off release 1.0 the same
-way. The ECO stage repairs on extracted parasitics: `flow/eco.tcl` chooses
+passes. Release 1.1 has targets of its own until it passes: `make
+signoff-eco` (the holdoff ECO on release 1.0's routed database, below) and
+`make signoff-1.1`, a full run of the 1.1 sources: release 1.0 to GDS first
+(`make eco`, whose database is the start of 1.1's `[frozen]` check of ports,
+pins, pin order and outline), then the release patch applied to a copy
+(`make eco-source`, in `build/eco/source`) and that copy's `make
+signoff-full`. The ECO stage repairs on extracted parasitics: `flow/eco.tcl` chooses
 the repair with the incremental global route open; swaps in place are applied
 to the routed database by `flow/eco_apply.tcl`, and in release 1.1 a repair
 that adds cells is made on the untouched routed database by
