@@ -76,6 +76,29 @@ define eco11_stage
 	fi
 endef
 
+# Routing of a patch in rounds. When the detailed router stops on DRT-1231
+# (a pin without an access point, on a net it was not given), the stopping
+# pins go into INPUT.stops and the stage runs again from the patched database,
+# with those nets' wires destroyed and routed too. Three such rounds at most.
+# $(1) stage, $(2) input stem, $(3) output stem
+define eco11_route_rounds
+touch $(ECO11_R)/$(2).stops; \
+for round in 1 2 3 4; do \
+  if $(MAKE) --no-print-directory eco11-stage-$(1); then exit 0; fi; \
+  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO11_BUILD)/logs/asap7/rupert_trg/base/$(3).log | sort -u); \
+  if [ -z "$$pins" ]; then echo "eco11: $(1) failed without a DRT-1231 stop"; exit 1; fi; \
+  if [ $$round -eq 4 ]; then echo "eco11: $(1) still stops on DRT-1231 after three rounds"; exit 1; fi; \
+  echo "eco11: $(1) round $$round stopped on DRT-1231 at $$(echo $$pins | wc -w) pins; their nets are routed again"; \
+  echo "$$pins" >> $(ECO11_R)/$(2).stops; \
+done
+endef
+
+.PHONY: eco11-stage-route eco11-stage-repair-route
+eco11-stage-route:
+	$(call eco11_stage,route,eco/route_nets.tcl,6_1_patched,6_2_routed,$(ECO11_R)/6_1_patched.odb $(ECO11_R)/6_1_patched.nets $(ECO11_R)/6_1_patched.stops,)
+eco11-stage-repair-route:
+	$(call eco11_stage,repair-route,eco/route_nets.tcl,6_4_repair_patched,6_5_repaired,$(ECO11_R)/6_4_repair_patched.odb $(ECO11_R)/6_4_repair_patched.nets $(ECO11_R)/6_4_repair_patched.stops,)
+
 # Setup and hold must hold this much at SS and FF on the stage's extraction
 # before the database is taken; the repair works to it.
 ECO11_REPAIR_MARGIN ?= 2
@@ -91,7 +114,7 @@ eco11: eco-patch
 	@cmp -s $(ECO_RESULTS)/6_final.odb $(ECO11_RESULTS)/6_0_start.odb || cp $(ECO_RESULTS)/6_final.odb $(ECO11_RESULTS)/6_0_start.odb
 	@cp $(ECO_RESULTS)/6_final.sdc $(ECO11_RESULTS)/6_0_start.sdc
 	$(call eco11_stage,apply,eco/apply_patch.tcl,6_0_start,6_1_patched,$(ECO11_R)/6_0_start.odb $(ECO11_BUILD)/patch/patch.json,$(CURDIR)/$(ECO11_BUILD)/patch/patch.json)
-	$(call eco11_stage,route,eco/route_nets.tcl,6_1_patched,6_2_routed,$(ECO11_R)/6_1_patched.odb $(ECO11_R)/6_1_patched.nets,)
+	@$(call eco11_route_rounds,route,6_1_patched,6_2_routed)
 	$(call eco11_stage,timing,eco/repair.tcl,6_2_routed,6_3_timing,$(ECO11_R)/6_2_routed.odb,)
 	@if [ -f $(ECO11_R)/6_3_timing.met ]; then \
 	  cp $(ECO11_R)/6_2_routed.odb $(ECO11_R)/6_1_fill.odb && cp $(ECO11_R)/6_2_routed.sdc $(ECO11_R)/6_1_fill.sdc; \
@@ -114,7 +137,7 @@ eco11: eco-patch
 # and its timing, which must then be met
 eco11-repair:
 	$(call eco11_stage,repair-apply,eco/apply_patch.tcl,6_2_routed,6_4_repair_patched,$(ECO11_R)/6_2_routed.odb $(ECO11_R)/6_3_timing.json,$(CURDIR)/$(ECO11_R)/6_3_timing.json)
-	$(call eco11_stage,repair-route,eco/route_nets.tcl,6_4_repair_patched,6_5_repaired,$(ECO11_R)/6_4_repair_patched.odb $(ECO11_R)/6_4_repair_patched.nets,)
+	@$(call eco11_route_rounds,repair-route,6_4_repair_patched,6_5_repaired)
 	$(call eco11_stage,repair-timing,eco/repair.tcl,6_5_repaired,6_6_timing,$(ECO11_R)/6_5_repaired.odb,)
 	@test -f $(ECO11_R)/6_6_timing.met || { echo "eco11: timing not met after the repair round (see $(ECO11_R)/6_6_timing.json)"; exit 1; }
 

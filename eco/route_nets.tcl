@@ -18,7 +18,35 @@ foreach name [split [string trim [read $handle]] \n] {
   dict set to_route $name 1
 }
 close $handle
-utl::report "ECO route: [dict size $to_route] nets to route"
+
+# nets of earlier DRT-1231 stops, one pin a line: their wires are destroyed
+# and they are routed again with the patch's nets
+set stops_file $::env(RESULTS_DIR)/$::env(ECO_INPUT).stops
+set stop_nets 0
+if { [file exists $stops_file] } {
+  set handle [open $stops_file]
+  foreach pin [split [string trim [read $handle]] \n] {
+    if { $pin eq "" } { continue }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $inst == "NULL" } {
+      utl::error ECO 21 "no instance for stop pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+    if { $net == "NULL" || [$net isSpecial] } {
+      utl::error ECO 22 "stop pin $pin has no signal net"
+    }
+    if { ![dict exists $to_route [$net getName]] } {
+      incr stop_nets
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set to_route [$net getName] 1
+  }
+  close $handle
+}
+utl::report "ECO route: [dict size $to_route] nets to route, $stop_nets of them from earlier stops"
 
 # Every other net keeps its wiring and is shown to the router as it is. The
 # guides that the flow's global route left on those nets are cleared, because
@@ -44,9 +72,28 @@ foreach net [$block getNets] {
 }
 utl::report "ECO route: [llength $held] nets keep their wiring, their guides cleared"
 
+# The clock tree's non-default rule (double spacing) is taken off the held
+# nets while the router runs and put back after. The router checks a held
+# net's pin-access vias against that rule and finds them too near the rails,
+# although its own pass had placed them so (r16's ECO stage: 504 such
+# violations, every one on a clock net, in wiring it had left clean).
+set rules [dict create]
+foreach net $held {
+  set rule [$net getNonDefaultRule]
+  if { $rule != "NULL" } {
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+utl::report "ECO route: [dict size $rules] held nets routed under a non-default rule, the rule off while routing"
+
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1
+
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
 
 # held nets that the router changed all the same
 set changed {}
