@@ -534,6 +534,11 @@ set handle [open $output.nets w]
 puts $handle [join [lsort $routed] \n]
 close $handle
 
+# new and resized cells, whose pins the router must reach
+set handle [open $output.cells w]
+puts $handle [join [lsort [lmap inst [concat $new_cells $resized_cells] { $inst getName }]] \n]
+close $handle
+
 utl::report "ECO patch: [llength $new_cells] cells added ($tie_count ties), $removed removed, $swapped swapped in place, [llength $resized_cells] resized, $reconnected pins connected again, $spliced flops spliced into chains"
 utl::report "ECO patch: [llength $fill_removed] fill cells removed under new cells, $fill_kept kept, $fill_added added in the gaps, $nets_removed nets removed, [llength $routed] nets to route"
 write_db $output.odb

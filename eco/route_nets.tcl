@@ -48,6 +48,74 @@ if { [file exists $stops_file] } {
 }
 utl::report "ECO route: [dict size $to_route] nets to route, $stop_nets of them from earlier stops"
 
+# New cells stand where fill stood, under wires that the flow laid over the
+# empty sites. A held net's wire on M1 or M2, or its V1 or V2 via, over a new
+# cell leaves the cell's pins no access, and the router can't move a held net
+# (r17's first attempt: about 250 shorts on M2 through 15 passes). Such nets
+# lose their wires and are routed again.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set cells_file $::env(RESULTS_DIR)/$::env(ECO_INPUT).cells
+set boxes_by_row [dict create]
+if { [file exists $cells_file] } {
+  set handle [open $cells_file]
+  foreach name [split [string trim [read $handle]] \n] {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      utl::error ECO 25 "no new cell $name"
+    }
+    set box [$inst getBBox]
+    for { set row [expr { [$box yMin] / $row_height }] } { $row * $row_height < [$box yMax] } { incr row } {
+      dict lappend boxes_by_row $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  close $handle
+}
+proc over_new_cell { x1 y1 x2 y2 } {
+  for { set row [expr { $y1 / $::row_height }] } { $row * $::row_height < $y2 } { incr row } {
+    if { ![dict exists $::boxes_by_row $row] } { continue }
+    foreach box [dict get $::boxes_by_row $row] {
+      lassign $box bx1 by1 bx2 by2
+      if { $x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1 } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set low_layers {M1 M2}
+set over_nets 0
+if { [dict size $boxes_by_row] } {
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [dict exists $to_route [$net getName]] || [$net getWire] == "NULL" } { continue }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set over 0
+    while { !$over && [$paths getNextPath $path] } {
+      while { [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via == "NULL" || [[$via getBottomLayer] getName] ni $low_layers } { continue }
+        } elseif { [[$shape getTechLayer] getName] ni $low_layers } {
+          continue
+        }
+        if { [over_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
+          set over 1
+          break
+        }
+      }
+    }
+    if { $over } {
+      odb::dbWire_destroy [$net getWire]
+      dict set to_route [$net getName] 1
+      incr over_nets
+    }
+  }
+}
+utl::report "ECO route: $over_nets held nets over new cells lose their wires and are routed again"
+
 # Every other net keeps its wiring and is shown to the router as it is. The
 # guides that the flow's global route left on those nets are cleared, because
 # the detailed router routes every net that has guides (r11: routing seven
@@ -89,7 +157,7 @@ utl::report "ECO route: [dict size $rules] held nets routed under a non-default 
 
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 
 dict for {name rule} $rules {
   [$block findNet $name] setNonDefaultRule $rule
