@@ -452,6 +452,7 @@ foreach master $fill_masters {
 set fill_widths [lsort -integer -decreasing -index 0 $fill_widths]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set fill_added 0
+set fill_name 0
 foreach filler $fillers {
   lassign $filler name master x y orient status
   if { $name ni $fill_removed } { continue }
@@ -481,7 +482,10 @@ foreach filler $fillers {
         lassign $entry width fill_master
         if { $width <= $fx2 - $fx1 } { break }
       }
-      set inst [odb::dbInst_create $block [$db findMaster $fill_master] "ECO_FILL_$fill_added"]
+      while { [$block findInst "ECO_FILL_$fill_name"] != "NULL" || [dict exists $before "ECO_FILL_$fill_name"] } {
+        incr fill_name
+      }
+      set inst [odb::dbInst_create $block [$db findMaster $fill_master] "ECO_FILL_$fill_name"]
       $inst setOrient $orient
       $inst setLocation $fx1 $y
       $inst setPlacementStatus $status

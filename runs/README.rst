@@ -198,3 +198,33 @@ routing). A record of each run is in the file named in the first column.
      - 0 (router, sign-off DRC)
      - 90,597
      - 12,397
+   * - ``e03`` (`e03-eco-route-cause.rst`)
+     - ``4dc3ee2``
+     - routing of ``r16``'s ECO input (4 nets) without fill, one pass and a report: the 504 markers are the clock tree's non-default rule on held nets
+     -
+     -
+     -
+     -
+     - 504 after the first pass, as with fill
+     - 90,597
+     -
+   * - ``r17`` (`r17-holdoff-eco-routed.rst`)
+     - ``4e56bfc`` and after (working checkout)
+     - holdoff ECO on ``r14``'s database: patch placed, 1,081 nets routed clean in seven passes; repair round not finished
+     - -286.0 (ECO stage's extraction, before repair)
+     - -11.60
+     - +6.2 at FF, +24.5 at SS (ECO stage's extraction)
+     - 0
+     - 4,464 after the first pass, 0 after the seventh
+     - 90,480 (401 added)
+     -
+   * - ``r18``
+     - ``9b2b81d``
+     - ``make signoff`` of release 1.0 on ``r14``'s database: SIGNOFF PASS, 30 passed, every project check passed
+     - +7.5 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 90,079 (2 swapped to SLVT)
+     - 12,348 (routed)

@@ -1,0 +1,93 @@
+r17: the holdoff ECO routed on release 1.0's database
+=====================================================
+
+The holdoff patch of ``r15`` (401 cells, 59 of them scan flops, 20 pins
+connected again, none removed) was placed again on ``r14``'s database of
+release 1.0 and routed with the two fixes of ``e03``: the held nets lose the
+clock tree's non-default rule while the router runs, and the nets of any
+``DRT-1231`` stop are routed again in up to three rounds. ``make eco11`` ran
+in a working checkout at 11 threads (``NUM_CORES=11 FLOW_CPUS=0-10``) at
+``4e56bfc`` and the commits after it.
+
+Placement of the patch was as in ``r15``. No start cell moved. 574 fill cells
+came out under new cells, 112,837 stayed and 396 went into the gaps. 594
+nets had to be routed.
+
+The first attempt (``r17a``, 594 nets) showed that the rule was the cause of
+``r16``'s markers. There was no marker on M1 in any pass, where ``r16`` had
+168. But about 250 shorts on M2 stood from the fourth pass to the
+thirteenth, and the count fell only from 530 to 364, so it was stopped after
+33 minutes. The new cells stand where fill stood, under M2 wires that the
+flow had laid over the empty sites, and a held net can't be moved by the
+router because it has no guides. The pins of a new cell under such a wire
+have no track.
+
+The second attempt (``r17b``) also takes the wires off every held net that
+has an M1 or M2 wire, or a V1 or V2 via, over a new cell, and routes it
+again. That added 487 nets, 1,081 in all. The detailed route ended clean in
+its seventh pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - ``r17a`` (594 nets)
+     - ``r17b`` (1,081 nets)
+   * - 0
+     - 3,480 (586 shorts on M2)
+     - 4,464 (560 shorts on M2)
+   * - 1
+     - 768
+     - 437
+   * - 2
+     - 681
+     - 258
+   * - 3
+     - 530
+     - 58
+   * - 4
+     - 474
+     - 15
+   * - 5
+     - 449
+     - 15
+   * - 6
+     - 418
+     - 0
+   * - 12
+     - 364, stopped
+     -
+
+``r17b``'s detailed route took 20.1 minutes (34.0 GB at its peak), the whole
+routing stage 25 minutes. No ``DRT-1231`` stop came, so no second round ran.
+Beyond the 1,081 nets, the router gave 153 held nets new wiring. 89,941
+nets kept their wiring exactly.
+
+Timing on the routed database, extracted (``eco/repair.tcl``)::
+
+    ECO routed, extracted: slow setup WNS -286.0 TNS -11598.7
+    ECO routed, extracted: slow hold WNS 24.5 TNS 0.0
+    ECO routed, extracted: fast setup WNS 150.1 TNS 0.0
+    ECO routed, extracted: fast hold WNS 6.2 TNS 0.0
+
+The patch's gates come from the 1.1 synthesis with no sizing for their
+wires, and the write decode of the holdoff registers drives 32 gates from one
+``AND3x1`` (498 ps of slew on its loads, against 320 ps). The worst
+ring-to-core path into ``u_core_regs.reg_holdoff[14]`` missed its 700 ps
+budget by 163.3 ps there. The repair chosen on the routed database adds 3
+buffers on that net and resizes 15 cells, with an estimate of +2.7 ps at SS
+on global-route parasitics of the changed nets. Its first try stopped at
+once, because the gap fill of the repair round took names that the first
+round had used (``invalid command name "NULL"`` from ``dbInst_create``). The
+names then skipped those in use, and the second try stopped on eight fill
+cells "moved" (``UKN-0015``): a name of a first-round filler that had just
+come out under a new cell was given to a new filler elsewhere. The names now
+also skip every name of the start database. In the first round both rules
+give the same names as before, so the patch and routing stages of ``r17b``
+were kept, and the patch stage's stamp was written for the changed script
+by hand.
+
+Not reached in this run: the repair round's routing and timing, the final
+report and stream, the sign-off of the ECO database (``make signoff-eco``),
+and every project check on it. The ``[frozen]`` figures and the slack at
+sign-off are therefore not known.

@@ -26,31 +26,30 @@ tests here stay those of release 1.0 and `make signoff-full` still rebuilds
 it. With a holdoff of 0 the block behaves as release 1.0, and an issued
 trigger keeps its latency (30 core cycles on the workload).
 
-Release 1.1 was to be a functional ECO on release 1.0's routed database. The
+Release 1.1 is a functional ECO on release 1.0's routed database. The
 patch generator (`eco/patch_netlist.py`) derives a patch of 401 cells (59
 scan flops) from the 1.1 synthesis, and the patch stage places it with every
-start cell locked; the routing of its 594 nets stopped in the detailed
-router (`DRT-1231` in its third pass, run `r15`). That routed ECO is open,
-with its records in `runs/r15-holdoff-eco.rst` and `runs/e02-eco-routing.rst`.
-Release 1.1 was therefore also built by a full run of its own sources (`r16`,
-`make signoff-1.1`). **Release 1.1 is not signed off**: `r16` took its flow to GDS (setup +10.5 ps
-at SS, hold +6.3 ps), but its ECO stage stopped on the same router fault
-while routing the two buffers that mend three slew misses. The sign-off
-command on the flow's own 1.1 database gave `SIGNOFF FAIL rupert_trg: 28
-passed; failed: electrical, record`: slew 352.1 ps against 320 ps on three
-pins of two SRAM read-data nets, and an endpoint count that differs from
-release 1.0's record. Equivalence with the 1.1 synthesis, gate simulation
-of the 1.1 bench (24 of 24), `[frozen]` (ports, pins, pin order and outline
-equal to release 1.0's), LVS, DRC and IR passed. The release steps
-(`signoff run --release`, the hand-off views, `make results`, the pin order
-and the picture) were not run on 1.1.
+start cell locked. Its routing stopped in the detailed router in `r15` and in
+`r16`'s ECO stage. The cause was the clock tree's non-default rule on the
+held nets (`runs/e03-eco-route-cause.rst`), and in `r17` the patch then
+routed clean in seven passes of the detailed router, with 1,081 nets routed
+and 89,941 kept exactly (`runs/r17-holdoff-eco-routed.rst`). Its timing on
+the routed database missed setup at SS by 286 ps, on unsized patch gates and
+a holdoff write decode with a fanout of 32. **Release 1.1 is not signed off**:
+the repair round of `r17`, the sign-off of the ECO database (`make
+signoff-eco`) and the release steps have not been run to the end. The
+fallback full run of the 1.1 sources (`r16`, `make signoff-1.1`) gave
+`SIGNOFF FAIL rupert_trg: 28 passed; failed: electrical, record` on three
+slew pins of SRAM read-data nets and release 1.0's record.
 
 Release 1.0 stays as it was signed off: the release run `r11`
 (`runs/r11-release.rst`), flow stages at `2899714`, ECO stage, sign-off and
 release steps at `b05e2d5`, `SIGNOFF PASS rupert_trg: 29 passed` and
 `signoff run --release` `SIGNOFF PASS rupert_trg: 30 passed` with nothing
-open; `r13` repeated it from an empty `build/` at `4824ed1`, and `r14`
-rebuilt its database again at `d87e39e` with the same figures.
+open; `r13` repeated it from an empty `build/` at `4824ed1`, `r14`
+rebuilt its database again at `d87e39e` with the same figures, and `r18`
+(`make signoff` at `9b2b81d` on `r14`'s database) gave `SIGNOFF PASS
+rupert_trg: 30 passed` with every project check passing.
 
 ## Targets and measured results
 
@@ -83,14 +82,12 @@ view and are estimates.
 | signals, DRC, LVS | M1 to M7, no class of error beyond a stock block's | 0 router violations, 0 opens or shorts, 0 judged DRC markers (79 of 391 windows), GDS matches the database; wiring on M2 to M7 | sign-off `drc`, `lvs`, `routing` |
 | equivalence, gate simulation | final netlist equals the synthesised one | 50 of 50 outputs, 12,768 registers proved (scan_en = 0); gate simulation 24 of 24 | sign-off `equiv`, `gatesim` |
 
-What is open: the sign-off and release of 1.1 (above); the holdoff ECO's
-routing on release 1.0's database, which stopped on `DRT-1231` with its
-other nets held as special wiring, and whose form with the guides cleared
-has not been run on the patch (`runs/r15-holdoff-eco.rst`). In release 1.0,
-`flow/eco.tcl`'s own routed pass writes a database without the wires'
-patches and routes every net again, so only its swaps in place are used.
-The SRAM figures are estimates. Nothing was run with the block in a
-top-level context.
+What is open: the repair round, sign-off and release of 1.1 (above), and
+the tree's sources, which stay those of release 1.0 with 1.1 as the release
+patch. In release 1.0, `flow/eco.tcl`'s own routed pass writes a database
+without the wires' patches and routes every net again, so only its swaps in
+place are used. The SRAM figures are estimates. Nothing was run with the
+block in a top-level context.
 
 ## Building and testing
 
