@@ -210,10 +210,10 @@ routing). A record of each run is in the file named in the first column.
      -
    * - ``r17`` (`r17-holdoff-eco-routed.rst`)
      - ``4e56bfc`` and after (working checkout)
-     - holdoff ECO on ``r14``'s database: patch placed, 1,081 nets routed clean in seven passes; repair round not finished
-     - -286.0 (ECO stage's extraction, before repair)
-     - -11.60
-     - +6.2 at FF, +24.5 at SS (ECO stage's extraction)
+     - holdoff ECO on ``r14``'s database: patch placed, 1,081 nets routed clean in seven passes, repair round of 35 nets clean; sign-off FAIL on ``equiv`` only among the checks finished (``frozen`` passed)
+     - +2.3 after repair (ECO stage's extraction; -286.0 before)
+     - 0 (-11.60 before repair)
+     - +6.2 at FF, +24.4 at SS (ECO stage's extraction)
      - 0
      - 4,464 after the first pass, 0 after the seventh
      - 90,480 (401 added)

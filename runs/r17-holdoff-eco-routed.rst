@@ -119,7 +119,31 @@ were +7.5 ps of setup at SS and +6.2 ps of hold at FF. The final report and
 the stream of the ECO database followed, and ``make eco-frozen`` listed 578
 start cells that the ECO removed (574 and 4 fill cells under new cells).
 
-Not reached in this run: the repair round's routing and timing, the final
-report and stream, the sign-off of the ECO database (``make signoff-eco``),
-and every project check on it. The ``[frozen]`` figures and the slack at
-sign-off are therefore not known.
+The sign-off command ran on the ECO database from the release 1.1 tree
+(``make signoff-eco`` with ``SIGNOFF_ARGS=--record``, 10 jobs). Its first
+try failed ``[frozen]`` only on its except list (``578 frozen.except names
+that match no change``), since the check does not count fill under new cells
+as a change. ``make eco-frozen`` now lists no fill, and the second try
+passed ``frozen`` (5 of 5: ports, pins, pin order, outline and placement
+equal to release 1.0's). These passed too: placement, grid, size,
+structure, macros, design, bench (20 of 20), parasitics, electrical (13 of
+13, so no slew miss is left), crossings, slack (48 of 48), corners,
+coverage, lvs, clocks, constrained, exceptions, sdc, power, routing, ir, drc
+and mutants. ``equiv`` failed::
+
+    FAIL  equiv        2 of 6 items passed, 1706 s
+            fail registers: 9437 of 12052 registers' next states differ from the synthesised netlist
+            note: 793 registers of the synthesised netlist have no partner
+            note: 1064 registers of the final netlist have no partner
+
+The ECO keeps release 1.0's registers and their names, and the 1.1 synthesis
+names and merges some of them differently (the remainders of
+``u_crossing_interp`` are the first listed). With that many registers
+without a partner the comparison of next states fails far beyond the patch.
+The patch generator's own self-check compares the patched netlist with the
+1.1 synthesis by signature and passes, but that is no proof. The cause was
+not worked further in this run.
+
+Not reached: the end of that sign-off run (gatesim, rtl, faults, goals and
+record were still running at the time of writing), the project checks on
+the ECO database, the 1.1 record and the release steps.

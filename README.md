@@ -35,9 +35,15 @@ held nets (`runs/e03-eco-route-cause.rst`), and in `r17` the patch then
 routed clean in seven passes of the detailed router, with 1,081 nets routed
 and 89,941 kept exactly (`runs/r17-holdoff-eco-routed.rst`). Its timing on
 the routed database missed setup at SS by 286 ps, on unsized patch gates and
-a holdoff write decode with a fanout of 32. **Release 1.1 is not signed off**:
-the repair round of `r17`, the sign-off of the ECO database (`make
-signoff-eco`) and the release steps have not been run to the end. The
+a holdoff write decode with a fanout of 32, and one repair round through the
+same stages (3 buffers, 15 cells resized or swapped, 35 nets routed clean)
+met it: +2.3 ps of setup at SS and +6.2 ps of hold at FF on the stage's
+extraction. **Release 1.1 is not signed off**: the sign-off command on the
+ECO database passed `frozen` (ports, pins, pin order, outline and placement
+equal to release 1.0's), slack, electrical, DRC, LVS, routing and IR, but
+failed `equiv`, because the 1.1 synthesis names and merges some registers
+differently from release 1.0's netlist, which the ECO keeps. The project
+checks on the ECO database and the release steps have not been run. The
 fallback full run of the 1.1 sources (`r16`, `make signoff-1.1`) gave
 `SIGNOFF FAIL rupert_trg: 28 passed; failed: electrical, record` on three
 slew pins of SRAM read-data nets and release 1.0's record.
@@ -128,8 +134,9 @@ FLOW_CPUS=0-13`); it runs outside CI. `SIGNOFF_ARGS=--record` renews the
 tree's `runs/signoff.csv`. Every flow stage reruns only when the content of
 its own inputs changed (`flow/flow.mk`). `make signoff-eco` runs the
 holdoff ECO on release 1.0's database (`eco/eco.mk`: `make eco-patch`, the
-patch and its self-check, then the patch, routing, timing and repair stages)
-and its sign-off with `signoff/rupert_trg_eco.toml`; it is open, as above.
+patch and its self-check, then the patch, routing, timing and repair stages,
+the routing in up to three rounds for `DRT-1231` stops) and its sign-off
+with `signoff/rupert_trg_eco.toml`; it fails `equiv`, as above.
 
 On the signed-off database, `make handoff` writes the integration views
 (GDS, LEF abstract, Liberty models, netlists, SPEF and flat SDC per mode)
