@@ -144,6 +144,17 @@ The patch generator's own self-check compares the patched netlist with the
 1.1 synthesis by signature and passes, but that is no proof. The cause was
 not worked further in this run.
 
-Not reached: the end of that sign-off run (gatesim, rtl, faults, goals and
-record were still running at the time of writing), the project checks on
-the ECO database, the 1.1 record and the release steps.
+The run ended::
+
+    SIGNOFF FAIL rupert_trg (not signed off): 28 passed; failed: equiv; not applicable: lock, antenna, rebuilt, levels, record
+    figures: ... setup_slack_ns=0.002263 hold_slack_ns=0.006181 timed_endpoints=52979 ... excepted_endpoints=2526 ...
+
+rtl (6 of 6), gatesim (24 of 24 on the ECO netlist), goals and faults
+passed as well. Sign-off slack is +2.3 ps of setup and +6.2 ps of hold, and
+power 63.7 mW. The ``--record`` run wrote the 1.1 tree's
+``runs/signoff.csv``, which was not carried into the release patch, since
+the run did not pass.
+
+Not reached: the project checks on the ECO database (they had just started
+when the session's work stopped), the 1.1 record with the new excepted
+endpoints named, and the release steps.

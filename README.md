@@ -42,7 +42,9 @@ extraction. **Release 1.1 is not signed off**: the sign-off command on the
 ECO database passed `frozen` (ports, pins, pin order, outline and placement
 equal to release 1.0's), slack, electrical, DRC, LVS, routing and IR, but
 failed `equiv`, because the 1.1 synthesis names and merges some registers
-differently from release 1.0's netlist, which the ECO keeps. The project
+differently from release 1.0's netlist, which the ECO keeps (`SIGNOFF FAIL
+rupert_trg: 28 passed; failed: equiv`, setup +2.3 ps, hold +6.2 ps, gate
+simulation 24 of 24). The project
 checks on the ECO database and the release steps have not been run. The
 fallback full run of the 1.1 sources (`r16`, `make signoff-1.1`) gave
 `SIGNOFF FAIL rupert_trg: 28 passed; failed: electrical, record` on three
