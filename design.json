@@ -85,15 +85,15 @@
       "+test=workload",
       "+test=learn",
       "+test=hops",
-      "+test=tones",
+      "+test=tones,notemplate",
       "+test=overlap",
-      "+test=notemplate",
-      "+test=sequence",
+      "+test=sequence,windows,sweeps",
       "+test=readout",
       "+test=registers",
       "+test=resets",
       "+test=lanes",
-      "+test=limits"
+      "+test=limits,hysteresis",
+      "+test=holdoff"
     ],
     "timescale": "1ps/1ps"
   },

@@ -178,6 +178,15 @@ if { $swapped > 0 && [dict size $changed] == 0 && $added == 0 && $removed == 0 }
   exit 0
 }
 
+# Any other change is made on the untouched routed database by the holdoff
+# ECO's stages (eco/repair.tcl, eco/apply_patch.tcl, eco/route_nets.tcl),
+# because this session's database has lost its patches in the extraction.
+set marker [open $::env(RESULTS_DIR)/6_0_eco_routed_repair w]
+puts $marker "$added cells added, $resized resized, $moved moved, $removed removed"
+close $marker
+utl::report "ECO: the repair adds or moves cells; eco/eco.mk's stages make it"
+exit 0
+
 # Any other change is routed: the nets of changed cells, and every net that
 # has lost its wiring in the repair.
 foreach net [unwired_nets $block] {

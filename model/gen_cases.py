@@ -129,6 +129,7 @@ class Case:
         self.learn_stop = None
         self.notes = []
         self.model = None
+        self.scenarios = []
 
     def run(self):
         self.model = rupert_model.run_stream(self.blocks, self.setup, self.template, self.learn_stop)
@@ -157,6 +158,12 @@ class Case:
                 handle.write("\n".join([header] + lines) + "\n")
         with open(os.path.join(directory, "meta.txt"), "w") as handle:
             handle.write(self.meta())
+        for scenario in self.scenarios:
+            folder = os.path.join(directory, scenario.name)
+            os.makedirs(folder, exist_ok=True)
+            for name, lines in scenario.files(self).items():
+                with open(os.path.join(folder, name), "w") as handle:
+                    handle.write("\n".join([header] + lines) + "\n")
 
     def meta(self):
         model = self.model
@@ -716,6 +723,165 @@ def case_sequence(seed):
     return case
 
 
+def case_windows(seed):
+    case = Case(
+        "windows",
+        "A five-entry template of tones A B C D E, 160 blocks each, with the default tolerances, so the "
+        "frequency window decides. After a 1.1 GHz lead-in the stream A B C D E fires five times, and "
+        "segments 160 blocks apart keep two compare sweeps running, so the sweep that sets the tap "
+        "live[1] steps its word in either slot. B, C, D and E match entry 0 in slope and duration only, so "
+        "their log words before the first trigger have bit 0 clear. Then A' B C D E must not fire, since A' "
+        "lies 300 codes above entry 0, and A B C D' E must not fire either, because entry 3 lies 300 codes "
+        "below D'. A last A B C D E fires.",
+        seed,
+    )
+    setup = setup_list(template_len=5)
+    tone_samples = 160 * rupert_model.BLOCK_SAMPLES
+    hertz = {"A": 1000 * MHZ, "B": 1200 * MHZ, "C": 1400 * MHZ, "D": 1600 * MHZ, "E": 1800 * MHZ}
+    shifted = {"a": "A", "d": "D"}
+    shift_hertz = 300 * SAMPLE_RATE * 256 // (1 << 25)
+    stream = "ABCDE" * 5 + "aBCDE" + "ABCdE" + "ABCDE"
+    items = [("tone", 1100 * MHZ, 192 * 16)]
+    for name in stream:
+        if name in shifted:
+            items.append(("tone", hertz[shifted[name]] + shift_hertz, tone_samples))
+        else:
+            items.append(("tone", hertz[name], tone_samples))
+    items.append(("tone", 2100 * MHZ, 200 * 16))
+    signal = Signal(seed)
+    build(signal, items)
+    signal.pad_to_block()
+    case.blocks = signal.blocks()
+
+    probe = rupert_model.run_stream(case.blocks, setup_list(), [])
+    tones = probe.closed[1:1 + len(stream)]
+    assert len(tones) == len(stream), len(probe.closed)
+    case.template = [
+        rupert_model.encode_entry(segment.slope20, segment.duration, segment.f_start) for segment in tones[:5]
+    ]
+    entry_freq = {name: tones[index].f_start for index, name in enumerate("ABCDE")}
+    for index, name in enumerate(stream):
+        if name in shifted:
+            assert tones[index].f_start - entry_freq[shifted[name]] > 256, (name, tones[index].f_start)
+    case.setup = setup
+    model = case.run()
+    fired = [index for index, segment in enumerate(model.closed) if segment.fired]
+    assert fired == [5, 10, 15, 20, 25, 40], fired
+    shifted_first = model.closed[26]
+    assert not shifted_first.matched_first
+    case.notes.append("closed segments (hop block, f_start, slope20, matched entry 0, fired):")
+    for segment in model.closed:
+        case.notes.append(
+            f"  {segment.close_block} {segment.f_start} {segment.slope20} {int(segment.matched_first)} "
+            f"{int(segment.fired)}"
+        )
+    return case
+
+
+def case_sweeps(seed):
+    case = Case(
+        "sweeps",
+        "A template of 1,024 entries with the default tolerances, armed while tones of 300 blocks close a "
+        "segment each, so a compare sweep reads the template banks in 256 of every 300 cycles and a ring "
+        "access to a template bank waits behind it. Entry 0 is the first tone A, and entries 1,021 to 1,023 "
+        "carry f_start = 218 (30 MHz), far below every tone, so nothing fires. The entries between are 0 "
+        "and are not written, since only entry 0 and the last three reach the log or the trigger. The "
+        "bench writes and reads template words 1 to 254 during the stream.",
+        seed,
+    )
+    setup = setup_list(template_len=rupert_model.TEMPLATE_ENTRIES)
+    hertz = [1000 * MHZ, 1250 * MHZ, 1500 * MHZ, 1750 * MHZ, 2000 * MHZ]
+    items = [("tone", 1100 * MHZ, 192 * 16)]
+    for index in range(30):
+        items.append(("tone", hertz[index % len(hertz)], 300 * rupert_model.BLOCK_SAMPLES))
+    items.append(("tone", 1100 * MHZ, 200 * 16))
+    signal = Signal(seed)
+    build(signal, items)
+    signal.pad_to_block()
+    case.blocks = signal.blocks()
+
+    probe = rupert_model.run_stream(case.blocks, setup_list(), [])
+    tones = probe.closed[1:31]
+    assert len(tones) == 30, len(probe.closed)
+    first = tones[0]
+    low_f_start = code(30 * MHZ)
+    template = [0] * rupert_model.TEMPLATE_ENTRIES
+    template[0] = rupert_model.encode_entry(first.slope20, first.duration, first.f_start)
+    for index in range(rupert_model.TEMPLATE_ENTRIES - 3, rupert_model.TEMPLATE_ENTRIES):
+        template[index] = rupert_model.encode_entry(first.slope20, first.duration, low_f_start)
+    case.template = template
+    case.setup = setup
+    model = case.run()
+    assert not model.triggers
+    closes = [segment.close_block for segment in model.closed]
+    assert all(later - earlier > 256 for earlier, later in zip(closes, closes[1:])), closes
+    matched = [index for index, segment in enumerate(model.closed) if segment.matched_first]
+    assert matched == list(range(1, 31, 5)), matched
+    case.notes.append("closed segments (hop block, f_start, matched entry 0):")
+    for segment in model.closed:
+        case.notes.append(f"  {segment.close_block} {segment.f_start} {int(segment.matched_first)}")
+    return case
+
+
+def pair_block(position, third=False):
+    """Crossings in samples position and position + 1, the second at THR_HIGH exactly."""
+    samples = [HYSTERESIS_REST] * rupert_model.BLOCK_SAMPLES
+    samples[position] = HYSTERESIS_HIGH + 16
+    samples[position + 1] = HYSTERESIS_HIGH
+    if third:
+        samples[position + 2] = 300
+    return samples
+
+
+HYSTERESIS_HIGH = 64
+HYSTERESIS_LOW = 100
+HYSTERESIS_REST = -200
+
+
+def case_hysteresis(seed):
+    case = Case(
+        "hysteresis",
+        "THR_LOW = 100 above THR_HIGH = 64, so a sample from 64 to 100 both fires and arms, and the next "
+        "sample fires again when it is at least 64. Pulses of one block give crossings in samples 9 and 10, "
+        "10 and 11, 3 and 4, and 9 to 11 (the third dropped), and single crossings, between blocks that rest "
+        "at -200. The second crossing of each pair sits exactly at THR_HIGH after a higher sample, so its n "
+        "is 0 and its fraction 0; any other value there would give n >= d or d <= 0, outside the "
+        "interpolation's range.",
+        seed,
+    )
+    case.setup = setup_list()
+    case.setup[0] = (rupert_model.REG_THR_HIGH, HYSTERESIS_HIGH)
+    case.setup[1] = (rupert_model.REG_THR_LOW, HYSTERESIS_LOW)
+    rest = [HYSTERESIS_REST] * rupert_model.BLOCK_SAMPLES
+    single = list(rest)
+    single[5] = 300
+    rhythm = random.Random(seed)
+    blocks = [list(rest) for _ in range(64)]
+    triples = 0
+    while len(blocks) < 2048:
+        kind = rhythm.choice(("nine", "ten", "three", "triple", "single"))
+        if kind == "single":
+            blocks.append(list(single))
+        elif kind == "triple":
+            blocks.append(pair_block(9, third=True))
+            triples += 1
+        else:
+            blocks.append(pair_block({"nine": 9, "ten": 10, "three": 3}[kind]))
+        blocks.extend(list(rest) for _ in range(rhythm.randint(1, 40)))
+    blocks.extend(list(rest) for _ in range(64 - len(blocks) % 64 + 64))
+    case.blocks = blocks
+    model = case.run()
+    pairs = {}
+    for earlier, later in zip(model.crossings, model.crossings[1:]):
+        if earlier.block == later.block and later.k == earlier.k + 1:
+            pairs[earlier.k] = pairs.get(earlier.k, 0) + 1
+    assert pairs.get(9) and pairs.get(10) and pairs.get(3), pairs
+    assert triples and model.overflow_count == triples, (triples, model.overflow_count)
+    case.notes.append("pairs of neighbouring crossings by first sample: " + ", ".join(
+        f"{position}: {count}" for position, count in sorted(pairs.items())))
+    return case
+
+
 def quiet_until(signal, block):
     signal.silence(block * rupert_model.BLOCK_SAMPLES - signal.position)
 
@@ -791,7 +957,8 @@ def case_limits(seed):
         "quiet stretches, each solved from about ten crossings to a slope just below a step of slope20 "
         "(within 16 of the numerator), so the division must be exact. Part 6: a quiet stretch and a "
         "9 GHz burst whose second crossing saturates the frequency at 65,535 and closes the last "
-        "segment.",
+        "segment. Part 7: a crossing at sample 15 of a block and the next at sample 1 of the next "
+        "block, 532/256 samples later, so slot 0 takes an interval just above the saturation limit.",
         seed,
     )
     samples_per_block = rupert_model.BLOCK_SAMPLES
@@ -862,6 +1029,12 @@ def case_limits(seed):
     signal.silence(20 * samples_per_block)
     signal.pad_to_block()
 
+    # part 7: slot 0 interval of 532 across a block boundary
+    signal.silence(14)
+    signal.samples.extend([-300, 300, -300, 230])
+    signal.silence(20 * samples_per_block)
+    signal.pad_to_block()
+
     case.blocks = signal.blocks()
     case.setup = setup_list()
     model = case.run()
@@ -880,6 +1053,9 @@ def case_limits(seed):
     saturated = [crossing for crossing in model.crossings if crossing.interval_valid and crossing.f == 0xFFFF]
     assert len(saturated) == 1 and closed[-1].close_block == saturated[0].block
     assert all(segment.start_valid for segment in closed[1:]) and not model.triggers
+    boundary = [crossing for crossing in model.crossings if crossing.interval_valid and crossing.slot == 0
+                and crossing.interval < 8192 // 15]
+    assert len(boundary) == 1 and boundary[0].interval == 532, boundary
 
     case.notes.append(f"late-start tick: block {tick}, origin {origin}, first crossing {first}, "
                       f"last crossing {last}, {count} crossings")
@@ -894,6 +1070,189 @@ def case_limits(seed):
     return case
 
 
+# holdoff case and its scenarios
+
+WRITE_EARLY = 64
+WRITE_LATE = 300
+HOLDING_READ = (300, 500, 700)
+HOLDING_END = (1200, 2000, 3000)
+EXACT_WRITE = 1
+END_WRITE = (1 << 60) - 1
+END_COUNT = 0xFFFFFFFF
+
+
+class Scenario:
+    def __init__(self, name, summary, setup, writes=(), limit=None):
+        self.name = name
+        self.summary = summary
+        self.setup = setup
+        self.writes = list(writes)
+        self.limit = limit
+        self.model = None
+        self.trend_range = None
+        self.log_range = None
+
+    def run(self, case, shift=0):
+        writes = [(block + (0 if exact else shift), address, data) for block, address, data, exact in self.writes]
+        return rupert_model.run_stream(case.blocks[: self.limit], self.setup, case.template, writes=writes)
+
+    def settle(self, case):
+        """Runs the nominal writes, and checks that a windowed write may land anywhere in its window."""
+        self.model = self.run(case)
+        trend_counts = [len(self.model.trend)]
+        log_counts = [len(self.model.log)]
+        for shift in (-WRITE_EARLY, -WRITE_EARLY // 2, WRITE_LATE // 2, WRITE_LATE):
+            if all(exact for *_, exact in self.writes):
+                break
+            other = self.run(case, shift)
+            assert other.fires == self.model.fires, (self.name, shift)
+            assert other.frozen == self.model.frozen and other.holdoff_count == self.model.holdoff_count
+            for mine, theirs in ((self.model.trend, other.trend), (self.model.log, other.log)):
+                shorter = min(len(mine), len(theirs))
+                assert shorter == 0 or mine[-shorter:] == theirs[-shorter:], (self.name, shift)
+            trend_counts.append(len(other.trend))
+            log_counts.append(len(other.log))
+        self.trend_range = (min(trend_counts), max(trend_counts))
+        self.log_range = (min(log_counts), max(log_counts))
+        assert self.trend_range[1] - self.trend_range[0] < rupert_model.TREND_WORDS
+        assert self.log_range[1] - self.log_range[0] < rupert_model.LOG_WORDS
+
+    def files(self, case):
+        model = self.model
+        expected = rupert_model.expectations(model)
+        limit = self.limit if self.limit is not None else len(case.blocks)
+        first = model.fires[0].block
+        middle = {model.holding(first + offset) for offset in range(HOLDING_READ[0], HOLDING_READ[2] + 1)}
+        end = {model.holding(limit + offset) for offset in range(HOLDING_END[0], HOLDING_END[2] + 1)}
+        assert len(middle) == 1 and len(end) == 1, self.name
+        counts = [
+            limit,
+            model.trig_count,
+            model.holdoff_count,
+            int(model.frozen),
+            *self.trend_range,
+            *self.log_range,
+            int(model.holding(first + HOLDING_READ[1])),
+            int(model.holding(limit + HOLDING_END[1])),
+        ]
+        return {
+            "setup.hex": [f"{address:02x}{data:04x}" for address, data in self.setup] + ["ffffff"],
+            "writes.hex": [f"{int(exact):x}{block:08x}{address:02x}{data:04x}" for block, address, data, exact in self.writes]
+            + [f"{END_WRITE:015x}"],
+            "expect_trig.hex": [f"{value:016x}" for value in expected["expect_trig.hex"]],
+            "expect_trend.hex": [f"{value:032x}" for value in expected["expect_trend.hex"]],
+            "expect_log.hex": [f"{value:016x}" for value in expected["expect_log.hex"]],
+            "expect_counts.hex": [f"{value:08x}" for value in counts] + [f"{END_COUNT:08x}"],
+        }
+
+    def outcome(self):
+        return " ".join("issued" if fire.issued else "held" for fire in self.model.fires)
+
+
+def holdoff_setup(holdoff, **keywords):
+    return setup_list(template_len=4, **keywords) + [
+        (rupert_model.REG_HOLDOFF_LO, holdoff & 0xFFFF),
+        (rupert_model.REG_HOLDOFF_HI, holdoff >> 16),
+    ]
+
+
+def case_holdoff(seed):
+    case = Case(
+        "holdoff",
+        "Radar traffic that fires every 1,060 blocks, played with holdoff scenarios. A 1.3 GHz lead-in "
+        "is followed by eight repetitions of A B A C (as in workload), and the template is the model's own "
+        "segments of the second repetition, so every C fires, first at hop block 1,260. The case files hold "
+        "the stream with a holdoff of 0. Each folder below it is a scenario with its own setup list, ring "
+        "writes during the stream (writes.hex), block limit and expectations, described in meta.txt.",
+        seed,
+    )
+    signal = Signal(seed, noise=2)
+    repetition = [
+        ("sweep", 1250 * MHZ, 1450 * MHZ, 300 * 16),
+        ("tone", 2000 * MHZ, 200 * 16),
+        ("sweep", 1250 * MHZ, 1450 * MHZ, 300 * 16),
+        ("sweep", 2100 * MHZ, 1700 * MHZ, 260 * 16),
+    ]
+    items = [("tone", 1300 * MHZ, 200 * 16)] + repetition * 8 + [("tone", 1300 * MHZ, 200 * 16)]
+    build(signal, items)
+    case.blocks = signal.blocks()
+    probe = rupert_model.run_stream(case.blocks, setup_list(), [])
+    case.template = [
+        rupert_model.encode_entry(segment.slope20, segment.duration, segment.f_start) for segment in probe.closed[5:9]
+    ]
+    case.setup = holdoff_setup(0)
+    model = case.run()
+    fires = [fire.block for fire in model.fires]
+    assert len(fires) == 8 and all(fire.issued for fire in model.fires), model.fires
+    distance = fires[1] - fires[0]
+    assert distance == 1060 and all(later - earlier == distance for earlier, later in zip(fires, fires[1:]))
+
+    ctrl, low, high = rupert_model.REG_CTRL, rupert_model.REG_HOLDOFF_LO, rupert_model.REG_HOLDOFF_HI
+    long_holdoff = 1_125_000
+    probe_limit = fires[1] + 90
+    scenarios = [
+        Scenario("before", f"H = D + 1 = {distance + 1}: the second fire comes at H - 1 and is held off; "
+                 "held-off fires start nothing, so every other fire is issued.", holdoff_setup(distance + 1)),
+        Scenario("at", f"H = D = {distance}: the second fire comes at H and is held off.", holdoff_setup(distance)),
+        Scenario("after", f"H = D - 1 = {distance - 1}: the second fire comes at H + 1 and is issued, and so is "
+                 "every fire.", holdoff_setup(distance - 1)),
+        Scenario("release", f"H = D + 1; the ring releases the memories that the first trigger froze, "
+                 f"{WRITE_LATE} blocks after it, so the held-off second fire is written to the log with bit 2 "
+                 "clear and does not freeze; the third fire is issued and freezes.",
+                 holdoff_setup(distance + 1), [(fires[0] + 300, ctrl, 0, False)]),
+        Scenario("rewrite", "H = 0x10000 in the setup list. HOLDOFF_HI is written 0 before the first fire, "
+                 "which takes the mixed value 0; HOLDOFF_LO is written 2 D before the second fire, which is "
+                 "issued and holds the third and fourth off (the fourth at d = H); HOLDOFF_LO is written 0 "
+                 "during that holdoff, which runs on, and the fifth fire and all later ones are issued.",
+                 holdoff_setup(0x10000),
+                 [(fires[0] - 400, high, 0, False), (fires[0] + 300, low, 2 * distance, False),
+                  (fires[1] + 300, low, 0, False)]),
+        Scenario("long", f"H = {long_holdoff} (1 ms): the first fire is issued and all later ones are held off.",
+                 holdoff_setup(long_holdoff)),
+    ]
+    for delta, label in ((-1, "m1"), (0, "0"), (1, "p1")):
+        where = {-1: "one cycle before", 0: "in the cycle of", 1: "one cycle after"}[delta]
+        scenarios.append(Scenario(
+            f"probe_issued_{label}", f"H = 0; the ring releases the memories that the first trigger froze {where} "
+            "the second fire, which is issued. The stream ends 90 blocks after it.",
+            holdoff_setup(0), [(fires[1] + delta, ctrl, 0, True)], probe_limit))
+        scenarios.append(Scenario(
+            f"probe_held_{label}", f"H = D + 1; the ring releases the memories that the first trigger froze {where} "
+            "the second fire, which is held off. The stream ends 90 blocks after it.",
+            holdoff_setup(distance + 1), [(fires[1] + delta, ctrl, 0, True)], probe_limit))
+    for scenario in scenarios:
+        scenario.settle(case)
+    outcomes = {scenario.name: scenario.outcome() for scenario in scenarios}
+    alternate = "issued held " * 4
+    assert outcomes["before"] == outcomes["at"] == alternate.strip()
+    assert outcomes["after"] == "issued " * 7 + "issued"
+    assert outcomes["release"] == alternate.strip()
+    assert outcomes["rewrite"] == "issued issued held held issued issued issued issued"
+    assert outcomes["long"] == "issued" + " held" * 7
+    named = {scenario.name: scenario.model for scenario in scenarios}
+    release = named["release"]
+    held_word = model.closed[8].log_word
+    assert model.closed[8].fired and held_word & 0x4
+    assert release.log[-1] & 0x4 and held_word & ~0x4 in release.log and held_word not in release.log
+    assert release.frozen
+    assert named["probe_issued_0"].frozen and named["probe_issued_0"].log == model.log[: len(named["probe_issued_0"].log)]
+    assert named["probe_issued_m1"].frozen and len(named["probe_issued_m1"].log) == 1
+    assert not named["probe_issued_p1"].frozen
+    assert [len(named[f"probe_held_{label}"].log) for label in ("m1", "0", "p1")] == [1, 0, 0]
+    assert not any(named[f"probe_held_{label}"].frozen for label in ("m1", "0", "p1"))
+    case.scenarios = scenarios
+    case.notes.append(f"fires at hop blocks {', '.join(str(fire) for fire in fires)}; D = {distance} blocks")
+    case.notes.append(f"writes land anywhere from {WRITE_EARLY} blocks before to {WRITE_LATE} blocks after "
+                      "their block with the same outcome, and exact writes land in the fire time given")
+    case.notes.append("scenarios (fires in order, issued or held off):")
+    for scenario in scenarios:
+        case.notes.append(f"  {scenario.name}: {scenario.summary} Fires: {scenario.outcome()}; "
+                          f"TRIG_COUNT {scenario.model.trig_count}, HOLDOFF_COUNT {scenario.model.holdoff_count}, "
+                          f"frozen {int(scenario.model.frozen)}, trend entries {scenario.trend_range[0]} to "
+                          f"{scenario.trend_range[1]}, log entries {scenario.log_range[0]} to {scenario.log_range[1]}")
+    return case
+
+
 CASES = {
     "workload": (case_workload, 101),
     "learn": (case_learn, 102),
@@ -904,6 +1263,10 @@ CASES = {
     "notemplate": (case_notemplate, 107),
     "sequence": (case_sequence, 108),
     "limits": (case_limits, 109),
+    "holdoff": (case_holdoff, 110),
+    "windows": (case_windows, 111),
+    "sweeps": (case_sweeps, 112),
+    "hysteresis": (case_hysteresis, 113),
 }
 
 
@@ -924,6 +1287,20 @@ def write_readme(root, cases):
         "``expect_trend.hex`` and ``expect_log.hex`` hold the entries written to the trend and log",
         "memories since the last restart of their counts (the stream start, or a write of 0 to",
         "``CTRL.freeze``), so line *i* is entry number *i*; writing stops at a freeze.",
+        "",
+        "A folder inside a case is a scenario of its stream. It has its own ``setup.hex`` and expected",
+        "files, ``writes.hex`` with the ring writes during the stream (kind, block, address and data in",
+        "4, 32, 8 and 16 bits, ending with an all-ones line) and ``expect_counts.hex`` (block limit,",
+        "``TRIG_COUNT``, ``HOLDOFF_COUNT``, frozen at the end, the lowest and highest number of trend and",
+        "then log entries written since the last restart, and ``STATUS`` bit 10 from "
+        f"{HOLDING_READ[0]} to {HOLDING_READ[2]} blocks",
+        f"after the first fire and from {HOLDING_END[0]} to {HOLDING_END[2]} blocks after the limit, where "
+        "it does not change).",
+        "A write of kind 0 may land anywhere from",
+        f"{WRITE_EARLY} blocks before to {WRITE_LATE} blocks after its block with the same outcome, and the",
+        "expected entries are then the newest ones. A write of kind 1 must act in the output stage cycle",
+        "in which the fire of its hop block comes out. The scenarios are described in the case's",
+        "``meta.txt``.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

@@ -22,6 +22,8 @@ LOG_DURATION_MAX = (1 << 24) - 1
 TREND_WORDS = 1024
 LOG_WORDS = 512
 TRIGGER_FREEZE_BLOCKS = 6
+HOLDOFF_BITS = 21
+COUNT_MAX = 0xFFFF
 
 SUM_WIDTHS = {
     "s0": (13, False),
@@ -39,6 +41,8 @@ REG_TOL_SLOPE = 0x06
 REG_TOL_DURATION = 0x07
 REG_TOL_FREQ = 0x08
 REG_TEMPLATE_LEN = 0x09
+REG_HOLDOFF_LO = 0x11
+REG_HOLDOFF_HI = 0x12
 
 
 def sign_extend(value, bits):
@@ -112,6 +116,8 @@ ClosedSegment = collections.namedtuple(
     "duration f_start start_valid compared matched_first fired learned log_word",
 )
 
+Fire = collections.namedtuple("Fire", "block word issued held_off")
+
 
 class Segment:
     def __init__(self, number, origin, t16_start, start_valid):
@@ -166,14 +172,26 @@ class Model:
         self.line = INVALID_LINE
         self.line_history = collections.deque([INVALID_LINE] * RESIDUAL_LAG_BLOCKS)
         self.pending = None
+        self.pending_writes = {}
 
         # compare
         self.live = 0
         self.trig_count = 0
 
+        # holdoff
+        self.holdoff = 0
+        self.holdoff_count = 0
+        self.issues = []
+
+        # output stage: fire time t handles the fire of hop block t and the
+        # crossings of block t + 6, so it runs six blocks behind A
+        self.stage_time = -TRIGGER_FREEZE_BLOCKS
+        self.stage_closed = {}
+        self.stage_crossings = {}
+        self.stage_writes = collections.defaultdict(list)
+
         # trend and log
         self.frozen = False
-        self.freeze_after_block = None
         self.trend_count = 0
         self.log_count = 0
         self.trend_wrapped = False
@@ -183,6 +201,7 @@ class Model:
         self.trend = []
         self.log = []
         self.triggers = []
+        self.fires = []
         self.crossings = []
         self.closed = []
         self.solves = []
@@ -192,6 +211,18 @@ class Model:
     # register writes over the ring
 
     def write_register(self, address, data):
+        """A write before the stream, seen by both the blocks and the output stage."""
+        self._write_block_side(address, data)
+        self._write_output_side(address, data)
+
+    def write_at(self, block, address, data):
+        """A write during the stream: before A(block), and in the output stage at fire time block."""
+        if block < self.block_index or block < self.stage_time:
+            raise ValueError("a write must come after the blocks already run")
+        self.pending_writes.setdefault(block, []).append((address, data))
+        self.stage_writes[block].append((address, data))
+
+    def _write_block_side(self, address, data):
         data &= 0xFFFF
         if address == REG_CTRL:
             self._write_ctrl(data)
@@ -217,25 +248,35 @@ class Model:
     def _write_ctrl(self, data):
         # both bits act only on a change of state, because every CTRL write carries both
         learn = data & 1
-        freeze = (data >> 1) & 1
         if learn and not self.learning:
             self.learning = True
             self.learn_count = 0
             self.template_len = 0
         elif not learn and self.learning:
             self._end_learning()
-        if freeze and not self.frozen:
-            self.frozen = True
-            self.freeze_after_block = None
-        elif not freeze and self.frozen:
-            self.frozen = False
-            self.freeze_after_block = None
-            self.trend_count = 0
-            self.log_count = 0
-            self.trend_wrapped = False
-            self.log_wrapped = False
-            self.trend = []
-            self.log = []
+
+    def _write_output_side(self, address, data):
+        data &= 0xFFFF
+        if address == REG_CTRL:
+            freeze = (data >> 1) & 1
+            if freeze and not self.frozen:
+                self.frozen = True
+            elif not freeze and self.frozen:
+                self._release()
+        elif address == REG_HOLDOFF_LO:
+            self.holdoff = (self.holdoff & ~0xFFFF) | data
+        elif address == REG_HOLDOFF_HI:
+            high = data & ((1 << (HOLDOFF_BITS - 16)) - 1)
+            self.holdoff = (self.holdoff & 0xFFFF) | (high << 16)
+
+    def _release(self):
+        self.frozen = False
+        self.trend_count = 0
+        self.log_count = 0
+        self.trend_wrapped = False
+        self.log_wrapped = False
+        self.trend = []
+        self.log = []
 
     def _end_learning(self):
         self.learning = False
@@ -283,10 +324,25 @@ class Model:
         if block_time is None:
             block_time = index
         self.block_index += 1
+        for address, data in self.pending_writes.pop(index, []):
+            self._write_block_side(address, data)
         crossings = self._detect(samples, first, block_time, index)
         flags = self._residuals(crossings)
         closed = self._accumulate(crossings, flags, first, frame_pos, block_time, index)
-        self._trend_and_log(crossings, closed, index)
+        if closed is not None:
+            self.stage_closed[index] = self._close(closed)
+        self.stage_crossings[index] = crossings
+        while self.stage_time + TRIGGER_FREEZE_BLOCKS <= index:
+            self._output_stage()
+
+    def finish(self):
+        """Runs the output stage over the blocks still in flight, which idle blocks follow."""
+        while self.stage_time < self.block_index:
+            self._output_stage()
+
+    def holding(self, time):
+        """STATUS bit 10 in the output stage cycle of the given fire time."""
+        return any(1 <= time - issued <= holdoff for issued, holdoff in self.issues)
 
     def _detect(self, samples, first, block_time, index):
         if first:
@@ -444,24 +500,51 @@ class Model:
         self.pending = (index + SOLVE_LATENCY_BLOCKS, segment.number, result)
         self.solves.append((index, segment.number, sums, a, b, slope20, f_start))
 
-    def _trend_and_log(self, crossings, closed, index):
-        # a trigger on hop block b freezes after the crossings of block b + 6,
-        # which are already in the trend writer when trig_valid rises
-        if closed is not None:
-            if self._close(closed) and not self.frozen and self.freeze_after_block is None:
-                self.freeze_after_block = index + TRIGGER_FREEZE_BLOCKS
-        for crossing in crossings:
-            if not self.frozen:
+    def _output_stage(self):
+        """Fire time t: the issue gate, the log word of hop block t, the crossings of block t + 6, then
+        the ring writes of the cycle, as the trigger port, the trend writer and the freeze see them."""
+        time = self.stage_time
+        self.stage_time += 1
+        closed = self.stage_closed.pop(time, None)
+        crossings = self.stage_crossings.pop(time + TRIGGER_FREEZE_BLOCKS, [])
+        writes = self.stage_writes.pop(time, [])
+
+        issued = False
+        if closed is not None and closed.fired:
+            issued = not self.holding(time)
+            if issued:
+                self.trig_count = min(COUNT_MAX, self.trig_count + 1)
+                self.triggers.append((closed.close_block, closed.t16_hop & 0xFFFFFFFF))
+                self.issues.append((time, self.holdoff))
+            else:
+                self.holdoff_count = min(COUNT_MAX, self.holdoff_count + 1)
+            self.fires.append(Fire(closed.close_block, closed.t16_hop & 0xFFFFFFFF, issued, not issued))
+
+        if not self.frozen:
+            if closed is not None:
+                word = closed.log_word & ~(1 << 2) | (int(issued) << 2)
+                self.log.append(word)
+                self.log_count += 1
+                if self.log_count == LOG_WORDS:
+                    self.log_wrapped = True
+                self.log_count %= LOG_WORDS
+            for crossing in crossings:
                 self.trend.append((crossing.t_abs, crossing.f))
                 self.trend_count += 1
                 if self.trend_count == TREND_WORDS:
                     self.trend_wrapped = True
                 self.trend_count %= TREND_WORDS
-        if self.freeze_after_block is not None and index >= self.freeze_after_block:
+
+        # An issued fire wins over a release in its own cycle; a held-off one is not seen.
+        for address, data in writes:
+            if address == REG_CTRL and not (data >> 1) & 1 and self.frozen and issued:
+                continue
+            self._write_output_side(address, data)
+        if issued:
             self.frozen = True
-            self.freeze_after_block = None
 
     def _close(self, closed):
+        """The record of a closed segment, compared or learned; log bit 2 is the compare's fire."""
         segment = closed["segment"]
         crossing = closed["crossing"]
         record = (closed["slope20"], closed["duration"], closed["f_start"])
@@ -488,23 +571,13 @@ class Model:
             | (int(learned) << 1)
             | int(matched_first)
         )
-        self.closed.append(
-            ClosedSegment(
-                segment.number, segment.origin, crossing.block, crossing.slot, crossing.k,
-                segment.t16_start, crossing.t16, record[0], record[1], record[2],
-                segment.start_valid, compared, matched_first, fired, learned, word,
-            )
+        result = ClosedSegment(
+            segment.number, segment.origin, crossing.block, crossing.slot, crossing.k,
+            segment.t16_start, crossing.t16, record[0], record[1], record[2],
+            segment.start_valid, compared, matched_first, fired, learned, word,
         )
-        if not self.frozen:
-            self.log.append(word)
-            self.log_count += 1
-            if self.log_count == LOG_WORDS:
-                self.log_wrapped = True
-            self.log_count %= LOG_WORDS
-        if fired:
-            self.trig_count = min(0xFFFF, self.trig_count + 1)
-            self.triggers.append((crossing.block, crossing.t16 & 0xFFFFFFFF))
-        return fired
+        self.closed.append(result)
+        return result
 
 
 # case files
@@ -531,16 +604,22 @@ def read_list(path, end):
     return values[: values.index(end)]
 
 
-def run_stream(blocks, setup, template, learn_stop=None):
-    """Runs sample blocks after the ring has written the template and the setup list."""
+def run_stream(blocks, setup, template, learn_stop=None, writes=()):
+    """Runs sample blocks after the ring has written the template and the setup list.
+
+    writes are (block, address, data) of ring writes during the stream (see Model.write_at).
+    """
     model = Model()
     model.load_template(template)
     for address, data in setup:
         model.write_register(address, data)
-    for index, samples in enumerate(blocks):
-        if index == learn_stop:
-            model.write_register(REG_CTRL, 0)
+    if learn_stop is not None:
+        model.write_at(learn_stop, REG_CTRL, 0)
+    for block, address, data in writes:
+        model.write_at(block, address, data)
+    for samples in blocks:
         model.step(samples)
+    model.finish()
     return model
 
 
@@ -553,6 +632,21 @@ def run_case(directory):
         learn_stop = read_hex(learn_path)[0]
     blocks = [unpack_block(word) for word in read_hex(os.path.join(directory, "blocks.hex"))]
     return run_stream(blocks, setup, template, learn_stop)
+
+
+END_WRITE = (1 << 60) - 1
+END_COUNT = 0xFFFFFFFF
+
+
+def run_scenario(case_directory, directory):
+    """A scenario of a case: its own setup list, ring writes during the stream and block limit."""
+    template = read_list(os.path.join(case_directory, "template.hex"), END_WORD)
+    setup = [(write >> 16, write & 0xFFFF) for write in read_list(os.path.join(directory, "setup.hex"), END_SETUP)]
+    writes = [((line >> 24) & 0xFFFFFFFF, (line >> 16) & 0xFF, line & 0xFFFF)
+              for line in read_list(os.path.join(directory, "writes.hex"), END_WRITE)]
+    counts = read_list(os.path.join(directory, "expect_counts.hex"), END_COUNT)
+    blocks = [unpack_block(word) for word in read_hex(os.path.join(case_directory, "blocks.hex"))[: counts[0]]]
+    return run_stream(blocks, setup, template, writes=writes), counts
 
 
 def expectations(model):
@@ -575,6 +669,20 @@ def check_case(directory):
         learned = model.template[: model.template_len] + [END_WORD]
         if read_hex(template_path) != learned:
             failures.append("expect_template.hex")
+    for name in sorted(os.listdir(directory)):
+        folder = os.path.join(directory, name)
+        if not os.path.isfile(os.path.join(folder, "writes.hex")):
+            continue
+        scenario, counts = run_scenario(directory, folder)
+        for file_name, expected in expectations(scenario).items():
+            if read_hex(os.path.join(folder, file_name)) != expected:
+                failures.append(f"{name}/{file_name}")
+        first = scenario.fires[0].block if scenario.fires else 0
+        seen = [scenario.trig_count, scenario.holdoff_count, int(scenario.frozen)]
+        holding = [int(scenario.holding(first + 500)), int(scenario.holding(counts[0] + 2000))]
+        if counts[1:4] != seen or counts[8:10] != holding or not counts[4] <= len(scenario.trend) <= counts[5] \
+                or not counts[6] <= len(scenario.log) <= counts[7]:
+            failures.append(f"{name}/expect_counts.hex")
     return model, failures
 
 

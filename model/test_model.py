@@ -275,6 +275,106 @@ def test_learning_arms_template():
     assert not model.learning and model.template_len == 2 and model.live == 0
 
 
+# holdoff and freeze in the output stage, on closed records placed by hand
+
+def stage_model(holdoff=0, frozen=False):
+    model = rupert_model.Model()
+    model.write_register(rupert_model.REG_HOLDOFF_LO, holdoff & 0xFFFF)
+    model.write_register(rupert_model.REG_HOLDOFF_HI, holdoff >> 16)
+    if frozen:
+        model.write_register(rupert_model.REG_CTRL, 2)
+    return model
+
+
+def fired_record(block, log_word=0x4):
+    return rupert_model.ClosedSegment(
+        0, 0, block, 0, 0, 0, block * 256, 0, 0, 0, True, True, False, True, False, log_word
+    )
+
+
+def run_stage(model, fires, writes=(), crossings=(), until=None):
+    """Fires (hop blocks) and writes (time, address, data) through the output stage."""
+    for block in fires:
+        model.stage_closed[block] = fired_record(block)
+    for block in crossings:
+        model.stage_crossings[block] = [rupert_model.Crossing(block, 0, 0, block * 4096, block * 256, 0, False, 0)]
+    for time, address, data in writes:
+        model.stage_writes[time].append((address, data))
+    stop = until if until is not None else max(list(fires) + [time for time, _, _ in writes]) + 8
+    model.block_index = stop
+    model.finish()
+    return [fire.issued for fire in model.fires]
+
+
+def test_holdoff_boundaries():
+    distance = 1060
+    for holdoff, expected in ((0, True), (distance - 1, True), (distance, False), (distance + 1, False)):
+        model = stage_model(holdoff)
+        issued = run_stage(model, [100, 100 + distance])
+        assert issued == [True, expected], (holdoff, issued)
+        assert model.holdoff_count == int(not expected) and model.trig_count == 1 + int(expected)
+    model = stage_model(5)
+    assert run_stage(model, [10, 11, 15, 16]) == [True, False, False, True]
+    assert [model.holding(time) for time in (16, 17, 21, 22)] == [False, True, True, False]
+
+
+def test_held_off_fire_starts_nothing():
+    model = stage_model(100)
+    assert run_stage(model, [0, 60, 101, 160, 201, 202]) == [True, False, True, False, False, True]
+    assert model.holdoff_count == 3 and model.trig_count == 3
+    assert [block for block, _ in model.triggers] == [0, 101, 202]
+
+
+def test_holdoff_write_while_running():
+    lo, hi = rupert_model.REG_HOLDOFF_LO, rupert_model.REG_HOLDOFF_HI
+    # the running holdoff keeps its length, a write of 0 does not end it
+    model = stage_model(200)
+    assert run_stage(model, [0, 150, 201, 250], writes=[(50, lo, 0)]) == [True, False, True, True]
+    model = stage_model(10)
+    assert run_stage(model, [0, 20, 120, 200], writes=[(5, lo, 150)]) == [True, True, False, True]
+    # a write in the cycle of the issued fire applies from the next one
+    model = stage_model(10)
+    assert run_stage(model, [0, 20, 40], writes=[(0, lo, 30)]) == [True, True, False]
+    # each half alone: a trigger between the two writes takes the mixed value
+    model = stage_model(0x10000)
+    assert run_stage(model, [100, 200, 300], writes=[(50, hi, 0), (150, lo, 150)]) == [True, True, False]
+    # HOLDOFF_HI keeps bits 20:16 only
+    model = stage_model(0)
+    model.write_register(hi, 0xFFFF)
+    model.write_register(lo, 0xFFFF)
+    assert model.holdoff == (1 << 21) - 1
+
+
+def test_holdoff_count_saturates():
+    model = stage_model(1 << 20)
+    model.holdoff_count = 0xFFFE
+    assert run_stage(model, [0, 100, 200, 300]) == [True, False, False, False]
+    assert model.holdoff_count == 0xFFFF and model.trig_count == 1
+
+
+def test_release_against_fire():
+    ctrl = rupert_model.REG_CTRL
+    # an issued fire in the release cycle wins: frozen, counts kept
+    model = stage_model(0, frozen=True)
+    run_stage(model, [100], writes=[(100, ctrl, 0)], crossings=range(90, 130))
+    assert model.frozen and not model.log and not model.trend
+    # a release a cycle earlier restarts the counts, then the fire freezes after its log word
+    model = stage_model(0, frozen=True)
+    run_stage(model, [100], writes=[(99, ctrl, 0)], crossings=range(90, 130), until=130)
+    assert model.frozen and model.log == [0x4] and [entry[0] >> 12 for entry in model.trend] == [106]
+    # a held-off fire is not seen, so the release in its cycle takes place
+    for time, logged in ((99, [0x0]), (100, []), (101, [])):
+        model = stage_model(500)
+        issued = run_stage(model, [0, 100], writes=[(time, ctrl, 0)], crossings=range(0, 130), until=130)
+        assert issued == [True, False]
+        assert not model.frozen and model.log == logged, (time, model.log)
+        assert [entry[0] >> 12 for entry in model.trend] == list(range(time + 7, 130)), time
+    # a held-off fire does not freeze
+    model = stage_model(500)
+    run_stage(model, [0, 100], crossings=range(0, 130))
+    assert model.frozen and model.log == [0x4]
+
+
 def test_committed_cases():
     names = sorted(
         name for name in os.listdir(CASES) if os.path.isfile(os.path.join(CASES, name, "blocks.hex"))

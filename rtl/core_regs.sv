@@ -33,6 +33,7 @@ module core_regs
   output logic        reg_freeze_value,
   output logic        reg_template_len_write,
   output logic [10:0] reg_template_len_value,
+  output logic [HOLDOFF_BITS-1:0] reg_holdoff,
 
   // SRAM command to mem_access
   output logic        mem_request,
@@ -58,6 +59,8 @@ module core_regs
   input  logic        trend_wrapped,
   input  logic        log_wrapped,
   input  logic [15:0] trig_count,
+  input  logic [15:0] holdoff_count,
+  input  logic        holding,
   input  logic [15:0] overflow_count
 );
 
@@ -101,6 +104,8 @@ module core_regs
   logic write_mem_select;
   logic write_mem_addr;
   logic [3:0] write_mem_data;
+  logic write_holdoff_lo;
+  logic write_holdoff_hi;
 
   assign write_ctrl = write_access & (ring_address == REG_CTRL);
   assign write_thr_high = write_access & (ring_address == REG_THR_HIGH);
@@ -112,6 +117,8 @@ module core_regs
   assign write_template_len = write_access & (ring_address == REG_TEMPLATE_LEN);
   assign write_mem_select = write_access & (ring_address == REG_MEM_SELECT);
   assign write_mem_addr = write_access & (ring_address == REG_MEM_ADDR);
+  assign write_holdoff_lo = write_access & (ring_address == REG_HOLDOFF_LO);
+  assign write_holdoff_hi = write_access & (ring_address == REG_HOLDOFF_HI);
   assign write_mem_data[0] = write_access & (ring_address == REG_MEM_DATA0);
   assign write_mem_data[1] = write_access & (ring_address == REG_MEM_DATA1);
   assign write_mem_data[2] = write_access & (ring_address == REG_MEM_DATA2);
@@ -355,6 +362,21 @@ module core_regs
     end
   end
 
+  // HOLDOFF_LO and HOLDOFF_HI, bits 15:0 and 20:16 of the holdoff time. Each
+  // half takes effect when written. Plain enabled flops, no clock gate.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reg_holdoff <= '0;
+    end else begin
+      if (write_holdoff_lo) begin
+        reg_holdoff[15:0] <= ring_wdata;
+      end
+      if (write_holdoff_hi) begin
+        reg_holdoff[HOLDOFF_BITS-1:16] <= ring_wdata[HOLDOFF_BITS-17:0];
+      end
+    end
+  end
+
   // MEM_DATA, the 64-bit holding register, loads the registered SRAM word
   // with mem_done
   for (genvar word = 0; word < 4; word++) begin : g_mem_data
@@ -380,7 +402,7 @@ module core_regs
     case (ring_address)
       REG_ID: read_value = 16'h5254;
       REG_CTRL: read_value = {14'd0, frozen, learning};
-      REG_STATUS: read_value = {6'd0, log_wrapped, trend_wrapped, lane_usable, armed, learning, frozen, aligned};
+      REG_STATUS: read_value = {5'd0, holding, log_wrapped, trend_wrapped, lane_usable, armed, learning, frozen, aligned};
       REG_THR_HIGH: read_value = {{6{reg_thr_high[9]}}, reg_thr_high};
       REG_THR_LOW: read_value = {{6{reg_thr_low[9]}}, reg_thr_low};
       REG_HOP_TOL: read_value = reg_hop_tol;
@@ -395,6 +417,9 @@ module core_regs
       REG_OVERFLOW_COUNT: read_value = overflow_count;
       REG_LANE_LOSS_COUNT: read_value = loss_count;
       REG_OCCUPANCY: read_value = occupancy;
+      REG_HOLDOFF_LO: read_value = reg_holdoff[15:0];
+      REG_HOLDOFF_HI: read_value = {(32 - HOLDOFF_BITS)'(0), reg_holdoff[HOLDOFF_BITS-1:16]};
+      REG_HOLDOFF_COUNT: read_value = holdoff_count;
       REG_MEM_SELECT: read_value = {12'd0, mem_select};
       REG_MEM_ADDR: read_value = {8'd0, mem_addr};
       REG_MEM_DATA0: read_value = mem_wdata[15:0];

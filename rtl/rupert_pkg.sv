@@ -36,6 +36,9 @@ package rupert_pkg;
   localparam int ENTRY_DURATION_BITS = 28;
   localparam int TEMPLATE_ENTRIES = 1024;
 
+  // trigger holdoff in core cycles: 21 bits reach 2,097,151 cycles (1.86 ms)
+  localparam int HOLDOFF_BITS = 21;
+
   // register addresses
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CTRL = 8'h01;
@@ -54,6 +57,9 @@ package rupert_pkg;
   localparam logic [7:0] REG_OVERFLOW_COUNT = 8'h0E;
   localparam logic [7:0] REG_LANE_LOSS_COUNT = 8'h0F;
   localparam logic [7:0] REG_OCCUPANCY = 8'h10;
+  localparam logic [7:0] REG_HOLDOFF_LO = 8'h11;
+  localparam logic [7:0] REG_HOLDOFF_HI = 8'h12;
+  localparam logic [7:0] REG_HOLDOFF_COUNT = 8'h13;
   localparam logic [7:0] REG_MEM_SELECT = 8'h20;
   localparam logic [7:0] REG_MEM_ADDR = 8'h21;
   localparam logic [7:0] REG_MEM_CMD = 8'h22;

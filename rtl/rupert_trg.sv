@@ -429,17 +429,30 @@ module rupert_trg
     .learn_count            (learn_count)
   );
 
-  logic [15:0] trig_count;
+  logic [15:0]             trig_count;
+  logic [15:0]             holdoff_count;
+  logic [HOLDOFF_BITS-1:0] reg_holdoff;
+  logic                    trigger_issue;
+  logic                    holding;
+  logic [63:0]             log_word_issued;
 
   trigger_out u_trigger_out (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .trigger_fire (trigger_fire),
-    .trigger_word (trigger_word),
-    .trig_valid   (trig_valid),
-    .trig_word    (trig_word),
-    .trig_count   (trig_count)
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .trigger_fire  (trigger_fire),
+    .trigger_word  (trigger_word),
+    .holdoff_time  (reg_holdoff),
+    .trigger_issue (trigger_issue),
+    .holding       (holding),
+    .trig_valid    (trig_valid),
+    .trig_word     (trig_word),
+    .trig_count    (trig_count),
+    .holdoff_count (holdoff_count)
   );
+
+  // The log marks only an issued trigger: bit 2 of the compare's log word is
+  // its fire, taken again here with the holdoff.
+  assign log_word_issued = {log_word[63:3], trigger_issue, log_word[1:0]};
 
   // trend and segment log
   logic [3:0]   tr_ce;
@@ -463,8 +476,8 @@ module rupert_trg
     .acc_slot_f       (acc_slot_f),
     .acc_slot_stamp   (acc_slot_stamp),
     .log_valid        (log_valid),
-    .log_word         (log_word),
-    .trigger_fire     (trigger_fire),
+    .log_word         (log_word_issued),
+    .trigger_fire     (trigger_issue),
     .reg_freeze_write (reg_freeze_write),
     .reg_freeze_value (reg_freeze_value),
     .tr_ce            (tr_ce),
@@ -644,6 +657,7 @@ module rupert_trg
     .reg_freeze_value       (reg_freeze_value),
     .reg_template_len_write (reg_template_len_write),
     .reg_template_len_value (reg_template_len_value),
+    .reg_holdoff            (reg_holdoff),
     .mem_request            (mem_request),
     .mem_write              (mem_write),
     .mem_select             (mem_select),
@@ -665,6 +679,8 @@ module rupert_trg
     .trend_wrapped          (trend_wrapped),
     .log_wrapped            (log_wrapped),
     .trig_count             (trig_count),
+    .holdoff_count          (holdoff_count),
+    .holding                (holding),
     .overflow_count         (overflow_count)
   );
 

@@ -230,12 +230,18 @@ case had one.
      - equivalent, see below
      - none
    * - ``core_regs.sv:183``, ``mem_write`` inverted (control)
-     - a miss, see below
-     - none
+     - the ``sweeps`` case, played after ``windows``: a template of 1,024
+       entries armed while tones of 300 blocks close, and template words
+       written and read back during the stream
+     - ``sequence,windows,sweeps``: ``sweeps: template bank 1 word 1 reads
+       0000, expected c000``
    * - ``crossing_detect.sv:46``, ``fire_disarmed_1[10]`` stuck at 0 in a
        pair term of the count (control)
-     - a miss, see below
-     - none
+     - the ``hysteresis`` case, played after ``limits``: ``THR_LOW`` 100
+       above ``THR_HIGH`` 64, with crossings in samples 9 and 10, 10 and 11,
+       and 9 to 11
+     - ``limits,hysteresis``: ``TREND_NEXT 138 fits no count from 161 to
+       161``
 
 ``fit_solve.sv:620`` is equivalent. The mutant changes ``adjacent_digit`` only
 in the branch for a positive X. There ``intercept_round`` is 0, because it
@@ -252,22 +258,49 @@ more apart, which puts two crossings at least 7,921 fit-time units apart.
 Then ``det = S0 * sum((t - mean)^2)`` is at least 8 x 7,921^2 / 2, about
 2.5e8, which needs 28 bits, so the shift is at most 37 and both forms read 0.
 
-``core_regs.sv:183`` stays a miss. The inverted output also feeds the hold
-path of the register, so ``mem_write`` toggles in every cycle after the
-command and is right in the cycle where a free bank takes the access. It is
-wrong only for an access that waits an odd number of cycles behind a
-datapath request on its bank. The trend banks are that busy only while the
-stream writes them, when the bench can't know what a word holds, and a
-template bank is busy for one cycle in 256 with the cases' templates of up
-to nine entries. A test needs a template of hundreds of entries armed while
-segments close, with ring reads of it during the sweeps.
+``core_regs.sv:183`` is caught by the ``sweeps`` run. The inverted output
+also feeds the hold path of the register, so ``mem_write`` toggles in every
+cycle after the command and is right in the cycle where a free bank takes
+the access. It is wrong only for an access that waits an odd number of
+cycles behind a datapath request on its bank. The trend banks are that busy
+only while the stream writes them, when the bench can't know what a word
+holds, and a template bank is busy for one cycle in 256 with templates of up
+to nine entries. The ``sweeps`` case arms 1,024 entries, so a sweep requests
+all four template banks in every cycle of its turn, and a segment closes
+every 300 blocks, so a sweep runs in 256 of every 300 cycles. Only entry 0
+and the last three can reach the log or the trigger, and the last three never
+match, so the bench writes just those four and leaves the other entries as
+they are. During the stream it writes words 1 to 254 of bank 1 and reads
+back the word written before, changing only ``MEM_DATA0`` from word to word.
+A read that acts as a write stores the last word's value and loads nothing,
+and a write that acts as a read loads the old word, so either shows in
+``MEM_DATA0``. The run writes and reads 11 words during the stream. With
+the mutant it stopped after five wrong reads.
 
-``crossing_detect.sv:46`` stays a miss. The term counts two crossings in
-samples 9 and 10, or 10 and 11, of one block. After a crossing the sample is
-at least ``THR_HIGH``, so with ``THR_LOW < THR_HIGH`` the next sample can't
-be armed and fire. Only ``THR_LOW >= THR_HIGH`` gives crossings in
-neighbouring samples. The specification defines that setting, but the bench
-needs an idle level between the thresholds and never uses it.
+``crossing_detect.sv:46`` is caught by the ``hysteresis`` run. The term
+counts two crossings in neighbouring samples around sample 10, which needs
+``THR_LOW >= THR_HIGH``, since otherwise the sample after a crossing is at
+least ``THR_HIGH`` and can't be armed. The specification defines that
+setting, and a sample from ``THR_HIGH`` to ``THR_LOW`` then both fires and
+arms. The bench idles its lanes between the thresholds. This case has no
+level between them, so its lanes idle at ``THR_HIGH - 1``, which only arms,
+and the case starts with ``first`` as every case does. The draw does not say whether the bit is cut where samples 9 and
+10 or where 10 and 11 are counted, so we made both by hand. Cutting the term
+of samples 10 and 11 loses the second crossing of each such pair (``TREND_NEXT
+138 fits no count from 161 to 161``). Cutting the term of samples 9 and 10
+changes only the count before sample 11, which the pair alone never reads,
+so the case also has blocks with crossings in samples 9, 10 and 11. There
+slot 1 takes samples 10 and 11 together, and the run fails with
+``trend crossing 100 (bank 0 word 25) reads 000000f2ca01ffff, expected
+000000f2ca00ffff``.
+
+The second crossing of each pair lies exactly at ``THR_HIGH`` after a higher
+sample, so its ``n`` is 0 and its fraction 0 in both the model and the RTL.
+Any other value there gives ``n >= d`` or ``d <= 0``. For ``n >= d`` the
+model's ``floor(256 n / d)`` is 256 or more, which the RTL's 8-bit fraction
+can't hold, so the model and the RTL can't agree on such a crossing. No case
+covers it. The ranges that the specification gives for ``n`` and ``d`` hold
+only for ``THR_LOW < THR_HIGH``.
 
 The tests went in as four commits:
 ``dbab0d4`` (the SRAM words and the reads with late traffic in
@@ -304,22 +337,27 @@ branches). At
      - ``bc91651`` (bench of ``73263ba``)
      - ``b7bc918``
      - ``3b8fc3a``
+     - ``8a4671d``
    * - ``--seed 2``, general (bar 26 of 30)
      - 24 of 30, FAIL
      - 27 of 30, PASS
+     - 28 of 30, PASS
      - 28 of 30, PASS
    * - ``--seed 2``, control (bar 14 of 20)
      - 15 of 20
      - 18 of 20, PASS
      - 18 of 20, PASS
+     - 20 of 20, PASS
    * - default, general
      - 28 of 30
      - 28 of 30, PASS
      - 28 of 30, PASS
+     - not run
    * - default, control
      - 19 of 20
      - 19 of 20, PASS
      - 19 of 20, PASS
+     - not run
 
 The bench check at ``3b8fc3a`` passed 20 of 20 items in 97 s, and its 12
 runs took 19.5 s of processor time together, against 15.9 s at ``73263ba``.
@@ -350,6 +388,76 @@ At ``3b8fc3a``, ``python3 model/test_model.py`` passes 17 of 17 checks,
 
 Not run: gate simulation, the rest of the sign-off, and any draw other than
 the default and ``--seed 2``. The two misses, ``core_regs.sv:183`` and
-``crossing_detect.sv:46``, have no test. The equivalence of
+``crossing_detect.sv:46``, had no test at ``3b8fc3a``. The section "Two
+misses answered" below gives them one. The equivalence of
 ``fit_solve.sv:383`` and ``:620`` rests on the reasoning above, since the
 sign-off proof did not finish for either within its minute.
+
+Two misses answered
+-------------------
+
+The two misses got a case each, and the RTL is still that of ``2bf8814``. The
+cases ``sweeps`` and ``hysteresis`` went in with the generator in ``67f6e82``,
+and the ``sweeps`` run, the idle level for ``THR_LOW >= THR_HIGH`` and the
+plusargs ``+test=sequence,windows,sweeps`` and ``+test=limits,hysteresis``
+in ``design.json`` in ``8a4671d``. The paragraphs on ``core_regs.sv:183`` and
+``crossing_detect.sv:46`` above give the reasoning.
+
+Each check failed on a hand-made copy of its RTL file, built with the bench
+and run with the plusargs of the sign-off:
+
+- ``mem_write`` held through its inverse, so that it toggles after the
+  command: ``sequence,windows,sweeps`` stopped after five failed checks, the
+  first ``sweeps: template bank 1 word 1 reads 0000, expected c000``, while
+  ``sequence`` and ``windows`` before it passed;
+- the count term of samples 10 and 11 without ``fire_disarmed_1[10]``:
+  ``limits,hysteresis`` gave ``hysteresis: TREND_NEXT 138 fits no count from
+  161 to 161`` and ``LOG_NEXT 8 fits no count from 9 to 9``;
+- the count term of samples 9 and 10 without it: ``hysteresis: trend
+  crossing 100 (bank 0 word 25) reads 000000f2ca01ffff, expected
+  000000f2ca00ffff``. Before the blocks with three crossings were added,
+  this copy passed.
+
+With the design as it is, ``python3 model/test_model.py`` passes 17 of 17
+checks, and ``python3 model/gen_cases.py --out tests/cases`` leaves every
+other case unchanged (``git status`` shows only the two new folders and the
+cases' README). The sign-off run
+
+    taskset -c 11-14 signoff run signoff/rupert_trg.toml --only lock,design,bench,coverage -j 4
+
+gave
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        20 of 20 items passed, 80 s
+    PASS  coverage     3 of 3 items passed, 85 s
+    figures: bench_samples_per_cycle=16 bench_trigger_latency_cycles=30 bench_cycles=67984
+
+with coverage unchanged at 1,803 of 1,818 lines and 552 of 570 branches. The
+report gives 27.2 s of simulation for the 12 runs, where the record gives
+19.5 s at ``3b8fc3a``. On one core, ``sweeps`` alone took 1.3 s and
+``hysteresis`` 0.8 s, and ``sequence,windows,sweeps`` 2.7 s, well inside the
+16 s of a run. The rest of the difference was not traced, and the other runs
+were not timed again.
+
+The review draw was run again after these commits, with
+
+    taskset -c 11-14 signoff run signoff/rupert_trg.toml --only mutants --seed 2 -j 4
+
+and gave
+
+    PASS  mutants      2 of 2 items passed, 582 s
+            all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+            control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+
+Its ``mutants.csv`` lists ``core_regs.sv:183`` as caught by
+``test=sequence,windows,sweeps`` and ``crossing_detect.sv:46`` by
+``test=limits,hysteresis``. The two survivors of the general draw are the
+equivalent ``fit_solve.sv:620`` and ``:383``. One control mutant was set
+aside by the rule for RAM pins and redrawn, where the run at ``3b8fc3a``
+proved one equivalent instead.
+
+Not run for this step: the default draw, gate simulation, ``make units``,
+``bash scripts/fourstate.sh`` and the rest of the sign-off. The hand-made
+copies of ``core_regs.sv`` and ``crossing_detect.sv`` were run on the two
+changed runs only.

@@ -8,6 +8,15 @@ patience = 4
 # run is judged with -D flow=FOLDER
 [vars]
 flow = "build/flow_eco"
+start = "../../flow_eco"
+
+# Release 1.1 is a new layout of the same block: what the top level sees must
+# equal release 1.0's, whose ECO database lies beside this tree's build
+# folder (make eco-source; -D start=FOLDER for another).
+[frozen]
+start = "$start/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 keeps release 1.0's ports, pin shapes, pin order and outline for the top level"
 
 [files]
 synth = "$flow/results/1_synth.v"

@@ -158,6 +158,12 @@ module lane_driver #(
     lock_request = 1'b0;
   endtask
 
+  // clock stopped with lock left high, a PHY fault that only the core's
+  // stall watchdog sees
+  task automatic stop_clock();
+    stopped = 1'b1;
+  endtask
+
   task automatic end_dropout(input int edges_to_lock);
     fast = 1'b0;
     drift_ps = drift_target_ps;

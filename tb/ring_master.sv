@@ -290,8 +290,8 @@ module ring_master (
   // A read to this node followed by packets for other nodes, each two idle
   // cycles after the last. The response must go into one of the gaps, and the
   // packets around it must leave whole, in order, two to four cycles late.
-  task automatic request_in_traffic(input logic [7:0] address, input int packets, output bit responded,
-                                    output logic [15:0] read_data);
+  task automatic request_in_traffic(input logic [7:0] address, input int packets, input int lead,
+                                    output bit responded, output logic [15:0] read_data);
     longint      presented;
     logic [15:0] header;
     logic [3:0]  opcode;
@@ -302,6 +302,7 @@ module ring_master (
     aborted = 1'b0;
     request_address = address;
     send_word({4'h2, 4'h0, address}, 1'b1, presented);
+    idle_cycles(lead);
     for (int p = 0; p < packets; p++) begin
       @(posedge ring_clk);
       length = 1 + p % 3;

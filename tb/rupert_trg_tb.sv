@@ -12,6 +12,18 @@ module rupert_trg_tb;
   localparam int MAX_TEMPLATE = 1024;
   localparam int EDGE_HISTORY = 8192;
   localparam int RING_TIMEOUT = 600;
+  localparam int MAX_WRITES = 64;
+  localparam int MAX_COUNTS = 16;
+
+  // Scenario writes of kind 0 may land up to this many blocks after their
+  // block; the case generator checks the outcome over that window.
+  localparam int WRITE_LATE_BLOCKS = 300;
+
+  // A locked ring clock rises a fixed phase after a core edge, every 12 core
+  // cycles (10.67 ns) or later, so a ring write can be launched at a chosen
+  // core cycle.
+  localparam int RING_LOCK_CYCLES = 12;
+  localparam real RING_LOCK_PHASE_PS = 300.0;
 
   // The specification's minimum reset lengths.
   localparam real CORE_RESET_MIN_PS = 30000.0;
@@ -124,6 +136,7 @@ module rupert_trg_tb;
   int           block_count;
   int           case_words;
   logic [9:0]   idle_sample;
+  bit           skip_zero_entries;
   bit           learn_in_setup;
 
   // core cycles and triggers
@@ -159,6 +172,21 @@ module rupert_trg_tb;
   // outcomes of resets during transfers, by side and direction
   int          error_responses [2][2];
   int          lost_responses [2][2];
+
+  // holdoff scenarios
+  logic [60:0] scenario_writes [0:MAX_WRITES-1];
+  int          write_count;
+  logic [32:0] scenario_counts [0:MAX_COUNTS-1];
+  longint      trigger_cycle [0:MAX_TRIGGERS-1];
+  logic [31:0] port_word_before;
+  bit          ring_locked;
+  bit          ring_lock_ready;
+  longint      ring_hold_cycle;
+  longint      ring_last_rise;
+  longint      ring_first_rise;
+  longint      ring_first_rise_count;
+  int          exact_offset;
+  bit          exact_known;
 
   // ring access state
   int          memory_select;
@@ -210,15 +238,38 @@ module rupert_trg_tb;
 
   initial begin
     real edge_ps;
-    longint half;
     ring_clk = 1'b0;
     wait (clocks_ready);
-    half = 0;
+    edge_ps = 3700.0 + ring_period_ps / 2.0;
     forever begin
-      half++;
-      edge_ps = 3700.0 + real'(half) * ring_period_ps / 2.0;
-      #(edge_ps - $realtime);
-      ring_clk = !ring_clk;
+      if (!ring_locked) begin
+        #(edge_ps - $realtime);
+        ring_clk = !ring_clk;
+        edge_ps = edge_ps + ring_period_ps / 2.0;
+      end else begin
+        if (ring_clk) begin
+          #(edge_ps - $realtime);
+          ring_clk = 1'b0;
+        end
+        ring_lock_ready = 1'b1;
+        do begin
+          @(posedge core_clk);
+          #(RING_LOCK_PHASE_PS);
+        end while (ring_locked && (core_cycle < ring_last_rise + RING_LOCK_CYCLES || core_cycle < ring_hold_cycle));
+        if (ring_locked) begin
+          ring_clk = 1'b1;
+          ring_last_rise = core_cycle;
+          if (ring_first_rise < 0) begin
+            #1;
+            ring_first_rise = ring_last_rise;
+            ring_first_rise_count = u_ring.cycle;
+          end
+          repeat (RING_LOCK_CYCLES / 2) @(posedge core_clk);
+          #(RING_LOCK_PHASE_PS);
+          ring_clk = 1'b0;
+        end
+        edge_ps = $realtime + ring_period_ps / 2.0;
+      end
     end
   end
 
@@ -257,6 +308,10 @@ module rupert_trg_tb;
       fail("trig_valid high while the core is in reset");
     end
     core_reset_before = !core_rst_n;
+    if (monitor_on && core_rst_n && !trig_valid && trig_word !== port_word_before) begin
+      fail($sformatf("trig_word changed from %h to %h without trig_valid", port_word_before, trig_word));
+    end
+    port_word_before = trig_word;
     if (monitor_on && trig_valid) begin
       take_trigger(trig_word);
     end
@@ -368,6 +423,7 @@ module rupert_trg_tb;
       first_trigger_cycle = core_cycle;
       first_trigger_block = hop_block;
     end
+    trigger_cycle[triggers_seen] = core_cycle;
     last_trigger_cycle = core_cycle;
     last_trigger_block = hop_block;
     triggers_seen++;
@@ -510,26 +566,8 @@ module rupert_trg_tb;
     end
   end
 
-  // case files
-  task automatic load_case(input string name);
-    string directory;
-    int    high;
-    int    low;
-    int    value;
-    directory = {case_root, "/", name};
-    case_name = name;
-    note($sformatf("case %s", directory));
-
-    u_lane0.load_blocks({directory, "/blocks.hex"});
-    u_lane1.load_blocks({directory, "/blocks.hex"});
-    u_lane2.load_blocks({directory, "/blocks.hex"});
-    u_lane3.load_blocks({directory, "/blocks.hex"});
-    block_count = u_lane0.block_count;
-    case_words = (block_count + 1) / 2;
-    if (block_count == 0) begin
-      fail({directory, "/blocks.hex is missing or empty"});
-    end
-
+  // setup list and expected results, of a case or a scenario
+  task automatic read_setup(input string directory);
     for (int i = 0; i < MAX_SETUP; i++) begin
       setup_list[i] = {1'b1, 24'h0};
     end
@@ -541,19 +579,9 @@ module rupert_trg_tb;
     if (setup_count >= MAX_SETUP || setup_list[setup_count][24]) begin
       fail({directory, "/setup.hex is missing or has no end line"});
     end
+  endtask
 
-    for (int i = 0; i <= MAX_TEMPLATE; i++) begin
-      template_list[i] = {1'b1, 64'h0};
-    end
-    $readmemh({directory, "/template.hex"}, template_list);
-    template_count = 0;
-    while (template_count < MAX_TEMPLATE && !template_list[template_count][64] && template_list[template_count][63:0] != '1) begin
-      template_count++;
-    end
-    if (template_list[template_count][64] || template_list[template_count][63:0] != '1) begin
-      fail({directory, "/template.hex is missing or has no end line"});
-    end
-
+  task automatic read_expectations(input string directory);
     for (int i = 0; i < MAX_TRIGGERS; i++) begin
       expect_trig[i] = {1'b1, 64'h0};
     end
@@ -589,6 +617,75 @@ module rupert_trg_tb;
     if (expect_log[log_expected][64]) begin
       fail({directory, "/expect_log.hex is missing or has no end line"});
     end
+  endtask
+
+  // A scenario replays its case with its own setup list, ring writes,
+  // block limit and expectations.
+  task automatic load_scenario(input string name);
+    string directory;
+    directory = {case_root, "/", case_name, "/", name};
+    note($sformatf("scenario %s", directory));
+    read_setup(directory);
+    read_expectations(directory);
+    for (int i = 0; i < MAX_WRITES; i++) begin
+      scenario_writes[i] = {1'b1, 60'h0};
+    end
+    $readmemh({directory, "/writes.hex"}, scenario_writes);
+    write_count = 0;
+    while (write_count < MAX_WRITES - 1 && !scenario_writes[write_count][60] && scenario_writes[write_count][59:0] != '1) begin
+      write_count++;
+    end
+    if (scenario_writes[write_count][60]) begin
+      fail({directory, "/writes.hex is missing or has no end line"});
+    end
+    for (int i = 0; i < MAX_COUNTS; i++) begin
+      scenario_counts[i] = {1'b1, 32'h0};
+    end
+    $readmemh({directory, "/expect_counts.hex"}, scenario_counts);
+    for (int i = 0; i < 10; i++) begin
+      if (scenario_counts[i][32] || scenario_counts[i][31:0] == '1) begin
+        fail($sformatf("%s/expect_counts.hex has no line %0d", directory, i));
+      end
+    end
+    if (scenario_counts[10][32] || scenario_counts[10][31:0] != '1) begin
+      fail({directory, "/expect_counts.hex has no end line after line 9"});
+    end
+  endtask
+
+  // case files
+  task automatic load_case(input string name);
+    string directory;
+    int    high;
+    int    low;
+    int    value;
+    directory = {case_root, "/", name};
+    case_name = name;
+    note($sformatf("case %s", directory));
+
+    u_lane0.load_blocks({directory, "/blocks.hex"});
+    u_lane1.load_blocks({directory, "/blocks.hex"});
+    u_lane2.load_blocks({directory, "/blocks.hex"});
+    u_lane3.load_blocks({directory, "/blocks.hex"});
+    block_count = u_lane0.block_count;
+    case_words = (block_count + 1) / 2;
+    if (block_count == 0) begin
+      fail({directory, "/blocks.hex is missing or empty"});
+    end
+
+    read_setup(directory);
+    for (int i = 0; i <= MAX_TEMPLATE; i++) begin
+      template_list[i] = {1'b1, 64'h0};
+    end
+    $readmemh({directory, "/template.hex"}, template_list);
+    template_count = 0;
+    while (template_count < MAX_TEMPLATE && !template_list[template_count][64] && template_list[template_count][63:0] != '1) begin
+      template_count++;
+    end
+    if (template_list[template_count][64] || template_list[template_count][63:0] != '1) begin
+      fail({directory, "/template.hex is missing or has no end line"});
+    end
+
+    read_expectations(directory);
 
     // Idle words sit between the thresholds, so they neither arm nor fire.
     high = 64;
@@ -606,10 +703,13 @@ module rupert_trg_tb;
         learn_in_setup = setup_list[i][0];
       end
     end
+    // With THR_LOW at or above THR_HIGH every sample arms or fires, so the
+    // lanes idle just below THR_HIGH, which arms and never fires.
     if (high - low < 2) begin
-      fail($sformatf("thresholds %0d and %0d leave no idle level", high, low));
+      idle_sample = 10'(high - 1);
+    end else begin
+      idle_sample = 10'((high + low) >>> 1);
     end
-    idle_sample = 10'((high + low) >>> 1);
     u_lane0.idle_sample = idle_sample;
     u_lane1.idle_sample = idle_sample;
     u_lane2.idle_sample = idle_sample;
@@ -622,7 +722,9 @@ module rupert_trg_tb;
   task automatic configure_case();
     for (int bank = 0; bank < 4; bank++) begin
       for (int i = bank; i < template_count; i += 4) begin
-        mem_write(bank, i >> 2, template_list[i][63:0]);
+        if (!skip_zero_entries || template_list[i][63:0] != '0) begin
+          mem_write(bank, i >> 2, template_list[i][63:0]);
+        end
       end
     end
     for (int i = 0; i < setup_count; i++) begin
@@ -1019,6 +1121,13 @@ module rupert_trg_tb;
 
   // bring-up shared by every run
   task automatic bring_up(input string name);
+    if (lanes_paused) begin
+      core_period_ps = core_period_nominal_ps;
+      for (int n = 0; n < 4; n++) begin
+        relock(n);
+      end
+      lanes_paused = 1'b0;
+    end
     load_case(name);
     reset_all();
     configure_case();
@@ -1071,6 +1180,64 @@ module rupert_trg_tb;
       end
     end
     play_case(case_name, 128, 64);
+  endtask
+
+  // Template words of bank 1 are written and read back while the compare
+  // sweeps hold the banks, so each access waits behind them for some number
+  // of cycles. The words lie between entry 0 and the last four, whose
+  // contents no output can show while the last entry never matches. Only
+  // MEM_DATA0 changes from word to word, and each write is followed by a read
+  // of the word written before it, so a read that acts as a write, or a write
+  // that acts as a read, leaves a wrong value in MEM_DATA0.
+  task automatic run_sweeps();
+    logic [15:0] written [256];
+    logic [15:0] value;
+    int          word;
+    int          previous_word;
+    int          accesses;
+    skip_zero_entries = 1'b1;
+    bring_up(case_name);
+    skip_zero_entries = 1'b0;
+    for (int i = 1; i < 4; i++) begin
+      reg_write(8'(REG_MEM_DATA0 + i), 16'h5A00 + 16'(i));
+    end
+    reg_write(REG_MEM_SELECT, 16'h0001);
+    memory_select = 1;
+    extend_watchdog(real'(block_count) * core_period_ps + 400.0e6);
+    begin_checked_pass();
+    start_stream();
+    accesses = 0;
+    previous_word = 0;
+    while (!stream_done(case_words)) begin
+      word = 1 + (accesses * 37) % 254;
+      written[word] = 16'hC000 + 16'(accesses * 257);
+      reg_write(REG_MEM_DATA0, written[word]);
+      reg_write(REG_MEM_ADDR, 16'(word));
+      reg_write(REG_MEM_CMD, 16'h0002);
+      if (accesses > 0) begin
+        reg_write(REG_MEM_ADDR, 16'(previous_word));
+        reg_write(REG_MEM_CMD, 16'h0001);
+        reg_read(REG_MEM_DATA0, value);
+        if (value !== written[previous_word]) begin
+          fail($sformatf("sweeps: template bank 1 word %0d reads %h, expected %h", previous_word, value,
+                         written[previous_word]));
+        end
+      end
+      previous_word = word;
+      accesses++;
+    end
+    reg_write(REG_MEM_ADDR, 16'(previous_word));
+    reg_write(REG_MEM_CMD, 16'h0001);
+    reg_read(REG_MEM_DATA0, value);
+    if (value !== written[previous_word]) begin
+      fail($sformatf("sweeps: template bank 1 word %0d reads %h, expected %h", previous_word, value,
+                     written[previous_word]));
+    end
+    end_checked_pass("sweeps");
+    note($sformatf("sweeps: %0d template words written and read during the stream", accesses));
+    expect_reg(REG_TRIG_COUNT, 16'(triggers_since_reset), "sweeps TRIG_COUNT");
+    pause_lanes();
+    check_records_after_pass("sweeps", 128, 64);
   endtask
 
   // Learning stops by a ring write at the case's stop block; the learned
@@ -1218,6 +1385,9 @@ module rupert_trg_tb;
       expect_reg(REG_LOG_NEXT, 16'h0000, what);
     end
     expect_reg(REG_TRIG_COUNT, 16'h0000, what);
+    expect_reg(REG_HOLDOFF_LO, 16'h0000, what);
+    expect_reg(REG_HOLDOFF_HI, 16'h0000, what);
+    expect_reg(REG_HOLDOFF_COUNT, 16'h0000, what);
     expect_reg(REG_MEM_SELECT, 16'h0000, what);
     expect_reg(REG_MEM_ADDR, 16'h0000, what);
     expect_reg(REG_MEM_CMD, 16'h0000, what);
@@ -1225,7 +1395,7 @@ module rupert_trg_tb;
       expect_reg(8'(REG_MEM_DATA0 + i), 16'h0000, what);
     end
     reg_read(REG_STATUS, status);
-    if (status[3:1] != 3'b000 || (!traffic && status[9:8] != 2'b00)) begin
+    if (status[3:1] != 3'b000 || status[10] || (!traffic && status[9:8] != 2'b00)) begin
       fail($sformatf("%s: STATUS %h after reset", what, status));
     end
   endtask
@@ -1246,7 +1416,7 @@ module rupert_trg_tb;
     bit          node_was_busy;
     logic [15:0] first_data;
     logic [15:0] second_data;
-    int          addresses [3];
+    int          addresses [11];
     reset_all();
     pause_lanes();
     check_reset_values("reset value", 1'b0);
@@ -1266,6 +1436,11 @@ module rupert_trg_tb;
     check_write_read(REG_TOL_DURATION, 16'h004c, 16'h004c);
     check_write_read(REG_TOL_FREQ, 16'h0066, 16'h0066);
     check_write_read(REG_TOL_FREQ, 16'h0019, 16'h0019);
+    check_write_read(REG_HOLDOFF_LO, 16'ha5c3, 16'ha5c3);
+    check_write_read(REG_HOLDOFF_HI, 16'hffff, 16'h001f);
+    expect_reg(REG_HOLDOFF_LO, 16'ha5c3, "HOLDOFF_LO after a write to HOLDOFF_HI");
+    check_write_read(REG_HOLDOFF_LO, 16'h2a88, 16'h2a88);
+    check_write_read(REG_HOLDOFF_HI, 16'h0011, 16'h0011);
     check_write_read(REG_MEM_SELECT, 16'h0009, 16'h0009);
     check_write_read(REG_MEM_SELECT, 16'h0006, 16'h0006);
     check_write_read(REG_MEM_ADDR, 16'h00ab, 16'h00ab);
@@ -1290,21 +1465,31 @@ module rupert_trg_tb;
     expect_reg(REG_LOG_NEXT, 16'h0000, "LOG_NEXT after a write");
     reg_write(REG_OVERFLOW_COUNT, 16'h0013);
     expect_reg(REG_OVERFLOW_COUNT, 16'h0000, "OVERFLOW_COUNT after a write");
+    reg_write(REG_HOLDOFF_COUNT, 16'h0014);
+    expect_reg(REG_HOLDOFF_COUNT, 16'h0000, "HOLDOFF_COUNT after a write");
     reg_write(8'h23, 16'hbeef);
-    reg_write(8'h11, 16'hbeef);
+    reg_write(8'h14, 16'hbeef);
     reg_write(8'hff, 16'hbeef);
     expect_reg(8'h23, 16'h0000, "unused address");
-    expect_reg(8'h11, 16'h0000, "unused address");
+    expect_reg(8'h14, 16'h0000, "unused address");
     expect_reg(8'h1f, 16'h0000, "unused address");
     expect_reg(8'h28, 16'h0000, "unused address");
     expect_reg(8'h80, 16'h0000, "unused address");
     expect_reg(8'hff, 16'h0000, "unused address");
     expect_reg(REG_MEM_DATA3, 16'h5a3c ^ 16'h0303, "MEM_DATA3 after a write to an unused address");
+    expect_reg(REG_HOLDOFF_LO, 16'h2a88, "HOLDOFF_LO after writes to other addresses");
+    expect_reg(REG_HOLDOFF_HI, 16'h0011, "HOLDOFF_HI after writes to other addresses");
 
     // every SRAM through MEM_CMD
+    // Word 0 and the eight words one address bit away from it tell a stuck
+    // address bit by the word that the other overwrites.
     addresses[0] = 0;
     addresses[1] = 8'h5a;
     addresses[2] = 8'hff;
+    for (int i = 0; i < 8; i++) begin
+      addresses[3 + i] = 1 << i;
+    end
+    extend_watchdog(400.0e6);
     for (int select = 0; select < 10; select++) begin
       foreach (addresses[i]) begin
         pattern = {16'(select), 16'(addresses[i]), 16'h9e37 ^ 16'(select * 16'h0707), 16'h79b9 ^ 16'(i * 16'h1234)};
@@ -1420,9 +1605,13 @@ module rupert_trg_tb;
     expect_reg(REG_ID, 16'h5254, "read after the dropped request");
 
     // a response placed among packets for other nodes
-    for (int trial = 0; trial < 3; trial++) begin
-      u_ring.request_in_traffic(trial == 1 ? REG_THR_LOW : REG_ID, 8 + 4 * trial, first_answered, first_data);
-      if (!first_answered || first_data !== (trial == 1 ? 16'hff88 : 16'h5254)) begin
+    // The later trials start the traffic up to five cycles late, so that the
+    // answer becomes ready in each cycle of a packet and its gap, including
+    // the cycle in which a header follows two idle words.
+    for (int trial = 0; trial < 9; trial++) begin
+      u_ring.request_in_traffic(trial % 3 == 1 ? REG_THR_LOW : REG_ID, 8 + 4 * (trial % 3), trial < 3 ? 0 : trial - 3,
+                                first_answered, first_data);
+      if (!first_answered || first_data !== (trial % 3 == 1 ? 16'hff88 : 16'h5254)) begin
         fail($sformatf("read among passing packets answered %0d with %h", first_answered, first_data));
       end
     end
@@ -1883,6 +2072,23 @@ module rupert_trg_tb;
       expect_reg(REG_LANE_LOSS_COUNT, loss + 16'd1, $sformatf("LANE_LOSS_COUNT after lane %0d relocked", lane));
     end
 
+    // A lane whose clock stops with lock high is lost by the stall watchdog,
+    // which also acts while the stream is not aligned. Lane 0 is dropped
+    // first, so no failed read can find the stopped lane instead.
+    dropout(0);
+    #20000;
+    u_lane2.stop_clock();
+    #200000;
+    reg_read(REG_STATUS, status);
+    if (status[6] || status[0]) begin
+      fail($sformatf("STATUS %h with lane 0 dropped and lane 2 stopped with lock high", status));
+    end
+    dropout(2);
+    #20000;
+    relock(0);
+    relock(2);
+    wait_aligned(30.0e6, "alignment after lane 2 stopped with lock high");
+
     // clean pass after all faults
     // The fault passes left trend and log running and unfrozen. CTRL bits act
     // only on a change of state, so a write of 0 leaves both counts alone; a
@@ -1903,10 +2109,337 @@ module rupert_trg_tb;
     play_case("after lane faults", 16, 8);
   endtask
 
+
+  // holdoff
+  // Trend and log are read from their newest entries back, because a release
+  // in mid-stream may land anywhere in its window.
+  task automatic check_records_newest(input string pass, input int limit);
+    logic [15:0] next;
+    logic [63:0] entry;
+    logic [63:0] expected;
+    logic [47:0] stamp_offset;
+    int          count;
+    int          newest;
+    int          trend_count;
+    stamp_offset = 48'({trigger_offset[31:8], 12'h000});
+    reg_read(REG_TREND_NEXT, next);
+    count = -1;
+    for (int c = int'(scenario_counts[4]); c <= int'(scenario_counts[5]) && count < 0; c++) begin
+      if ((c % 1024) == int'(next)) begin
+        count = c;
+      end
+    end
+    trend_count = count;
+    if (count < 0) begin
+      fail($sformatf("%s: TREND_NEXT %0d fits no count from %0d to %0d", pass, next, scenario_counts[4], scenario_counts[5]));
+    end else begin
+      newest = (count < limit) ? count : limit;
+      for (int k = 1; k <= newest; k++) begin
+        mem_read(4 + (count - k) % 4, ((count - k) >> 2) % 256, entry);
+        expected = {expect_trend[trend_expected - k][63:16] + stamp_offset, expect_trend[trend_expected - k][15:0]};
+        if (entry !== expected) begin
+          fail($sformatf("%s: trend entry %0d reads %h, expected %h", pass, count - k, entry, expected));
+        end
+      end
+    end
+    reg_read(REG_LOG_NEXT, next);
+    count = -1;
+    for (int c = int'(scenario_counts[6]); c <= int'(scenario_counts[7]) && count < 0; c++) begin
+      if ((c % 512) == int'(next)) begin
+        count = c;
+      end
+    end
+    if (count < 0) begin
+      fail($sformatf("%s: LOG_NEXT %0d fits no count from %0d to %0d", pass, next, scenario_counts[6], scenario_counts[7]));
+    end else begin
+      for (int k = 1; k <= count && k <= 512; k++) begin
+        mem_read(8 + (count - k) % 2, ((count - k) >> 1) % 256, entry);
+        if (entry !== expect_log[log_expected - k][63:0]) begin
+          fail($sformatf("%s: log entry %0d reads %h, expected %h", pass, count - k, entry, expect_log[log_expected - k][63:0]));
+        end
+      end
+      note($sformatf("%s: %0d crossings and %0d segments written, the newest %0d and %0d checked", pass, trend_count, count,
+                     (trend_count < limit) ? trend_count : limit, (count < 512) ? count : 512));
+    end
+  endtask
+
+  task automatic expect_holding(input bit expected, input string what);
+    logic [15:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[10] !== expected) begin
+      fail($sformatf("%s: STATUS %h, holdoff running should read %0d", what, status, expected));
+    end
+  endtask
+
+  // A ring write launched at the locked ring edge of the given core cycle.
+  task automatic exact_write(input logic [7:0] address, input logic [15:0] value, input longint launch, input string what);
+    if (launch < core_cycle + 40) begin
+      fail($sformatf("%s: launch cycle %0d is too close to cycle %0d", what, launch, core_cycle));
+      return;
+    end
+    ring_hold_cycle = launch;
+    ring_first_rise = -1;
+    ring_locked = 1'b1;
+    wait (ring_lock_ready);
+    reg_write(address, value);
+    if (ring_first_rise != launch || u_ring.request_cycle != ring_first_rise_count) begin
+      fail($sformatf("%s: the write left at ring cycle %0d, the edge of core cycle %0d is ring cycle %0d (wanted core cycle %0d)",
+                     what, u_ring.request_cycle, ring_first_rise, ring_first_rise_count, launch));
+    end
+    ring_locked = 1'b0;
+    ring_lock_ready = 1'b0;
+    ring_hold_cycle = 0;
+  endtask
+
+  function automatic longint first_hop();
+    return longint'(expect_trig[0][63:32]);
+  endfunction
+
+  // One replay of the holdoff case for the loaded scenario. A kind 1 write
+  // is launched at the cycle of its fire time, taken from the first trigger
+  // of the pass, plus the calibrated offset (or the given one).
+  task automatic play_scenario(input string pass, input bit calibrating, input int offset, input longint ring_reset_block);
+    logic [15:0] trig_before;
+    logic [15:0] held_before;
+    logic [15:0] value;
+    logic [15:0] control;
+    logic [15:0] status;
+    int          limit;
+    int          words;
+    bit          middle_done;
+    bit          ring_reset_done;
+    longint      middle_block;
+    longint      block;
+    longint      launch;
+    limit = int'(scenario_counts[0]);
+    words = (limit + 1) / 2;
+    middle_block = first_hop() + 530;
+    reg_read(REG_TRIG_COUNT, trig_before);
+    reg_read(REG_HOLDOFF_COUNT, held_before);
+    set_block_limit(limit);
+    extend_watchdog(real'(limit + 3000) * core_period_ps + 600.0e6);
+    begin_checked_pass();
+    start_stream();
+    middle_done = calibrating;
+    ring_reset_done = ring_reset_block < 0;
+    for (int i = 0; i <= write_count; i++) begin
+      block = (i < write_count) ? longint'(scenario_writes[i][55:24]) : longint'(limit);
+      if (!middle_done && block > middle_block) begin
+        wait_block_at_pins(middle_block);
+        expect_holding(scenario_counts[8][0], {pass, " during the first holdoff"});
+        middle_done = 1'b1;
+      end
+      if (!ring_reset_done && block > ring_reset_block) begin
+        wait_block_at_pins(ring_reset_block);
+        pulse_ring_reset(RING_RESET_MIN_PS);
+        repeat (3) @(posedge ring_clk);
+        expect_recovered({pass, ": ring reset during the holdoff"});
+        expect_reg(REG_HOLDOFF_LO, setup_value(REG_HOLDOFF_LO), {pass, " HOLDOFF_LO after a ring reset"});
+        expect_reg(REG_HOLDOFF_HI, setup_value(REG_HOLDOFF_HI), {pass, " HOLDOFF_HI after a ring reset"});
+        expect_holding(1'b1, {pass, " after a ring reset"});
+        ring_reset_done = 1'b1;
+      end
+      if (i == write_count) begin
+        break;
+      end
+      if (scenario_writes[i][59:56] == 4'h0) begin
+        wait_block_at_pins(block);
+        reg_write(scenario_writes[i][23:16], scenario_writes[i][15:0]);
+        if (block_at_pins_newest() > block + WRITE_LATE_BLOCKS - 40) begin
+          fail($sformatf("%s: write %0d for block %0d done at block %0d, past its window", pass, i, block, block_at_pins_newest()));
+        end
+      end else begin
+        while (triggers_seen < 1 && !stream_done(words)) begin
+          @(posedge core_clk);
+        end
+        if (triggers_seen < 1 || (!calibrating && !exact_known)) begin
+          fail($sformatf("%s: no trigger or no calibration to place write %0d on", pass, i));
+        end else begin
+          launch = trigger_cycle[0] + (block - first_hop()) + (calibrating ? offset : exact_offset);
+          exact_write(scenario_writes[i][23:16], scenario_writes[i][15:0], launch, pass);
+        end
+      end
+    end
+    wait_stream_words(words);
+    end_checked_pass(pass);
+    expect_reg(REG_TRIG_COUNT, trig_before + 16'(scenario_counts[1]), {pass, " TRIG_COUNT"});
+    expect_reg(REG_HOLDOFF_COUNT, held_before + 16'(scenario_counts[2]), {pass, " HOLDOFF_COUNT"});
+    reg_read(REG_CTRL, control);
+    reg_read(REG_STATUS, status);
+    if (!calibrating && (control[1] !== scenario_counts[3][0] || status[1] !== scenario_counts[3][0])) begin
+      fail($sformatf("%s: CTRL %h, STATUS %h, frozen should be %0d", pass, control, status, scenario_counts[3][0]));
+    end
+    if (!calibrating) begin
+      wait_block_at_pins(longint'(limit) + 2030);
+      expect_holding(scenario_counts[9][0], {pass, " after the stream"});
+    end
+    pause_lanes();
+    if (!calibrating) begin
+      check_records_newest(pass, 48);
+    end
+    set_block_limit(1 << 30);
+  endtask
+
+  function automatic logic [15:0] setup_value(input logic [7:0] address);
+    logic [15:0] value;
+    value = '0;
+    for (int i = 0; i < setup_count; i++) begin
+      if (setup_list[i][23:16] == address) begin
+        value = setup_list[i][15:0];
+      end
+    end
+    return value;
+  endfunction
+
+  task automatic scenario_pass(input string name);
+    load_scenario(name);
+    release_records(name);
+    configure_case();
+    play_scenario(name, 1'b0, 0, -1);
+  endtask
+
+  // The release goes out at an offset from the second fire's trigger cycle;
+  // frozen with the counts of the first trigger means it landed in the fire's
+  // cycle, frozen with other counts before it, and running after it.
+  task automatic calibrate_release();
+    logic [15:0] control;
+    logic [15:0] trend_next;
+    logic [15:0] log_next;
+    int          low;
+    int          high;
+    int          middle;
+    int          probes;
+    load_scenario("probe_issued_0");
+    low = -240;
+    high = 0;
+    probes = 0;
+    exact_known = 1'b0;
+    while (low <= high && !exact_known) begin
+      middle = (low + high) / 2;
+      probes++;
+      release_records("calibration");
+      configure_case();
+      play_scenario($sformatf("calibration at %0d", middle), 1'b1, middle, -1);
+      reg_read(REG_CTRL, control);
+      reg_read(REG_TREND_NEXT, trend_next);
+      reg_read(REG_LOG_NEXT, log_next);
+      if (!control[1]) begin
+        high = middle - 1;
+      end else if (int'(trend_next) == int'(scenario_counts[4]) % 1024 && int'(log_next) == int'(scenario_counts[6]) % 512) begin
+        exact_offset = middle;
+        exact_known = 1'b1;
+      end else begin
+        low = middle + 1;
+      end
+      note($sformatf("release launched %0d cycles from the fire's trigger: CTRL %h, TREND_NEXT %0d, LOG_NEXT %0d",
+                     middle, control, trend_next, log_next));
+    end
+    if (!exact_known) begin
+      fail("no launch offset puts the release in the cycle of the fire");
+    end else begin
+      note($sformatf("a release launched %0d cycles from a trigger's cycle lands in its fire's cycle (%0d probes)",
+                     exact_offset, probes));
+    end
+  endtask
+
+  task automatic run_holdoff();
+    int   latency_zero;
+    longint distance;
+    longint hops;
+    string names [$];
+    bring_up(case_name);
+
+    // holdoff 0: the stream as in release 1.0, and the fire distance
+    expect_reg(REG_HOLDOFF_LO, 16'h0000, "HOLDOFF_LO");
+    play_case("holdoff 0", 32, 16);
+    latency_zero = latency_max;
+    expect_reg(REG_HOLDOFF_COUNT, 16'h0000, "HOLDOFF_COUNT with a holdoff of 0");
+    expect_holding(1'b0, "holdoff 0");
+    for (int i = 1; i < triggers_seen; i++) begin
+      distance = trigger_cycle[i] - trigger_cycle[i - 1];
+      hops = longint'(expect_trig[i][63:32]) - longint'(expect_trig[i - 1][63:32]);
+      if (distance != hops) begin
+        fail($sformatf("triggers %0d and %0d are %0d core cycles apart, their hop blocks %0d", i - 1, i, distance, hops));
+      end
+    end
+    if (triggers_seen > 1) begin
+      note($sformatf("fire-to-fire distance D = %0d core cycles", trigger_cycle[1] - trigger_cycle[0]));
+    end
+
+    // boundaries, a release and writes during a holdoff
+    names = '{"before", "at", "after", "release", "rewrite"};
+    foreach (names[i]) begin
+      scenario_pass(names[i]);
+    end
+
+    // a release in, before and after the cycle of an issued and a held-off fire
+    calibrate_release();
+    names = '{"probe_issued_m1", "probe_issued_0", "probe_issued_p1", "probe_held_m1", "probe_held_0", "probe_held_p1"};
+    foreach (names[i]) begin
+      scenario_pass(names[i]);
+    end
+
+    // a 1 ms holdoff across a ring reset, then a core reset during it
+    load_scenario("long");
+    release_records("long");
+    configure_case();
+    play_scenario("long, ring reset", 1'b0, 0, first_hop() + 300);
+    retrain_lanes(0, 2, 1, 3);
+    wait_aligned(30.0e6, "alignment after the long holdoff");
+    expect_holding(1'b1, "before the core reset");
+    pulse_core_reset(CORE_RESET_MIN_PS);
+    @(posedge ring_clk);
+    expect_recovered("core reset during a holdoff");
+    check_reset_values("after a core reset during a holdoff", 1'b1);
+    wait_aligned(30.0e6, "alignment after the core reset");
+    configure_case();
+    play_scenario("long, after a core reset", 1'b0, 0, -1);
+
+    note($sformatf("worst trigger latency: %0d cycles with a holdoff of 0, %0d in the run", latency_zero, latency_worst));
+    if (latency_zero < 0) begin
+      fail("no trigger to measure the latency on");
+    end
+    $display("FIGURE trigger_latency_cycles %0d", latency_worst);
+  endtask
+
+  function automatic string default_case(input string name);
+    case (name)
+      "lanes": return "overlap";
+      "resets": return "overlap";
+      default: return name;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": run_workload();
+      "learn": run_learn();
+      "readout": run_readout();
+      "registers": run_registers();
+      "resets": run_resets();
+      "lanes": run_lanes();
+      "holdoff": run_holdoff();
+      "sweeps": run_sweeps();
+      "hops", "tones", "overlap", "notemplate", "sequence", "limits", "windows", "hysteresis": run_case_check();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
   // test selection
   initial begin
     real period_ns;
+    bit  case_given;
     errors = 0;
+    write_count = 0;
+    port_word_before = '0;
+    ring_locked = 1'b0;
+    ring_lock_ready = 1'b0;
+    ring_hold_cycle = 0;
+    ring_last_rise = -1000;
+    ring_first_rise = -1;
+    ring_first_rise_count = 0;
+    exact_offset = 0;
+    exact_known = 1'b0;
     clocks_ready = 1'b0;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -1956,6 +2489,7 @@ module rupert_trg_tb;
     trend_expected = 0;
     log_expected = 0;
     idle_sample = '0;
+    skip_zero_entries = 1'b0;
     learn_in_setup = 1'b0;
     for (int i = 0; i < EDGE_HISTORY; i++) begin
       core_edge_ps[i] = 0.0;
@@ -1967,13 +2501,7 @@ module rupert_trg_tb;
     if (!$value$plusargs("cases=%s", case_root)) begin
       case_root = "tests/cases";
     end
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case (test_name)
-        "lanes": case_name = "overlap";
-        "resets": case_name = "overlap";
-        default: case_name = test_name;
-      endcase
-    end
+    case_given = $value$plusargs("case=%s", case_name);
     core_period_ps = 888.9;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       core_period_ps = period_ns * 1000.0;
@@ -2003,16 +2531,25 @@ module rupert_trg_tb;
     clocks_ready = 1'b1;
     note($sformatf("test %s, core clock %0.1f ps", test_name, core_period_ps));
 
-    case (test_name)
-      "workload": run_workload();
-      "learn": run_learn();
-      "readout": run_readout();
-      "registers": run_registers();
-      "resets": run_resets();
-      "lanes": run_lanes();
-      "hops", "tones", "overlap", "notemplate", "sequence", "limits": run_case_check();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // A run may name several tests, separated by commas, each from its own reset.
+    begin
+      string remaining;
+      string name;
+      int    comma;
+      remaining = test_name;
+      while (remaining.len() > 0) begin
+        comma = 0;
+        while (comma < remaining.len() && remaining.getc(comma) != ",") begin
+          comma++;
+        end
+        name = remaining.substr(0, comma - 1);
+        remaining = (comma < remaining.len()) ? remaining.substr(comma + 1, remaining.len() - 1) : "";
+        if (!case_given) begin
+          case_name = default_case(name);
+        end
+        run_test(name);
+      end
+    end
     finish_run();
   end
 

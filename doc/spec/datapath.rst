@@ -66,7 +66,9 @@ arm state is a set/reset prefix over 16 samples, so it is computed as a
 parallel prefix rather than a ripple. Note that ``fire[k]`` implies
 ``s[k-1] < THR_HIGH <= s[k]``, where ``s[-1]`` is the last sample of the
 previous block. With ``THR_LOW >= THR_HIGH`` the rules above still define
-the result, and the bench does not use that setting.
+the result, and a sample from ``THR_HIGH`` to ``THR_LOW`` both fires and
+arms, so the next sample fires again if it is at least ``THR_HIGH``. Only
+the ``hysteresis`` case of the bench uses that setting.
 
 The first ``K = CROSSING_SLOTS`` crossings of a block, in order of ``k``,
 go to slots 0 to ``K-1``. If more than ``K`` fire, the rest are dropped,

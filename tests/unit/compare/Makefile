@@ -1,4 +1,4 @@
-# Unit benches of template_compare, trigger_out and trend_log (Verilator)
+# Unit benches of template_compare, trigger_out, the holdoff and trend_log (Verilator)
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/compare
 VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps
@@ -6,8 +6,10 @@ RTL_DIR ?= $(ROOT)/rtl
 RTL := $(ROOT)/rtl/rupert_pkg.sv $(RTL_DIR)/template_compare.sv $(RTL_DIR)/trigger_out.sv
 TESTS := overlap tolerance extremes short clears random full learn count
 
-.PHONY: all compare trend clean
-all: compare trend
+HOLDOFF_TESTS := boundaries writes back random reset saturation
+
+.PHONY: all compare holdoff trend clean
+all: compare holdoff trend
 
 $(BUILD)/compare/Vcompare_tb: compare_tb.sv clock_gate_model.sv sram_model.sv $(RTL)
 	mkdir -p $(BUILD)/compare
@@ -16,6 +18,17 @@ $(BUILD)/compare/Vcompare_tb: compare_tb.sv clock_gate_model.sv sram_model.sv $(
 $(BUILD)/trend/Vtrend_log_tb: trend_log_tb.sv $(ROOT)/rtl/rupert_pkg.sv $(ROOT)/rtl/trend_log.sv
 	mkdir -p $(BUILD)/trend
 	$(VERILATOR) --Mdir $(BUILD)/trend --top-module trend_log_tb -o Vtrend_log_tb $(ROOT)/rtl/rupert_pkg.sv $(ROOT)/rtl/trend_log.sv trend_log_tb.sv
+
+$(BUILD)/holdoff/Vholdoff_tb: holdoff_tb.sv $(ROOT)/rtl/rupert_pkg.sv $(RTL_DIR)/trigger_out.sv
+	mkdir -p $(BUILD)/holdoff
+	$(VERILATOR) --Mdir $(BUILD)/holdoff --top-module holdoff_tb -o Vholdoff_tb $(ROOT)/rtl/rupert_pkg.sv $(RTL_DIR)/trigger_out.sv holdoff_tb.sv
+
+holdoff: $(BUILD)/holdoff/Vholdoff_tb
+	@set -e; for t in $(HOLDOFF_TESTS); do \
+	  $(BUILD)/holdoff/Vholdoff_tb +test=$$t +seed=$(or $(SEED),1) > $(BUILD)/holdoff_$$t.log; \
+	  { grep -q "^BENCH PASS" $(BUILD)/holdoff_$$t.log && ! grep -q "BENCH FAIL" $(BUILD)/holdoff_$$t.log; } || { echo "holdoff $$t: FAIL"; tail -n 20 $(BUILD)/holdoff_$$t.log; exit 1; }; \
+	  echo "holdoff $$t: $$(grep '^cycles' $(BUILD)/holdoff_$$t.log) PASS"; \
+	done
 
 compare: $(BUILD)/compare/Vcompare_tb
 	@set -e; for t in $(TESTS); do \
@@ -32,4 +45,4 @@ trend: $(BUILD)/trend/Vtrend_log_tb
 	done
 
 clean:
-	rm -rf $(BUILD)/compare $(BUILD)/trend $(BUILD)/*.log
+	rm -rf $(BUILD)/compare $(BUILD)/holdoff $(BUILD)/trend $(BUILD)/*.log

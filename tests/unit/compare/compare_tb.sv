@@ -37,6 +37,9 @@ module compare_tb;
   logic         trig_valid;
   logic [31:0]  trig_word;
   logic [15:0]  trig_count;
+  logic         trigger_issue;
+  logic         holding;
+  logic [15:0]  holdoff_count;
 
   template_compare dut (
     .clk                    (clk),
@@ -71,14 +74,19 @@ module compare_tb;
     .learn_count            (learn_count)
   );
 
+  // holdoff 0, as in release 1.0
   trigger_out u_trigger (
-    .clk          (clk),
-    .reset        (reset),
-    .trigger_fire (trigger_fire),
-    .trigger_word (trigger_word),
-    .trig_valid   (trig_valid),
-    .trig_word    (trig_word),
-    .trig_count   (trig_count)
+    .clk           (clk),
+    .reset         (reset),
+    .trigger_fire  (trigger_fire),
+    .trigger_word  (trigger_word),
+    .holdoff_time  ('0),
+    .trigger_issue (trigger_issue),
+    .holding       (holding),
+    .trig_valid    (trig_valid),
+    .trig_word     (trig_word),
+    .trig_count    (trig_count),
+    .holdoff_count (holdoff_count)
   );
 
   // template banks
@@ -200,6 +208,9 @@ module compare_tb;
     end
     if (trig_count !== 16'(expect_count)) begin
       fail($sformatf("trig_count %0d, expected %0d", trig_count, expect_count));
+    end
+    if (trigger_issue !== trigger_fire || holding !== 1'b0 || holdoff_count !== 16'h0) begin
+      fail($sformatf("holdoff 0: issue %b fire %b holding %b holdoff_count %0d", trigger_issue, trigger_fire, holding, holdoff_count));
     end
     armed_expected = model_armed_at >= 0 && iteration >= model_armed_at && model_length != 0 && !model_learning;
     if (armed !== armed_expected) fail($sformatf("armed %b, expected %b", armed, armed_expected));

@@ -95,6 +95,9 @@ module ring_tb;
   logic        log_wrapped = 1'b0;
   logic [15:0] trig_count = 16'h0;
   logic [15:0] overflow_count = 16'h0;
+  logic [15:0] holdoff_count = 16'h0;
+  logic        holding = 1'b0;
+  logic [HOLDOFF_BITS-1:0] reg_holdoff;
 
   logic [9:0]   datapath_ce = 10'h0;
   logic [9:0]   datapath_we = 10'h0;
@@ -145,6 +148,7 @@ module ring_tb;
     .reg_freeze_value       (reg_freeze_value),
     .reg_template_len_write (reg_template_len_write),
     .reg_template_len_value (reg_template_len_value),
+    .reg_holdoff            (reg_holdoff),
     .mem_request            (mem_request),
     .mem_write              (mem_write),
     .mem_select             (mem_select),
@@ -166,6 +170,8 @@ module ring_tb;
     .trend_wrapped          (trend_wrapped),
     .log_wrapped            (log_wrapped),
     .trig_count             (trig_count),
+    .holdoff_count          (holdoff_count),
+    .holding                (holding),
     .overflow_count         (overflow_count)
   );
 
@@ -620,6 +626,28 @@ module ring_tb;
     for (int i = 0; i < 4; i++) begin
       check_read(8'(REG_MEM_DATA0 + i), 16'd0);
     end
+    check_read(REG_HOLDOFF_LO, 16'd0);
+    check_read(REG_HOLDOFF_HI, 16'd0);
+    if (reg_holdoff !== '0) fail("reg_holdoff after reset");
+
+    // holdoff halves, each acting alone
+    begin
+      logic [15:0] low;
+      logic [15:0] high;
+      low = 16'($urandom);
+      high = 16'($urandom) | 16'hFFE0;
+      write_register(REG_HOLDOFF_HI, high);
+      check_read(REG_HOLDOFF_HI, {11'd0, high[4:0]});
+      if (reg_holdoff !== {high[4:0], 16'h0000}) fail($sformatf("reg_holdoff %h after HOLDOFF_HI %h", reg_holdoff, high));
+      write_register(REG_HOLDOFF_LO, low);
+      check_read(REG_HOLDOFF_LO, low);
+      if (reg_holdoff !== {high[4:0], low}) fail($sformatf("reg_holdoff %h after HOLDOFF_LO %h", reg_holdoff, low));
+      write_register(REG_HOLDOFF_HI, 16'h0011);
+      write_register(REG_HOLDOFF_LO, 16'h2A88);
+      if (reg_holdoff !== 21'd1_125_000) fail($sformatf("reg_holdoff %0d, expected 1,125,000", reg_holdoff));
+      check_read(REG_HOLDOFF_HI, 16'h0011);
+      check_read(REG_HOLDOFF_LO, 16'h2A88);
+    end
 
     // each read-write register, twice with random values
     for (int pass = 0; pass < 2; pass++) begin
@@ -690,25 +718,31 @@ module ring_tb;
     trend_next = 10'($urandom);
     log_next = 9'($urandom);
     trig_count = 16'($urandom);
+    holdoff_count = 16'($urandom);
+    holding = 1'b1;
     overflow_count = 16'($urandom);
     loss_count = 16'($urandom);
     occupancy = 16'($urandom);
     write_register(REG_CTRL, 16'h0003);
     for (int i = 0; i < 2; i++) begin
       write_register(REG_STATUS, 16'hFFFF);
-      check_read(REG_STATUS, {6'd0, log_wrapped, trend_wrapped, lane_usable, armed, learning, frozen, aligned});
+      check_read(REG_STATUS, {5'd0, holding, log_wrapped, trend_wrapped, lane_usable, armed, learning, frozen, aligned});
       write_register(REG_LEARN_COUNT, 16'hFFFF);
       check_read(REG_LEARN_COUNT, {5'd0, learn_count});
       write_register(REG_TREND_NEXT, 16'hFFFF);
       check_read(REG_TREND_NEXT, {6'd0, trend_next});
       check_read(REG_LOG_NEXT, {7'd0, log_next});
       check_read(REG_TRIG_COUNT, trig_count);
+      write_register(REG_HOLDOFF_COUNT, 16'hFFFF);
+      check_read(REG_HOLDOFF_COUNT, holdoff_count);
       check_read(REG_OVERFLOW_COUNT, overflow_count);
       check_read(REG_LANE_LOSS_COUNT, loss_count);
       check_read(REG_OCCUPANCY, occupancy);
       write_register(REG_ID, 16'h0000);
       check_read(REG_ID, 16'h5254);
       write_register(REG_CTRL, 16'h0000);
+      holding = 1'b0;
+      holdoff_count = ~holdoff_count;
     end
 
     // unused addresses read 0 and writes to them change nothing
@@ -717,7 +751,7 @@ module ring_tb;
       logic [7:0] address;
       do begin
         address = 8'($urandom);
-      end while (address <= 8'h10 || (address >= 8'h20 && address <= 8'h27 && address != 8'h23));
+      end while (address <= 8'h13 || (address >= 8'h20 && address <= 8'h27 && address != 8'h23));
       write_register(address, 16'($urandom));
       check_read(address, 16'h0000);
     end
@@ -1039,6 +1073,25 @@ module ring_tb;
     $display("ring reset during a memory wait done");
   endtask
 
+  // holdoff registers: a ring reset leaves them, a core reset clears them
+  task automatic test_holdoff_resets();
+    write_register(REG_HOLDOFF_LO, 16'hBEEF);
+    write_register(REG_HOLDOFF_HI, 16'h0015);
+    pulse_ring_reset();
+    while (ring_reset) @(negedge ring_clk);
+    repeat (3) @(negedge ring_clk);
+    check_read(REG_HOLDOFF_LO, 16'hBEEF);
+    check_read(REG_HOLDOFF_HI, 16'h0015);
+    if (reg_holdoff !== 21'h15BEEF) fail($sformatf("reg_holdoff %h after a ring reset", reg_holdoff));
+    pulse_core_reset();
+    wait_quiet();
+    repeat (3) @(negedge ring_clk);
+    if (reg_holdoff !== '0) fail($sformatf("reg_holdoff %h after a core reset", reg_holdoff));
+    check_read(REG_HOLDOFF_LO, 16'h0000);
+    check_read(REG_HOLDOFF_HI, 16'h0000);
+    $display("holdoff registers across resets done");
+  endtask
+
   // run
   int seed;
 
@@ -1074,6 +1127,7 @@ module ring_tb;
     test_resets(1'b0, 1'b1);
     test_resets(1'b1, 1'b1);
     test_ring_reset_during_wait();
+    test_holdoff_resets();
     test_forwarding();
 
     $display("%0d trials, %0d done, %0d error, %0d lost responses", trials, good_responses, error_responses, lost_responses);
