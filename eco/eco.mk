@@ -2,9 +2,15 @@
 # routed database (the ECO stage's, in $(ECO_BUILD)). Included by the top
 # Makefile.
 
+# release 1.0: the tree before release 1.1 came in
+RELEASE_1_0_COMMIT ?= f5fffe7cd9043086df8a9033057d379f4c1b4747
+RELEASE_PATCH := eco/release-1.1.patch
+RELEASE_SUMS := eco/release-1.0.sha256
+RELEASE_1_0_SOURCE := build/release-1.0/source
+RELEASE_1_0_SOURCE_BUILD := build/release-1.0/source_build
+
 ECO11_SOURCE := build/eco/source
 ECO11_SOURCE_BUILD := build/eco/source_build
-ECO11_PATCH := eco/release-1.1.patch
 ECO11_SYNTH := $(ECO11_SOURCE_BUILD)/flow/results/asap7/rupert_trg/base
 ECO11_BUILD := build/flow_eco11
 ECO11_RESULTS := $(ECO11_BUILD)/results/asap7/rupert_trg/base
@@ -17,27 +23,46 @@ ECO11_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	RTL_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))"
 
-.PHONY: eco-source eco-synth eco-patch eco11 eco11-repair eco-diff eco-frozen eco-release-docs
+.PHONY: release-1.0-source release-1.0-source-fails release-patch eco-synth eco-patch eco11 eco11-repair eco-frozen eco-release-docs
 
-# The release 1.1 tree: the checkout's files with the release patch applied.
-# Its build folder lies beside it, so a new copy keeps the synthesis.
-eco-source:
-	@rm -rf $(ECO11_SOURCE).new && mkdir -p $(ECO11_SOURCE).new $(ECO11_SOURCE_BUILD)
-	@git ls-files -z | xargs -0 cp --parents -t $(ECO11_SOURCE).new
-	@patch -d $(ECO11_SOURCE).new -p1 -s -f --no-backup-if-mismatch < $(ECO11_PATCH)
-	@rm -rf $(ECO11_SOURCE) && mv $(ECO11_SOURCE).new $(ECO11_SOURCE)
-	@ln -s ../source_build $(ECO11_SOURCE)/build
-	@echo "eco-source: $(ECO11_SOURCE) holds release 1.1 ($(ECO11_PATCH) applied)"
+# Release 1.0 is this checkout with the release patch applied in reverse, in
+# a copy whose build folder lies beside it, so a new copy keeps its flow.
+# The copy must match the checksum list exactly, or it is not made.
+release-1.0-source:
+	@rm -rf $(RELEASE_1_0_SOURCE).new && mkdir -p $(RELEASE_1_0_SOURCE).new $(RELEASE_1_0_SOURCE_BUILD)
+	@git ls-files -z | xargs -0 cp --parents -t $(RELEASE_1_0_SOURCE).new
+	@patch -d $(RELEASE_1_0_SOURCE).new -R -p1 -s -f --fuzz=0 --no-backup-if-mismatch < $(RELEASE_PATCH)
+	@bash eco/release_patch.sh verify $(RELEASE_1_0_SOURCE).new $(RELEASE_SUMS)
+	@rm -rf $(RELEASE_1_0_SOURCE) && mv $(RELEASE_1_0_SOURCE).new $(RELEASE_1_0_SOURCE)
+	@ln -s ../source_build $(RELEASE_1_0_SOURCE)/build
+	@echo "release-1.0-source: $(RELEASE_1_0_SOURCE) holds release 1.0 ($(RELEASE_PATCH) reversed)"
 
-# The release patch again, from an edited $(ECO11_SOURCE). Its text up to
-# the first diff is kept.
-eco-diff:
-	@rm -rf build/eco/base && mkdir -p build/eco/base
-	@git ls-files -z | xargs -0 cp --parents -t build/eco/base
-	@{ sed -n '/^diff /q;p' $(ECO11_PATCH); \
-	  cd build/eco && diff -ruN --exclude=build base source; \
-	  test $$? -le 1; } > $(ECO11_PATCH).new
-	@mv $(ECO11_PATCH).new $(ECO11_PATCH)
+# The check must fail on a wrong checksum and on a file that release 1.0 lacks.
+release-1.0-source-fails: release-1.0-source
+	@mkdir -p build/release-1.0/fails
+	@sed '1{s/^0/1/;t;s/^./0/}' $(RELEASE_SUMS) > build/release-1.0/fails/checksum.sha256
+	@if bash eco/release_patch.sh verify $(RELEASE_1_0_SOURCE) build/release-1.0/fails/checksum.sha256 \
+	    > build/release-1.0/fails/checksum.log 2>&1; then \
+	  echo "FAIL: release-1.0-source passed a wrong checksum"; exit 1; \
+	elif grep -q '^checksum: .*FAILED' build/release-1.0/fails/checksum.log; then \
+	  echo "PASS: release-1.0-source rejects a wrong checksum"; \
+	else \
+	  echo "FAIL: release-1.0-source failed for another reason"; cat build/release-1.0/fails/checksum.log; exit 1; \
+	fi
+	@rm -rf build/release-1.0/fails/source && cp -al $(RELEASE_1_0_SOURCE) build/release-1.0/fails/source
+	@touch build/release-1.0/fails/source/tests/unit/compare/holdoff_tb.sv
+	@if bash eco/release_patch.sh verify build/release-1.0/fails/source > build/release-1.0/fails/extra.log 2>&1; then \
+	  echo "FAIL: release-1.0-source passed a copy with a file of release 1.1"; exit 1; \
+	elif grep -q '^not in release 1.0: tests/unit/compare/holdoff_tb.sv' build/release-1.0/fails/extra.log; then \
+	  echo "PASS: release-1.0-source rejects a file of release 1.1"; \
+	else \
+	  echo "FAIL: release-1.0-source failed for another reason"; cat build/release-1.0/fails/extra.log; exit 1; \
+	fi
+
+# The release patch and checksum list again, from release 1.0's files at
+# RELEASE_1_0_COMMIT and the checkout's. Needs that commit in the clone.
+release-patch:
+	bash eco/release_patch.sh write $(RELEASE_1_0_COMMIT)
 
 # synthesis and scan swap of release 1.1, by the tree's own flow
 eco-synth: eco-source
