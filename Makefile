@@ -6,7 +6,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all test model cases units fourstate picture signoff signoff-1.1 signoff-eco signoff-full clean
+.PHONY: all test model cases units fourstate picture signoff signoff-1.0 signoff-full clean
 
 all: test
 
@@ -31,10 +31,11 @@ fourstate:
 
 include flow/flow.mk
 
-# The signed-off database is the ECO stage's, in a folder beside the flow's.
-# The project's checks, the hand-off views and the documents read it.
+# The signed-off database is release 1.1's, the holdoff ECO on release 1.0's
+# routed database. The project's checks, the hand-off views and the documents
+# read it.
 ECO_BUILD ?= $(FLOW_BUILD)_eco
-SIGNED_BUILD ?= $(ECO_BUILD)
+SIGNED_BUILD ?= build/flow_eco11
 SIGNED_RESULTS = $(SIGNED_BUILD)/results
 CHECKS_ODB ?= $(SIGNED_RESULTS)/6_final.odb
 SCAN_NETLIST ?= $(SIGNED_RESULTS)/6_final.v
@@ -62,52 +63,47 @@ picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=build/picture/boxes.csv taskset -c $(PICTURE_CPU) openroad -threads 1 -no_splash -exit scripts/layout_boxes.tcl
 	taskset -c $(PICTURE_CPU) $(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.csv doc/layout.png
 
-# make signoff rebuilds and signs off the last signed-off release, 1.0: its
-# flow to GDS, its ECO stage, the sign-off command and every project check
-# (signoff-full below). Release 1.1 has targets of its own until it passes:
-# signoff-eco (the holdoff ECO on release 1.0's routed database) and
-# signoff-1.1 (the fallback, a full run of the 1.1 sources in a patched copy).
+# make signoff builds and signs off release 1.1: release 1.0's flow and ECO
+# stage in the copy (make release-1.0-source), the tree's synthesis, the
+# holdoff ECO on release 1.0's database (eco/eco.mk), then the sign-off
+# command and every project check on that database. make signoff-1.0 does
+# the same for release 1.0 with the copy's own signoff-full.
 SIGNOFF_CHECKS = check-clock-tree check-gray check-vt check-utilization scan-flush fourstate lanesim
 SIGNOFF_JOBS ?= 12
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures (the
 # record check compares against it); commit the file after such a run.
 SIGNOFF_ARGS ?=
-signoff: signoff-full
 
-# Release 1.1 by a full run of its own sources: the release patch applied to
-# a copy of the checkout (make eco-source), and that copy's signoff-full.
-# Release 1.0 is built first, since 1.1's [frozen] check compares with it.
-signoff-1.1: eco eco-source
-	$(MAKE) --no-print-directory -C $(ECO11_SOURCE) signoff-full NUM_CORES=$(NUM_CORES) FLOW_CPUS=$(FLOW_CPUS) \
+# The sign-off command and the project checks, named by the calling target.
+# It is a macro so that make -n prints the commands instead of running them.
+# $(1) target, $(2) configuration and its settings, $(3) database folder
+define signoff_and_checks
+	@failed=""; \
+	mkdir -p $(BUILD)/logs; \
+	signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/$(1).log; \
+	tail -n 1 $(BUILD)/logs/$(1).log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SIGNED_BUILD=$(3) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make $(1): failed:$$failed"; exit 1; fi; \
+	echo "make $(1): the sign-off command and every project check passed"
+endef
+
+signoff: eco11
+	$(call signoff_and_checks,signoff,signoff/rupert_trg_eco.toml,$(ECO11_BUILD))
+
+signoff-1.0: release-1.0-source
+	$(MAKE) --no-print-directory -C $(RELEASE_1_0_SOURCE) signoff-full NUM_CORES=$(NUM_CORES) FLOW_CPUS=$(FLOW_CPUS) \
 	  SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 
-# The holdoff ECO on release 1.0's routed database, then the sign-off command
-# and every project check on it, from the release 1.1 tree. Open: its routing
-# stops in the detailed router (runs/r15-holdoff-eco.rst).
-signoff-eco: eco11
-	@failed=""; \
-	mkdir -p $(BUILD)/logs; \
-	( cd $(ECO11_SOURCE) && signoff run signoff/rupert_trg_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) ) 2>&1 | tee $(BUILD)/logs/signoff-eco.log; \
-	tail -n 1 $(BUILD)/logs/signoff-eco.log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory -C $(ECO11_SOURCE) $$check SIGNED_BUILD=$(CURDIR)/$(ECO11_BUILD) || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
-	echo "make signoff-eco: the sign-off command and every project check passed"
-
-# The flow's own database and its ECO stage, from this checkout's sources (in
-# the release 1.1 tree, those of 1.1), then the sign-off command and every
-# project check on it. Here, with rtl/ of release 1.0, it rebuilds release 1.0.
-signoff-full: eco
-	@failed=""; \
-	mkdir -p $(BUILD)/logs; \
-	signoff run signoff/rupert_trg.toml -D flow=$(ECO_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log; \
-	tail -n 1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-full: failed:$$failed"; exit 1; fi; \
-	echo "make signoff-full: the sign-off command and every project check passed"
+# A full run of this checkout's sources: the flow to GDS, the ECO stage, the
+# sign-off command and every project check on that database. Here it is the
+# fallback for release 1.1, whose [frozen] check compares with release 1.0's
+# database from the copy; in the copy it rebuilds release 1.0, whose
+# configuration has no [frozen] check and so needs no other database.
+SIGNOFF_FULL_START = $(if $(shell grep -s '^\[frozen\]' signoff/rupert_trg.toml),release-1.0-eco)
+signoff-full: eco $(SIGNOFF_FULL_START)
+	$(call signoff_and_checks,signoff-full,signoff/rupert_trg.toml -D flow=$(ECO_BUILD),$(ECO_BUILD))
 
 # the test command that CI runs
 test:

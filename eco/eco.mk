@@ -1,6 +1,6 @@
 # Release 1.1, the trigger holdoff, as a functional ECO on release 1.0's
-# routed database (the ECO stage's, in $(ECO_BUILD)). Included by the top
-# Makefile.
+# routed database, which a copy of the checkout rebuilds with the release
+# patch reversed. Included by the top Makefile.
 
 # release 1.0: the tree before release 1.1 came in
 RELEASE_1_0_COMMIT ?= f5fffe7cd9043086df8a9033057d379f4c1b4747
@@ -8,10 +8,9 @@ RELEASE_PATCH := eco/release-1.1.patch
 RELEASE_SUMS := eco/release-1.0.sha256
 RELEASE_1_0_SOURCE := build/release-1.0/source
 RELEASE_1_0_SOURCE_BUILD := build/release-1.0/source_build
+RELEASE_1_0_ECO_RESULTS := $(RELEASE_1_0_SOURCE_BUILD)/flow_eco/results/asap7/rupert_trg/base
 
-ECO11_SOURCE := build/eco/source
-ECO11_SOURCE_BUILD := build/eco/source_build
-ECO11_SYNTH := $(ECO11_SOURCE_BUILD)/flow/results/asap7/rupert_trg/base
+ECO11_SYNTH := $(FLOW_RESULTS)
 ECO11_BUILD := build/flow_eco11
 ECO11_RESULTS := $(ECO11_BUILD)/results/asap7/rupert_trg/base
 ECO11_STAMPS := $(ECO11_BUILD)/stamps
@@ -23,7 +22,12 @@ ECO11_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	RTL_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))"
 
-.PHONY: release-1.0-source release-1.0-source-fails release-patch eco-synth eco-patch eco11 eco11-repair eco-frozen eco-release-docs
+# Sub-makes inside a stage's stamp logic go through this name. make -n runs
+# any recipe line that names $(MAKE) itself, which here would write a stamp
+# for work that was only printed.
+ECO11_MAKE = $(MAKE) --no-print-directory
+
+.PHONY: release-1.0-source release-1.0-source-fails release-patch release-1.0-eco eco-patch eco11 eco11-repair eco-frozen
 
 # Release 1.0 is this checkout with the release patch applied in reverse, in
 # a copy whose build folder lies beside it, so a new copy keeps its flow.
@@ -64,22 +68,23 @@ release-1.0-source-fails: release-1.0-source
 release-patch:
 	bash eco/release_patch.sh write $(RELEASE_1_0_COMMIT)
 
-# synthesis and scan swap of release 1.1, by the tree's own flow
-eco-synth: eco-source
-	$(MAKE) --no-print-directory -C $(ECO11_SOURCE) synth NUM_CORES=$(NUM_CORES) FLOW_CPUS=$(FLOW_CPUS)
+# release 1.0's flow and ECO stage, in the copy's build folder
+release-1.0-eco: release-1.0-source
+	$(MAKE) --no-print-directory -C $(RELEASE_1_0_SOURCE) eco NUM_CORES=$(NUM_CORES) FLOW_CPUS=$(FLOW_CPUS)
 
-# The patch: the release 1.0 database's netlist against the new synthesis.
-ECO11_PATCH_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO11_SYNTH)/1_2_yosys.v eco/patch_netlist.py eco/write_netlist.tcl eco/Makefile
-eco-patch: eco eco-synth
+# The patch: the release 1.0 database's netlist against the synthesis and
+# scan swap of release 1.1, which is the tree's own (make synth).
+ECO11_PATCH_INPUTS = $(RELEASE_1_0_ECO_RESULTS)/6_final.odb $(ECO11_SYNTH)/1_2_yosys.v eco/patch_netlist.py eco/write_netlist.tcl eco/Makefile
+eco-patch: release-1.0-eco synth
 	@mkdir -p $(ECO11_BUILD)/patch $(ECO11_STAMPS)
 	@signature=$$(cat $(ECO11_PATCH_INPUTS) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(ECO11_BUILD)/patch/patch.json ] && [ "$$signature" = "$$(cat $(ECO11_STAMPS)/patch 2>/dev/null)" ]; then \
 	  echo "eco-patch: inputs unchanged, keeping $(ECO11_BUILD)/patch/patch.json"; \
 	else \
 	  rm -f $(ECO11_STAMPS)/patch && \
-	  $(MAKE) --no-print-directory -C eco netlist ECO_CPU=$(FLOW_CPUS) \
-	    ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb NETLIST=$(CURDIR)/$(ECO11_BUILD)/patch/release-1.0.v && \
-	  $(MAKE) --no-print-directory -C eco patch ECO_CPU=$(FLOW_CPUS) \
+	  $(ECO11_MAKE) -C eco netlist ECO_CPU=$(FLOW_CPUS) \
+	    ODB=$(CURDIR)/$(RELEASE_1_0_ECO_RESULTS)/6_final.odb NETLIST=$(CURDIR)/$(ECO11_BUILD)/patch/release-1.0.v && \
+	  $(ECO11_MAKE) -C eco patch ECO_CPU=$(FLOW_CPUS) \
 	    OLD=$(CURDIR)/$(ECO11_BUILD)/patch/release-1.0.v NEW=$(CURDIR)/$(ECO11_SYNTH)/1_2_yosys.v \
 	    PATCH=$(CURDIR)/$(ECO11_BUILD)/patch/patch.json && \
 	  echo "$$signature" > $(ECO11_STAMPS)/patch; \
@@ -109,7 +114,7 @@ endef
 define eco11_route_rounds
 touch $(ECO11_R)/$(2).stops; \
 for round in 1 2 3 4; do \
-  if $(MAKE) --no-print-directory eco11-stage-$(1); then exit 0; fi; \
+  if $(ECO11_MAKE) eco11-stage-$(1); then exit 0; fi; \
   pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO11_BUILD)/logs/asap7/rupert_trg/base/$(3).log | sort -u); \
   if [ -z "$$pins" ]; then echo "eco11: $(1) failed without a DRT-1231 stop"; exit 1; fi; \
   if [ $$round -eq 4 ]; then echo "eco11: $(1) still stops on DRT-1231 after three rounds"; exit 1; fi; \
@@ -136,15 +141,15 @@ ECO11_ROUTE_HALO ?= 10
 ECO11_R := $(ECO11_RESULTS)
 eco11: eco-patch
 	@mkdir -p $(ECO11_RESULTS) $(ECO11_STAMPS)
-	@cmp -s $(ECO_RESULTS)/6_final.odb $(ECO11_RESULTS)/6_0_start.odb || cp $(ECO_RESULTS)/6_final.odb $(ECO11_RESULTS)/6_0_start.odb
-	@cp $(ECO_RESULTS)/6_final.sdc $(ECO11_RESULTS)/6_0_start.sdc
+	@cmp -s $(RELEASE_1_0_ECO_RESULTS)/6_final.odb $(ECO11_RESULTS)/6_0_start.odb || cp $(RELEASE_1_0_ECO_RESULTS)/6_final.odb $(ECO11_RESULTS)/6_0_start.odb
+	@cp $(RELEASE_1_0_ECO_RESULTS)/6_final.sdc $(ECO11_RESULTS)/6_0_start.sdc
 	$(call eco11_stage,apply,eco/apply_patch.tcl,6_0_start,6_1_patched,$(ECO11_R)/6_0_start.odb $(ECO11_BUILD)/patch/patch.json,$(CURDIR)/$(ECO11_BUILD)/patch/patch.json)
 	@$(call eco11_route_rounds,route,6_1_patched,6_2_routed)
 	$(call eco11_stage,timing,eco/repair.tcl,6_2_routed,6_3_timing,$(ECO11_R)/6_2_routed.odb,)
 	@if [ -f $(ECO11_R)/6_3_timing.met ]; then \
 	  cp $(ECO11_R)/6_2_routed.odb $(ECO11_R)/6_1_fill.odb && cp $(ECO11_R)/6_2_routed.sdc $(ECO11_R)/6_1_fill.sdc; \
 	else \
-	  $(MAKE) --no-print-directory eco11-repair && \
+	  $(ECO11_MAKE) eco11-repair && \
 	  cp $(ECO11_R)/6_5_repaired.odb $(ECO11_R)/6_1_fill.odb && cp $(ECO11_R)/6_5_repaired.sdc $(ECO11_R)/6_1_fill.sdc; \
 	fi
 	@signature=$$(cat $(ECO11_R)/6_1_fill.odb | sha256sum | cut -d' ' -f1); \
@@ -156,7 +161,7 @@ eco11: eco-patch
 	  echo "$$signature" > $(ECO11_STAMPS)/final; \
 	fi
 	@cp $(ECO11_R)/6_final.odb $(ECO11_R)/6_final.gds $(ECO11_R)/6_final.v $(ECO11_BUILD)/results/
-	@cp $(ECO11_SOURCE_BUILD)/flow/results/1_synth.v $(ECO11_BUILD)/results/1_synth.v
+	@cp $(FLOW_STAGES)/1_synth.v $(ECO11_BUILD)/results/1_synth.v
 
 # one repair round: the repair's patch made on the routed database, routed,
 # and its timing, which must then be met
@@ -177,12 +182,3 @@ eco-frozen:
 	  cat $(wildcard $(ECO11_R)/*.removed) | grep -v '^ECO_FILL_\|^FILLER_' | sort -u | sed 's/.*/  "&",/'; \
 	  echo "]"; } > signoff/rupert_trg_eco.frozen.toml
 	@echo "eco-frozen: $$(grep -c '^  "' signoff/rupert_trg_eco.frozen.toml) cells in signoff/rupert_trg_eco.frozen.toml"
-
-# Release steps of 1.1 on its database, from the release 1.1 tree: hand-off
-# views, results, pin order and picture; the generated documents come back
-# into doc/. The tree is no git checkout, so git is pointed at this one.
-ECO11_RUN ?= r15
-eco-release-docs:
-	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(ECO11_SOURCE) handoff results pin-order picture \
-	  SIGNED_BUILD=$(CURDIR)/$(ECO11_BUILD) RESULTS_RUN=$(ECO11_RUN) PIN_ORDER_RUN=$(ECO11_RUN)
-	cp $(ECO11_SOURCE)/doc/results.rst $(ECO11_SOURCE)/doc/occupancy.png $(ECO11_SOURCE)/doc/pin_order.rst $(ECO11_SOURCE)/doc/layout.png doc/

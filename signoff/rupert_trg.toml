@@ -4,15 +4,15 @@ design = "design.json"
 # about 90,000 instances: every tool gets four times its usual time-out
 patience = 4
 
-# the ECO stage's build folder, which holds the signed-off database; another
-# run is judged with -D flow=FOLDER
+# The ECO stage's build folder holds this checkout's full run (make
+# signoff-full); another run is judged with -D flow=FOLDER. start is release
+# 1.0's ECO database, which make release-1.0-eco builds in the copy.
 [vars]
 flow = "build/flow_eco"
-start = "../../flow_eco"
+start = "build/release-1.0/source_build/flow_eco"
 
-# Release 1.1 is a new layout of the same block: what the top level sees must
-# equal release 1.0's, whose ECO database lies beside this tree's build
-# folder (make eco-source; -D start=FOLDER for another).
+# A full run of release 1.1 is a new layout of the same block, so what the
+# top level sees must equal release 1.0's (-D start=FOLDER for another).
 [frozen]
 start = "$start/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -5,13 +5,13 @@ design = "design.json"
 # about 90,000 instances: every tool gets four times its usual time-out
 patience = 4
 
-# Release 1.1 is judged from the release 1.1 source tree (make eco-source
-# builds it in build/eco/source), so that design.json, the bench and the
-# fault patch are those of 1.1. The folders below count from there: the
-# holdoff ECO's database, and release 1.0's as the start of [frozen].
+# Release 1.1 is judged from the tree's root (make signoff), whose
+# design.json, bench and fault patch are those of 1.1. flow is the holdoff
+# ECO's database, and start is release 1.0's ECO database in the copy that
+# make release-1.0-source makes, the start of [frozen].
 [vars]
-flow = "../../flow_eco11"
-start = "../../flow_eco"
+flow = "build/flow_eco11"
+start = "build/release-1.0/source_build/flow_eco"
 
 [files]
 synth = "$flow/results/1_synth.v"
