@@ -50,14 +50,17 @@ step units taskset -c 8-14 make units
 step signoff-function verdict build/ci/signoff-function.out signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants -j 6
 step fourstate taskset -c 8-14 bash scripts/fourstate.sh
 
-# release 1.1: the release patch applied to a copy of the checkout, and the
-# same function checks there
-step eco-source make eco-source
+# release 1.0: the release patch reversed on a copy of the checkout and
+# checked against its checksums, and the model and function checks there
+in_release_1_0() {
+  (cd build/release-1.0/source && "$@")
+}
+ci_logs=$PWD/build/ci
+step release-1.0-source make release-1.0-source
+step release-1.0-source-fails make release-1.0-source-fails
 step eco-patch-tests make -C eco test FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
-step model-1.1 bash -c 'cd build/eco/source && python3 model/test_model.py'
-step units-1.1 taskset -c 8-14 make -C build/eco/source units
-step signoff-function-1.1 bash -c 'cd build/eco/source && { signoff run signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants -j 6 > ../signoff-function-1.1.out 2>&1; status=$?; tail -n 30 ../signoff-function-1.1.out; [ $status -eq 0 ] && grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)" ../signoff-function-1.1.out; }'
-step fourstate-1.1 bash -c 'cd build/eco/source && taskset -c 8-14 bash scripts/fourstate.sh'
+step model-1.0 in_release_1_0 python3 model/test_model.py
+step signoff-function-1.0 in_release_1_0 verdict "$ci_logs/signoff-function-1.0.out" signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants -j 6
 
 wait $place_pid
 record place $? $((SECONDS - place_start))
