@@ -20,10 +20,9 @@ map of `r07` is `doc/congestion.png` (`make congestion-picture`).
 off.** Release 1.1 adds a programmable trigger holdoff for the acquisition
 memory (`HOLDOFF_LO`, `HOLDOFF_HI`, `HOLDOFF_COUNT`, `STATUS` bit 10; Trigger
 holdoff in `doc/spec/datapath.rst`). Its RTL, model, cases, benches and
-sign-off configuration are the release patch `eco/release-1.1.patch`, which
-`make eco-source` applies to a copy of this checkout, so that `rtl/` and the
-tests here stay those of release 1.0 and `make signoff-full` still rebuilds
-it. With a holdoff of 0 the block behaves as release 1.0, and an issued
+sign-off configuration are those of this checkout. Release 1.0 is this
+checkout with the release patch `eco/release-1.1.patch` applied in reverse
+(`make release-1.0-source`), checked against `eco/release-1.0.sha256`. With a holdoff of 0 the block behaves as release 1.0, and an issued
 trigger keeps its latency (30 core cycles on the workload).
 
 Release 1.1 is a functional ECO on release 1.0's routed database. The
@@ -90,9 +89,8 @@ view and are estimates.
 | signals, DRC, LVS | M1 to M7, no class of error beyond a stock block's | 0 router violations, 0 opens or shorts, 0 judged DRC markers (79 of 391 windows), GDS matches the database; wiring on M2 to M7 | sign-off `drc`, `lvs`, `routing` |
 | equivalence, gate simulation | final netlist equals the synthesised one | 50 of 50 outputs, 12,768 registers proved (scan_en = 0); gate simulation 24 of 24 | sign-off `equiv`, `gatesim` |
 
-What is open: the repair round, sign-off and release of 1.1 (above), and
-the tree's sources, which stay those of release 1.0 with 1.1 as the release
-patch. In release 1.0, `flow/eco.tcl`'s own routed pass writes a database
+What is open: the repair round, sign-off and release of 1.1 (above). In
+release 1.0, `flow/eco.tcl`'s own routed pass writes a database
 without the wires' patches and routes every net again, so only its swaps in
 place are used. The SRAM figures are estimates. Nothing was run with the
 block in a top-level context.
@@ -109,55 +107,77 @@ The test command, which CI runs, is
     make test
 
 It runs the model's self-checks, the unit benches, `signoff run
-signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants`, the four-state
-reset simulation, the same four on the release 1.1 tree, the flow through
-placement with its floorplan and scan check, and `signoff run --early` on the
-placed database.
+signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants` and the
+four-state reset simulation on this checkout, which is release 1.1. It then
+rebuilds release 1.0 in its copy, shows that the copy's check rejects a wrong
+checksum and a file of release 1.1, and runs the patch generator's tests and
+the model and function sign-off of release 1.0. Beside these it runs the flow
+through placement with its floorplan and scan check, and `signoff run
+--early` on the placed database.
 
-`make signoff` rebuilds and signs off release 1.0, the last signed-off
-release, from a clean checkout (`make signoff-full`): the flow to GDS, the
-ECO stage, the sign-off command and the project's own checks (clock skew and
-insertion per domain, Gray bus spread and delay at SS and FF, SLVT share,
-utilization, the scan flush, the four-state reset simulation and the lane
-simulation). It fails unless the command prints SIGNOFF PASS and every check
-passes. Release 1.1 has targets of its own until it passes: `make
-signoff-eco` (the holdoff ECO on release 1.0's routed database, below) and
-`make signoff-1.1`, a full run of the 1.1 sources: release 1.0 to GDS first
-(`make eco`, whose database is the start of 1.1's `[frozen]` check of ports,
-pins, pin order and outline), then the release patch applied to a copy
-(`make eco-source`, in `build/eco/source`) and that copy's `make
-signoff-full`. The ECO stage repairs on extracted parasitics: `flow/eco.tcl` chooses
-the repair with the incremental global route open; swaps in place are applied
-to the routed database by `flow/eco_apply.tcl`, and in release 1.1 a repair
-that adds cells is made on the untouched routed database by
-`eco/repair.tcl`, `eco/apply_patch.tcl` and `eco/route_nets.tcl`. Set
-`NUM_CORES` and `FLOW_CPUS` to pin the thread count (`r16`: `NUM_CORES=14
-FLOW_CPUS=0-13`); it runs outside CI. `SIGNOFF_ARGS=--record` renews the
-tree's `runs/signoff.csv`. Every flow stage reruns only when the content of
-its own inputs changed (`flow/flow.mk`). `make signoff-eco` runs the
-holdoff ECO on release 1.0's database (`eco/eco.mk`: `make eco-patch`, the
-patch and its self-check, then the patch, routing, timing and repair stages,
-the routing in up to three rounds for `DRT-1231` stops) and its sign-off
-with `signoff/rupert_trg_eco.toml`; it fails `equiv`, as above.
+The tree holds release 1.1. Release 1.0 is rebuilt from it by `make
+release-1.0-source`, which copies the tracked files to
+`build/release-1.0/source` (with its `build/` in
+`build/release-1.0/source_build`) and applies `eco/release-1.1.patch` there
+in reverse. The copy is kept only when every file under `rtl/`, `tb/`,
+`model/`, `tests/`, `doc/spec/` and `design.json`, and every other path of
+the patch, matches `eco/release-1.0.sha256`, with no file that release 1.0
+lacks. This needs no git history. After a change to such a file in the tree,
+`make release-patch` writes the patch and the list again from release 1.0's
+files at `RELEASE_1_0_COMMIT` (set in `eco/eco.mk`), so the clone must hold
+that commit.
 
-On the signed-off database, `make handoff` writes the integration views
+`make signoff` builds and signs off release 1.1 from a clean checkout:
+release 1.0's flow to GDS and ECO stage in its copy (`make release-1.0-eco`),
+the 1.1 synthesis by this checkout's flow (`make synth`), the holdoff ECO on
+release 1.0's routed database, then `signoff run
+signoff/rupert_trg_eco.toml` and the project's own checks on
+`build/flow_eco11` (clock skew and insertion per domain, Gray bus spread and
+delay at SS and FF, SLVT share, utilization, the scan flush, the four-state
+reset simulation and the lane simulation). It fails unless the command
+prints SIGNOFF PASS and every check passes. The ECO is `eco/eco.mk`: `make
+eco-patch` derives the patch and runs its self-check, and `make eco11` runs
+the patch, routing, timing and repair stages, the routing in up to three
+rounds for `DRT-1231` stops.
+
+`make signoff-1.0` rebuilds and signs off release 1.0 with the copy's own
+`make signoff-full`: its flow to GDS, its ECO stage, `signoff run
+signoff/rupert_trg.toml` and every project check on that ECO database. In
+this checkout `make signoff-full` is the fallback for release 1.1, a full run
+of its sources. Its `[frozen]` check compares ports, pins, pin order and
+outline with release 1.0's ECO database, which it builds first in the copy.
+The ECO stage repairs on extracted parasitics: `flow/eco.tcl` chooses the
+repair with the incremental global route open; swaps in place are applied to
+the routed database by `flow/eco_apply.tcl`, and in release 1.1 a repair that
+adds cells is made on the untouched routed database by `eco/repair.tcl`,
+`eco/apply_patch.tcl` and `eco/route_nets.tcl`. Set `NUM_CORES` and
+`FLOW_CPUS` to pin the thread count (`r16`: `NUM_CORES=14 FLOW_CPUS=0-13`),
+which the copy's flow gets too; these runs are outside CI.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` of the checkout that runs
+the sign-off, which for `make signoff-1.0` is the copy. Every flow and ECO
+stage reruns only when the content of its own inputs changed (`flow/flow.mk`,
+`eco/eco.mk`).
+
+On the signed-off database, release 1.1's in `build/flow_eco11` unless
+`SIGNED_BUILD` names another, `make handoff` writes the integration views
 (GDS, LEF abstract, Liberty models, netlists, SPEF and flat SDC per mode)
 into `build/handoff/` and reads each one back, `make results` regenerates
 `doc/results.rst` (Gray buses at SS and FF, the lane simulation on RTL and on
 the final netlist), `make pin-order` regenerates `doc/pin_order.rst`, and
-`make picture` regenerates `doc/layout.png`.
+`make picture` regenerates `doc/layout.png`. `RESULTS_RUN` and
+`PIN_ORDER_RUN` name the run in the documents.
 
 Other targets: `make cases` (regenerates `tests/cases/` from the model),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route`, `make final`, `make eco`, `make congestion-picture`,
-`make eco-source`, `make eco-diff`, `make eco-patch`, `make eco11`,
-`make eco-frozen`, `make eco-release-docs`, `make -C eco test`,
+`make release-1.0-source`, `make release-1.0-eco`, `make release-patch`,
+`make eco-patch`, `make eco11`, `make eco-frozen`, `make -C eco test`,
 `make fourstate`, `make units`, `make lanesim`, `make lanesim-netlist`,
 `make scan-flush`, `make project-checks`, and the failing demonstrations
 `make check-floorplan-fails`, `make project-checks-fails`,
 `make scan-flush-fails`, `make lanesim-fails`, `make lanesim-netlist-fails`,
-`make congestion-picture-fails`, `make handoff-fails`, `make results-fails`
-and `make pin-order-fails`.
+`make congestion-picture-fails`, `make handoff-fails`, `make results-fails`,
+`make pin-order-fails` and `make release-1.0-source-fails`.
 
 ## Documents
 

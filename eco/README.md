@@ -21,7 +21,7 @@ The folder's own Makefile runs the same on one core (`ECO_CPU`, 14 by
 default), with the SS liberty files of `$FLOW_HOME`:
 
 ```
-make -C eco netlist ODB=$PWD/build/flow_eco/results/6_final.odb NETLIST=$PWD/build/patch/old.v
+make -C eco netlist ODB=$PWD/build/release-1.0/source_build/flow_eco/results/6_final.odb NETLIST=$PWD/build/patch/old.v
 make -C eco patch OLD=$PWD/build/patch/old.v NEW=$PWD/build/flow/results/asap7/rupert_trg/base/1_2_yosys.v PATCH=$PWD/build/patch/patch.json
 make -C eco check OLD=... NEW=... PATCH=...
 make -C eco corrupt OLD=... NEW=... PATCH=...
@@ -31,7 +31,26 @@ make -C eco test
 Paths are taken from the `eco` folder, so give them whole. `check` runs the
 self-check alone on an existing patch; `corrupt` runs it on a copy with one
 added cell dropped, which must fail; `test` runs the generator on the small
-netlists of `tests/`.
+netlists of `tests/`. In `make eco-patch` the old netlist is release 1.0's
+ECO database from its copy and the new one is the checkout's own synthesis
+of release 1.1.
+
+## Release patch
+
+The checkout holds release 1.1, and `release-1.1.patch` is the one
+committed difference from release 1.0. `make release-1.0-source` applies it
+in reverse to a copy of the checkout in `build/release-1.0/source` and keeps
+the copy only when it matches `release-1.0.sha256`, which lists every
+release 1.0 file under `rtl/`, `tb/`, `model/`, `tests/`, `doc/spec/` and
+`design.json` and every other path of the patch. A path of release 1.1 that
+release 1.0 lacks must be absent from the copy.
+
+`make release-patch` (`release_patch.sh write`) writes both files again from
+release 1.0's files at `RELEASE_1_0_COMMIT` in git and the checkout's. It
+takes every path of the current patch and every file under those folders
+that differs, reverses the new patch on the checkout and checks the result
+before it writes anything. The patch carries no dates, so the same tree
+gives the same bytes.
 
 ## Matching
 
