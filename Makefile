@@ -6,7 +6,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all test model cases units fourstate picture signoff signoff-1.0 signoff-full clean
+.PHONY: all test model cases units known-misses fourstate picture signoff signoff-1.0 signoff-full clean
 
 all: test
 
@@ -24,6 +24,10 @@ units:
 	$(MAKE) -C tests/unit/compare
 	$(MAKE) -C tests/unit/ring
 	$(MAKE) -C tests/unit/lane
+
+# bench runs that must still fail as tests/known_misses.txt lists them
+known-misses:
+	bash scripts/known_misses.sh
 
 # four-state reset simulation (Icarus)
 fourstate:

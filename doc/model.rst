@@ -67,7 +67,8 @@ and the self-checks run with::
     python3 model/test_model.py
 
 They cover hand-worked examples (a 1 GHz tone gives f = 7,281, the solver on
-a known line, one interpolation, a chirp slope), the pipeline offsets (a
+a known line, one interpolation, a chirp slope, a fraction of 256 and a
+``d`` of 0 with overlapping thresholds), the pipeline offsets (a
 line first used by the residuals of block B+64, a solve in flight across a
 hop that is dropped, a first solve with too few crossings), the discard of
 a lineless tail, the compare on the overlap cases of the design review
@@ -150,3 +151,16 @@ regenerated.
        Crossings in the slots of that block keep theirs.
    * - trend entry of a crossing without a valid interval
      - It is written with f = 0.
+   * - thresholds that overlap
+     - With ``THR_LOW >= THR_HIGH`` the model takes the fraction, interval
+       and reciprocal formulas as written, so a fraction can be 256 or more
+       or negative, and an interval can wrap. Where a formula gives no value
+       (``d = 0``, or an interval of 0) the crossing's ``undefined`` field
+       names the result (``fraction``, ``interval``, ``frequency``), 0 takes
+       its place and the crossing gets no valid interval. The crossing after
+       one with an undefined fraction gets an undefined interval and
+       frequency too. Crossings without a valid interval stay out of the
+       fit, so the segments of such a stream are the model's own choice.
+       ``rupert_model.py`` prints the count as ``undefined N``. The
+       specification leaves all of these results undefined (Datapath,
+       section "Overlapping thresholds"), so the RTL can't be held to them.

@@ -1,4 +1,5 @@
 868561f1c664190e813a8796604156b98e0fbe941dd8e43a830d2f799c6b4441  design.json
+571e53ad3c5d0663376ddd985cf30450819223fa586913c0f6181a300517c080  doc/model.rst
 48a12e03e7692751fd4b59aaa79cf25c17aee373b5810e1c2a2847c5b3af5d5d  doc/spec/datapath.rst
 242dcb2ddc01b12aae53fcc06134a65cbbe76cd28a7f26a3240d775b5e89e65a  doc/spec/lanes.rst
 1b38a60a57a6c47e222885af82a465c42680f60a535c56c8c5a73c42a36003b6  doc/spec/physical.rst
@@ -33,6 +34,7 @@ fd25e64b1baf98195f17f34735d08a60f03c3db416d461a1f0a34754a874226b  rtl/template_c
 d185390bf0b670869b4bbc6c39e3504751c9221e127a32f2fee454db6a5ad8c0  rtl/trend_log.sv
 6c3d0dee7f45fe22b453fa00c4a54b112166386e2bb80bebbbb4b421469bce32  rtl/trigger_out.sv
 cfde01a166d863499218164d1f56523f87ed48718fa91090c65aa277535d07c6  runs/m02-holdoff-function.rst
+026d433610254505150de1213160f4c9f90512ab03ddd0fbd33b854dbfdbd82e  runs/signoff.csv
 0b5c66867d34b01863dbe0de02f939b2278dd4c757d0784ec95347f0600d8007  signoff/rupert_trg.toml
 8cffffc1638e3efab397ed54c9cd500777cf9afb595d332d1fc867e6871bc09b  tb/README.rst
 3cedc62d9bf79b675d07b331e04bb697d1559750701b7bd2b4c4c4d07bac9a66  tb/lane_driver.sv

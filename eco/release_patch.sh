@@ -11,7 +11,7 @@ root=$PWD
 
 patch_file=eco/release-1.1.patch
 sums_file=eco/release-1.0.sha256
-release_dirs=(rtl tb model tests doc/spec design.json)
+release_dirs=(rtl tb model tests doc/spec doc/model.rst design.json runs/signoff.csv)
 
 fail() {
   echo "$*" >&2

@@ -130,6 +130,7 @@ class Case:
         self.notes = []
         self.model = None
         self.scenarios = []
+        self.crossing_table = False
 
     def run(self):
         self.model = rupert_model.run_stream(self.blocks, self.setup, self.template, self.learn_stop)
@@ -148,6 +149,8 @@ class Case:
         files["expect_trig.hex"] = [f"{value:016x}" for value in expected["expect_trig.hex"]]
         files["expect_trend.hex"] = [f"{value:032x}" for value in expected["expect_trend.hex"]]
         files["expect_log.hex"] = [f"{value:016x}" for value in expected["expect_log.hex"]]
+        if self.crossing_table:
+            files["expect_crossings.hex"] = [f"{word:032x}" for word in rupert_model.crossing_table(model)]
         if self.learn_stop is not None:
             files["learn_stop.hex"] = [f"{self.learn_stop:08x}"]
             learned = model.template[: model.template_len]
@@ -879,6 +882,94 @@ def case_hysteresis(seed):
     assert triples and model.overflow_count == triples, (triples, model.overflow_count)
     case.notes.append("pairs of neighbouring crossings by first sample: " + ", ".join(
         f"{position}: {count}" for position, count in sorted(pairs.items())))
+    case.crossing_table = True
+    return case
+
+
+# second crossings of a neighbouring pair that leave the interpolation's range,
+# as (offset from the first crossing, sample)
+OVERLAP_PAIRS = {
+    "equal": [(0, 64), (1, 90)],
+    "steep": [(-1, 60), (0, 70), (1, 200)],
+    "rising": [(0, 80), (1, 90)],
+    "flat": [(0, 80), (1, 80)],
+    "falling": [(0, 90), (1, 80)],
+}
+OVERLAP_POSITIONS = (3, 9, 14, 15)
+
+
+def case_hysteresis_overlap(seed):
+    case = Case(
+        "hysteresis_overlap",
+        "THR_LOW = 100 above THR_HIGH = 64, with the second crossing of a neighbouring pair away from "
+        "THR_HIGH, so n >= d, d = 0 or d < 0. The pairs are 64 then 90 (n = d, a fraction of 256 and an "
+        "interval of 0), 70 then 200 after 60 (a fraction above 256 and an interval of 142), 80 then 90 "
+        "(a fraction of 665 and a stamp before the first crossing), 80 then 80 (d = 0) and 90 then 80 "
+        "(a fraction of -410). Each starts in samples 3, 9 and 14 of a block and in sample 15, where the "
+        "second crossing takes slot 0 of the next block, and a single crossing follows it, between blocks "
+        "that rest at -200. The model takes the formulas as written and names the results that they leave "
+        "without a value, and expect_crossings.hex lists every crossing for the per-crossing compare. "
+        "HOP_TOL is 65,535, so no segment closes in the model and the crossings are what is compared. The RTL's 8-bit "
+        "fraction can't hold these results, so the bench runs this case as a listed miss.",
+        seed,
+    )
+    case.setup = setup_list(hop_tol=0xFFFF)
+    case.setup[0] = (rupert_model.REG_THR_HIGH, HYSTERESIS_HIGH)
+    case.setup[1] = (rupert_model.REG_THR_LOW, HYSTERESIS_LOW)
+    rhythm = random.Random(seed)
+    width = rupert_model.BLOCK_SAMPLES
+    samples = [HYSTERESIS_REST] * (64 * width)
+
+    def rest(count):
+        samples.extend([HYSTERESIS_REST] * (count * width))
+
+    def single():
+        block = [HYSTERESIS_REST] * width
+        block[5] = 300
+        samples.extend(block)
+
+    placed = []
+    for _ in range(3):
+        for name, pattern in OVERLAP_PAIRS.items():
+            for position in OVERLAP_POSITIONS:
+                start = len(samples)
+                rest(2)
+                for offset, value in pattern:
+                    samples[start + position + offset] = value
+                placed.append((name, position, start // width))
+                rest(rhythm.randint(1, 40))
+                single()
+                rest(rhythm.randint(1, 40))
+    for _ in range(4):
+        single()
+        rest(rhythm.randint(1, 40))
+    blocks = [samples[index: index + width] for index in range(0, len(samples), width)]
+    blocks.extend([HYSTERESIS_REST] * width for _ in range(64 - len(blocks) % 64 + 64))
+    case.blocks = blocks
+    model = case.run()
+    assert model.overflow_count == 0 and not model.closed and not model.triggers
+    assert len(model.crossings) < rupert_model.TREND_WORDS
+
+    classes = {
+        "fraction 256 or more": [c for c in model.crossings if not c.undefined and c.frac >= 256],
+        "negative fraction": [c for c in model.crossings if not c.undefined and c.frac < 0],
+        "fraction undefined (d = 0)": [c for c in model.crossings if "fraction" in c.undefined],
+        "frequency undefined (I = 0)": [c for c in model.crossings if c.undefined == ("frequency",)],
+        "interval undefined (after an undefined stamp)": [
+            c for c in model.crossings if "interval" in c.undefined and "fraction" not in c.undefined],
+        "interval from 1 to 256": [c for c in model.crossings if c.interval_valid and 0 < c.interval < 257],
+    }
+    for name, members in classes.items():
+        assert members, name
+    clean = [c for c in model.crossings if not c.undefined and 0 <= c.frac <= 255]
+    assert clean[-1] is model.crossings[-1]
+    case.notes.append(f"pairs placed: {len(placed)} (each of {len(OVERLAP_PAIRS)} pairs in samples "
+                      f"{', '.join(str(position) for position in OVERLAP_POSITIONS)}, three times)")
+    case.notes.append("model crossings by kind:")
+    for name, members in classes.items():
+        case.notes.append(f"  {name}: {len(members)}")
+    case.notes.append(f"  fraction 0 to 255 and nothing undefined: {len(clean)}")
+    case.crossing_table = True
     return case
 
 
@@ -1267,6 +1358,7 @@ CASES = {
     "windows": (case_windows, 111),
     "sweeps": (case_sweeps, 112),
     "hysteresis": (case_hysteresis, 113),
+    "hysteresis_overlap": (case_hysteresis_overlap, 114),
 }
 
 
@@ -1301,6 +1393,19 @@ def write_readme(root, cases):
         "expected entries are then the newest ones. A write of kind 1 must act in the output stage cycle",
         "in which the fire of its hop block comes out. The scenarios are described in the case's",
         "``meta.txt``.",
+        "",
+        "``expect_crossings.hex`` lists every crossing that takes a slot, in order, for the testbench's",
+        "per-crossing compare. Only ``hysteresis`` and ``hysteresis_overlap`` have one. Each line holds 128",
+        "bits: flags in bits 127:120 (bit 0 interval valid, 1 interval measured, 2 fraction undefined,",
+        "3 interval undefined, 4 frequency undefined, 5 fraction outside 0 to 255), the block in 119:96,",
+        "k in 95:92, the slot in 91:88, n and d in 87:76 and 75:64, the fraction in 63:40, the interval in",
+        "39:16 (saturated) and f in 15:0. n, d, the fraction and the interval are signed, an undefined",
+        "value is written as 0, and the list ends with an all-ones line. The Reference model document,",
+        "section \"Readings of the specification\", says when the model leaves a result undefined.",
+        "",
+        "The RTL does not agree with the model on ``hysteresis_overlap``, so it is a listed miss. It is",
+        "not among the bench runs of the sign-off, and ``make known-misses`` checks that it still fails",
+        "with the defects that ``tests/known_misses.txt`` names.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

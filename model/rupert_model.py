@@ -102,8 +102,10 @@ def solve_line(sums, origin, t16_start):
     return a, b, slope20, f_start
 
 
+# undefined names the results that the specification gives no value (see _detect)
 Crossing = collections.namedtuple(
-    "Crossing", "block slot k t_abs t16 interval interval_valid f"
+    "Crossing", "block slot k t_abs t16 interval interval_valid f n d frac undefined",
+    defaults=(0, 0, 0, ()),
 )
 
 Line = collections.namedtuple("Line", "valid segment origin a b slope20 f_start")
@@ -162,6 +164,7 @@ class Model:
         self.armed = False
         self.last_sample = 0
         self.previous_stamp = None
+        self.previous_undefined = False
         self.dropped_since_previous = False
         self.overflow_count = 0
 
@@ -348,6 +351,7 @@ class Model:
         if first:
             self.armed = False
             self.previous_stamp = None
+            self.previous_undefined = False
             self.dropped_since_previous = False
         armed = self.armed
         previous = self.last_sample
@@ -362,21 +366,40 @@ class Model:
         self.armed = armed
         self.last_sample = samples[-1]
 
+        # With THR_LOW >= THR_HIGH the sample after a crossing can cross again with
+        # d <= 0 or n >= d. The formulas are then taken as written, so frac can lie
+        # outside 0 to 255. Where they give no value (d = 0, and I = 0 in the
+        # reciprocal) the result is named in undefined and 0 stands in for it, so
+        # the run goes on. Such a crossing gets no valid interval, and a stamp with
+        # an undefined fraction leaves the next interval undefined as well.
         crossings = []
         for slot, (k, sample, before) in enumerate(fired[:CROSSING_SLOTS]):
             n = sample - self.thr_high
             d = sample - before
-            frac = (256 * n) // d
+            undefined = []
+            if d == 0:
+                frac = 0
+                undefined.append("fraction")
+            else:
+                frac = (256 * n) // d
             t_abs = (block_time * 4096 + 256 * k - frac) & STAMP_MASK
             interval = 0
             valid = False
             if self.previous_stamp is not None and not self.dropped_since_previous:
-                interval = (t_abs - self.previous_stamp) & STAMP_MASK
-                valid = interval < INTERVAL_LIMIT
+                if undefined or self.previous_undefined:
+                    undefined += ["interval", "frequency"]
+                else:
+                    interval = (t_abs - self.previous_stamp) & STAMP_MASK
+                    valid = interval < INTERVAL_LIMIT
+                    if valid and interval == 0:
+                        valid = False
+                        undefined.append("frequency")
             f = min(0xFFFF, (1 << 25) // interval) if valid else 0
             self.previous_stamp = t_abs
+            self.previous_undefined = "fraction" in undefined
             self.dropped_since_previous = False
-            crossings.append(Crossing(index, slot, k, t_abs, t_abs >> 4, interval, valid, f))
+            crossings.append(Crossing(index, slot, k, t_abs, t_abs >> 4, interval, valid, f,
+                                      n, d, frac, tuple(undefined)))
         if len(fired) > CROSSING_SLOTS:
             self.dropped_since_previous = True
             self.overflow_count = min(0xFFFF, self.overflow_count + 1)
@@ -658,12 +681,56 @@ def expectations(model):
     }
 
 
+END_CROSSING = (1 << 128) - 1
+CROSSING_FLAGS = {
+    "interval valid": 0,
+    "interval measured": 1,
+    "fraction undefined": 2,
+    "interval undefined": 3,
+    "frequency undefined": 4,
+    "fraction outside 0 to 255": 5,
+}
+
+
+def crossing_word(crossing):
+    """A crossing as the bench compares it: flags, block, k, slot, n, d, frac, interval and f."""
+    undefined = crossing.undefined
+    measured = crossing.interval != 0 or crossing.interval_valid or "frequency" in undefined
+    flags = {
+        "interval valid": crossing.interval_valid or undefined == ("frequency",),
+        "interval measured": measured and "interval" not in undefined,
+        "fraction undefined": "fraction" in undefined,
+        "interval undefined": "interval" in undefined,
+        "frequency undefined": "frequency" in undefined,
+        "fraction outside 0 to 255": "fraction" not in undefined and not 0 <= crossing.frac <= 255,
+    }
+    interval = sign_extend(crossing.interval, 48)
+    interval = max(-(1 << 23) + 1, min((1 << 23) - 1, interval))
+    word = sum(int(value) << CROSSING_FLAGS[name] for name, value in flags.items()) << 120
+    word |= (crossing.block & 0xFFFFFF) << 96
+    word |= (crossing.k & 0xF) << 92
+    word |= (crossing.slot & 0xF) << 88
+    word |= (crossing.n & 0xFFF) << 76
+    word |= (crossing.d & 0xFFF) << 64
+    word |= (crossing.frac & 0xFFFFFF) << 40
+    word |= (interval & 0xFFFFFF) << 16
+    return word | crossing.f
+
+
+def crossing_table(model):
+    """Every crossing that took a slot, in order, with an end line."""
+    return [crossing_word(crossing) for crossing in model.crossings] + [END_CROSSING]
+
+
 def check_case(directory):
     model = run_case(directory)
     failures = []
     for name, expected in expectations(model).items():
         if read_hex(os.path.join(directory, name)) != expected:
             failures.append(name)
+    table_path = os.path.join(directory, "expect_crossings.hex")
+    if os.path.exists(table_path) and read_hex(table_path) != crossing_table(model):
+        failures.append("expect_crossings.hex")
     template_path = os.path.join(directory, "expect_template.hex")
     if os.path.exists(template_path):
         learned = model.template[: model.template_len] + [END_WORD]
@@ -698,6 +765,9 @@ def main(arguments):
             f"segments {len(model.closed)} triggers {len(model.triggers)} "
             f"overflow {model.overflow_count}"
         )
+        undefined = [crossing for crossing in model.crossings if crossing.undefined]
+        if undefined:
+            summary += f" undefined {len(undefined)}"
         if failures:
             print(f"FAIL {summary} mismatch in {', '.join(failures)}")
             status = 1

@@ -52,6 +52,33 @@ def test_interpolation():
     assert not crossing.interval_valid and crossing.f == 0
 
 
+def test_overlapping_thresholds():
+    # THR_LOW 100 above THR_HIGH 64: 64 then 90 gives n = d, 80 then 80 gives d = 0
+    model = rupert_model.Model()
+    model.write_register(rupert_model.REG_THR_LOW, 100)
+    for samples in ([-200] * 16, [-200] * 16):
+        model.step(samples)
+    pair = [-200] * 16
+    pair[3], pair[4] = 64, 90
+    model.step(pair)
+    flat = [-200] * 16
+    flat[9], flat[10] = 80, 80
+    model.step(flat)
+    model.step([-200] * 16)
+    single = [-200] * 16
+    single[5] = 300
+    model.step(single)
+    equal, first, level, following = model.crossings[1:]
+    assert equal.frac == 256 and equal.t_abs == model.crossings[0].t_abs, equal
+    assert equal.undefined == ("frequency",) and not equal.interval_valid and equal.f == 0
+    assert first.undefined == () and first.interval_valid
+    assert level.d == 0 and level.undefined == ("fraction", "interval", "frequency"), level
+    assert following.undefined == ("interval", "frequency") and not following.interval_valid
+    words = [rupert_model.crossing_word(crossing) for crossing in (equal, level, following)]
+    flags = [word >> 120 for word in words]
+    assert flags == [0b110011, 0b11100, 0b11000], [bin(flag) for flag in flags]
+
+
 def test_solver_by_hand():
     # f = 1000 + t / 64 sampled at t = 0, 256, ..., 2304
     points = [(256 * i, 1000 + 4 * i) for i in range(10)]

@@ -296,11 +296,9 @@ slot 1 takes samples 10 and 11 together, and the run fails with
 
 The second crossing of each pair lies exactly at ``THR_HIGH`` after a higher
 sample, so its ``n`` is 0 and its fraction 0 in both the model and the RTL.
-Any other value there gives ``n >= d`` or ``d <= 0``. For ``n >= d`` the
-model's ``floor(256 n / d)`` is 256 or more, which the RTL's 8-bit fraction
-can't hold, so the model and the RTL can't agree on such a crossing. No case
-covers it. The ranges that the specification gives for ``n`` and ``d`` hold
-only for ``THR_LOW < THR_HIGH``.
+Any other value there gives ``n >= d`` or ``d <= 0``, where the model and the
+RTL can't agree. The section "Overlapping thresholds simulated" below gives
+the case for it and what it showed.
 
 The tests went in as four commits:
 ``dbab0d4`` (the SRAM words and the reads with late traffic in
@@ -461,3 +459,105 @@ Not run for this step: the default draw, gate simulation, ``make units``,
 ``bash scripts/fourstate.sh`` and the rest of the sign-off. The hand-made
 copies of ``core_regs.sv`` and ``crossing_detect.sv`` were run on the two
 changed runs only.
+
+Overlapping thresholds simulated
+--------------------------------
+
+The weakness above was first found by reasoning: with ``THR_LOW >=
+THR_HIGH`` a second crossing in the next sample has ``n >= d`` or ``d <= 0``,
+so the model's fraction can be 256 or more, negative or without a value, an
+interval can be 0 or below 257, and the reciprocal can divide by zero. It is
+now simulated on release 1.1 (the release patch on a copy of the checkout,
+RTL unchanged).
+
+The new case ``hysteresis_overlap`` (seed 114) keeps ``THR_HIGH`` 64 and
+``THR_LOW`` 100 and sets ``HOP_TOL`` to 65,535, so that only the crossings
+are compared. It places five pairs, 64 then 90, 60 70 200, 80 then 90, 80
+then 80 and 90 then 80, three times each with the first crossing in samples
+3, 9, 14 and 15 (the last across a block boundary, into slot 0), each
+followed by a single crossing: 2,944 blocks, 184 crossings. The model used
+to stop with ``ZeroDivisionError`` on ``d = 0``. It now takes the formulas
+as written and names the results that have no value, as the Reference model
+document gives under "Readings of the specification". The case carries a
+table of every crossing, and the bench run ``hysteresis_overlap`` reads all
+of them back and compares them one by one. From its log:
+
+    CROSSING 1 block 64 sample 4 slot 1 n 26 d 26: stamp model 000000040300, RTL 000000040301; fraction model 256, RTL 255; interval model 0, RTL 1; frequency model undefined, RTL 65535
+    CROSSING 25 block 463 sample 4 slot 1 n 26 d 10: stamp model 0000001cf167, RTL 0000001cf301; fraction model 665, RTL 255; interval model -395 (invalid), RTL 15; frequency model 0, RTL 65535
+    CROSSING 37 block 647 sample 4 slot 1 n 16 d 0: stamp model undefined, RTL 000000287301; fraction model undefined, RTL 255; interval model undefined, RTL 15; frequency model undefined, RTL 65535
+    CROSSING 49 block 881 sample 4 slot 1 n 16 d -10: stamp model 00000037159a, RTL 0000003713fc; fraction model -410, RTL 4; interval model 688, RTL 274; frequency model 48770, RTL 65535
+    CROSSINGS hysteresis_overlap: 184 compared, 64 agree; intervals below 257: 24 in the model, 48 in the RTL
+    BENCH FAIL hysteresis_overlap: hysteresis_overlap: LOG_NEXT 1 fits no count from 0 to 0 (7290700 ps)
+    BENCH FAIL hysteresis_overlap: hysteresis_overlap: model fraction outside 0 to 255 (n >= d or d < 0), RTL differs: 48 crossings, 36 of 256 or more and 12 negative, and 48 intervals after them (145930700 ps)
+    BENCH FAIL hysteresis_overlap: hysteresis_overlap: no model result (d = 0, or an interval of 0): 36 crossings, 12 fractions with d = 0, 12 intervals after such a stamp, 12 frequencies of an interval of 0 (145930700 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - claim
+     - before
+     - now
+   * - fraction 256 or more for ``n >= d``
+     - reasoned, not simulated
+     - 36 crossings, RTL 255 in each (model 256, 267, 665)
+   * - negative fraction for ``d < 0``
+     - not listed
+     - 12 crossings, model -410, RTL 4
+   * - ``d = 0`` divides by zero
+     - reasoned, not simulated
+     - 12 crossings, model undefined, RTL 255
+   * - interval 0, reciprocal divides by zero
+     - reasoned, not simulated
+     - 12 crossings, model undefined, RTL interval 1 and f = 65,535
+   * - intervals below 257
+     - reasoned, not simulated
+     - 24 in the model (0 and 142), 48 in the RTL (1, 15 and 154)
+   * - segment log
+     - not listed
+     - the RTL closes one segment, the model none
+
+The segment log differs only as a consequence. The frequencies that reach
+the fit differ, so the RTL closes a segment that the model does not. As a check of that cause, we ran the model once with its
+front end changed by hand to the RTL's results (a fraction of 255 for
+``n >= d`` or ``d = 0``, slot 1 intervals taken within the block), and it
+closed one segment too, at block 299.
+
+The run fails, so it stays out of ``design.json`` and is a listed miss:
+``tests/known_misses.txt`` gives its three failure lines, and ``make
+known-misses`` (``scripts/known_misses.sh``) must see exactly those. It
+printed
+
+    KNOWN MISS hysteresis_overlap: LOG_NEXT 1 fits no count from 0 to 0
+    KNOWN MISS hysteresis_overlap: model fraction outside 0 to 255 (n >= d or d < 0), RTL differs: 48 crossings, 36 of 256 or more and 12 negative, and 48 intervals after them
+    KNOWN MISS hysteresis_overlap: no model result (d = 0, or an interval of 0): 36 crossings, 12 fractions with d = 0, 12 intervals after such a stamp, 12 frequencies of an interval of 0
+    known misses: 3 defects in 1 run, each failed as listed
+
+and exited 0. On bad inputs it exited 1 each time: with one count changed
+in a copy of the list (``hysteresis_overlap failed a check that is not
+listed: ...``), with a list that names the passing ``hysteresis`` run
+(``hysteresis passed, so its miss is gone``), with the case's
+``expect_crossings.hex`` moved away (``... expect_crossings.hex is missing,
+has no end line or holds more than 1,023 crossings``) and with
+``RUN_SECONDS=0.3`` (``timed out``). The compare itself passes on the
+``hysteresis`` case (``+test=hysteresis_overlap +case=hysteresis``: ``161
+compared, 161 agree``, ``BENCH PASS``) and fails there once the model's f of
+one crossing is changed in a copy (``1 crossings in the interpolation's range
+differ from the model``). The new model self-check
+``test_overlapping_thresholds`` passes (18 of 18) and fails with
+``ZeroDivisionError`` against the model as it was.
+
+The bench was built as the sign-off builds it (Verilator 5.046, ``--timing
+--timescale 1ps/1ps``, the same warning and X options), but with
+``--binary``, the lane simulation's SRAM and clock gate models and without
+the sign-off's probes. A build took 183 to 193 s on four cores. The
+``hysteresis_overlap`` run takes about 0.9 s, and ``make known-misses`` 1.3
+s once the bench is built. The twelve runs of ``design.json`` passed on the
+same binary, in 26.0 and 31.1 s of processor time together in two runs four
+at a time, and ``python3 model/gen_cases.py`` leaves every other case
+unchanged, except that ``hysteresis`` gains its crossing table.
+
+Not run: the sign-off command (so no bench, coverage or mutant figures for
+this change), ``make units``, the four-state check and gate simulation. The
+RTL is not changed. Its fraction and interval for these crossings belong to
+a later release.
+

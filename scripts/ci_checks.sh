@@ -49,6 +49,7 @@ step model python3 model/test_model.py
 step units taskset -c 8-14 make units
 step signoff-function verdict build/ci/signoff-function.out signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants -j 6
 step fourstate taskset -c 8-14 bash scripts/fourstate.sh
+step known-misses env CORES=8-9 bash scripts/known_misses.sh
 
 # release 1.0: the release patch reversed on a copy of the checkout and
 # checked against its checksums, and the model and function checks there

@@ -14,6 +14,7 @@ module rupert_trg_tb;
   localparam int RING_TIMEOUT = 600;
   localparam int MAX_WRITES = 64;
   localparam int MAX_COUNTS = 16;
+  localparam int MAX_TABLE = 1023;
 
   // Scenario writes of kind 0 may land up to this many blocks after their
   // block; the case generator checks the outcome over that window.
@@ -187,6 +188,10 @@ module rupert_trg_tb;
   longint      ring_first_rise_count;
   int          exact_offset;
   bit          exact_known;
+
+  // crossing table
+  logic [128:0] expect_crossing [0:MAX_TABLE];
+  int           crossing_expected;
 
   // ring access state
   int          memory_select;
@@ -1180,6 +1185,226 @@ module rupert_trg_tb;
       end
     end
     play_case(case_name, 128, 64);
+  endtask
+
+  // Crossing table of a case: one line per crossing that takes a slot, in
+  // order, with the model's flags, place, n, d, fraction, interval and
+  // frequency. Only cases that fit the trend memory unwrapped have one.
+  task automatic read_crossing_table(input string directory);
+    for (int i = 0; i <= MAX_TABLE; i++) begin
+      expect_crossing[i] = {1'b1, 128'h0};
+    end
+    $readmemh({directory, "/expect_crossings.hex"}, expect_crossing);
+    crossing_expected = 0;
+    while (crossing_expected < MAX_TABLE && !expect_crossing[crossing_expected][128]
+           && expect_crossing[crossing_expected][127:0] != '1) begin
+      crossing_expected++;
+    end
+    if (expect_crossing[crossing_expected][128] || expect_crossing[crossing_expected][127:0] != '1) begin
+      fail({directory, "/expect_crossings.hex is missing, has no end line or holds more than 1,023 crossings"});
+    end
+  endtask
+
+  function automatic string model_value(input bit undefined, input longint value);
+    return undefined ? "undefined" : $sformatf("%0d", value);
+  endfunction
+
+  // Every crossing of the pass is read back from the trend memory and
+  // compared with the model's: time stamp, fraction, interval and frequency.
+  // The RTL's fraction is 256 k - t_abs within its block, its interval the
+  // difference of its own stamps, and its interval is valid when f is not 0.
+  // A crossing that differs, or for which the model has no result, is
+  // printed with both sides.
+  task automatic compare_crossings(input string pass);
+    logic [15:0]  next;
+    logic [63:0]  entry [MAX_TABLE];
+    logic [47:0]  offset;
+    logic [47:0]  stamp;
+    logic [47:0]  stamp_before;
+    logic [47:0]  stamp_model;
+    logic [127:0] line;
+    int           align;
+    int           agreeing;
+    int           outside;
+    int           above;
+    int           negative;
+    int           undefined;
+    int           fraction_undefined;
+    int           frequency_undefined;
+    int           interval_undefined;
+    int           following;
+    int           others;
+    int           short_model;
+    int           short_rtl;
+    if (crossing_expected != trend_expected) begin
+      fail($sformatf("%s: the crossing table has %0d crossings, the trend file %0d", pass, crossing_expected,
+                     trend_expected));
+      return;
+    end
+    reg_read(REG_TREND_NEXT, next);
+    if (int'(next) != crossing_expected) begin
+      fail($sformatf("%s: TREND_NEXT %0d, the case has %0d crossings", pass, next, crossing_expected));
+      return;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int c = bank; c < crossing_expected; c += 4) begin
+        mem_read(4 + bank, c >> 2, entry[c]);
+      end
+    end
+
+    // time base from the newest crossing with every result in range
+    align = -1;
+    for (int c = 0; c < crossing_expected; c++) begin
+      if (expect_crossing[c][125:122] == 4'h0) begin
+        align = c;
+      end
+    end
+    offset = '0;
+    if (align >= 0) begin
+      offset = entry[align][63:16] - expect_trend[align][63:16];
+    end
+    if (align < 0 || offset[11:0] != 12'h000) begin
+      fail($sformatf("%s: no crossing in range to align the time base on", pass));
+      return;
+    end
+
+    agreeing = 0;
+    outside = 0;
+    above = 0;
+    negative = 0;
+    undefined = 0;
+    fraction_undefined = 0;
+    frequency_undefined = 0;
+    interval_undefined = 0;
+    following = 0;
+    others = 0;
+    short_model = 0;
+    short_rtl = 0;
+    stamp_before = '0;
+    for (int c = 0; c < crossing_expected; c++) begin
+      bit          valid_model;
+      bit          measured;
+      bit          no_fraction;
+      bit          no_interval;
+      bit          no_frequency;
+      bit          out_of_range;
+      bit          valid_rtl;
+      bit          agree;
+      bit          after_flagged;
+      longint      block;
+      int          k;
+      int          slot;
+      int          n;
+      int          d;
+      longint      fraction_model;
+      longint      fraction_rtl;
+      longint      interval_model;
+      longint      interval_rtl;
+      int          f_model;
+      int          f_rtl;
+      string       interval_text;
+      string       invalid_model;
+      string       invalid_rtl;
+      line = expect_crossing[c][127:0];
+      after_flagged = c > 0 && expect_crossing[c - 1][125:122] != 4'h0;
+      valid_model = line[120];
+      measured = line[121];
+      no_fraction = line[122];
+      no_interval = line[123];
+      no_frequency = line[124];
+      out_of_range = line[125];
+      block = longint'(line[119:96]);
+      k = int'(line[95:92]);
+      slot = int'(line[91:88]);
+      n = int'($signed(line[87:76]));
+      d = int'($signed(line[75:64]));
+      fraction_model = longint'($signed(line[63:40]));
+      interval_model = longint'($signed(line[39:16]));
+      f_model = int'(line[15:0]);
+      stamp_model = expect_trend[c][63:16];
+      stamp = entry[c][63:16] - offset;
+      f_rtl = int'(entry[c][15:0]);
+      valid_rtl = f_rtl != 0;
+      fraction_rtl = longint'($signed(48'(block * 4096 + 256 * k) - stamp));
+      interval_rtl = longint'($signed(stamp - stamp_before));
+      stamp_before = stamp;
+
+      agree = !no_fraction && !no_interval && !no_frequency && stamp == stamp_model
+              && fraction_rtl == fraction_model && f_rtl == f_model;
+      if (measured) begin
+        agree = agree && valid_rtl == valid_model && (!valid_model || interval_rtl == interval_model);
+      end
+      if (valid_model && !no_interval && interval_model < 257) begin
+        short_model++;
+      end
+      if (c > 0 && valid_rtl && interval_rtl < 257) begin
+        short_rtl++;
+      end
+      if (agree) begin
+        agreeing++;
+        continue;
+      end
+
+      invalid_model = (!no_interval && !valid_model) ? " (invalid)" : "";
+      invalid_rtl = valid_rtl ? "" : " (invalid)";
+      if (!measured && !no_interval) begin
+        interval_text = valid_rtl ? $sformatf("model none, RTL %0d", interval_rtl) : "model none, RTL none";
+      end else begin
+        interval_text = $sformatf("model %s%s, RTL %0d%s", model_value(no_interval, interval_model), invalid_model,
+                                  interval_rtl, invalid_rtl);
+      end
+      $display("CROSSING %0d block %0d sample %0d slot %0d n %0d d %0d: stamp model %s, RTL %h; fraction model %s, RTL %0d; interval %s; frequency model %s, RTL %0d",
+               c, block, k, slot, n, d, no_fraction ? "undefined" : $sformatf("%h", stamp_model), stamp,
+               model_value(no_fraction, fraction_model), fraction_rtl, interval_text,
+               model_value(no_frequency, f_model), f_rtl);
+      if (out_of_range) begin
+        outside++;
+        if (fraction_model > 255) begin
+          above++;
+        end else begin
+          negative++;
+        end
+      end
+      if (no_fraction || no_interval || no_frequency) begin
+        undefined++;
+        if (no_fraction) begin
+          fraction_undefined++;
+        end else if (no_interval) begin
+          interval_undefined++;
+        end else begin
+          frequency_undefined++;
+        end
+      end
+      if (!out_of_range && !no_fraction && !no_interval && !no_frequency) begin
+        if (after_flagged) begin
+          following++;
+        end else begin
+          others++;
+        end
+      end
+    end
+
+    $display("CROSSINGS %s: %0d compared, %0d agree; intervals below 257: %0d in the model, %0d in the RTL",
+             pass, crossing_expected, agreeing, short_model, short_rtl);
+    if (outside > 0) begin
+      fail($sformatf("%s: model fraction outside 0 to 255 (n >= d or d < 0), RTL differs: %0d crossings, %0d of 256 or more and %0d negative, and %0d intervals after them",
+                     pass, outside, above, negative, following));
+    end
+    if (undefined > 0) begin
+      fail($sformatf("%s: no model result (d = 0, or an interval of 0): %0d crossings, %0d fractions with d = 0, %0d intervals after such a stamp, %0d frequencies of an interval of 0",
+                     pass, undefined, fraction_undefined, interval_undefined, frequency_undefined));
+    end
+    if (others > 0) begin
+      fail($sformatf("%s: %0d crossings in the interpolation's range differ from the model", pass, others));
+    end
+  endtask
+
+  // one pass, the log as in the other case runs, then every crossing
+  task automatic run_crossing_check();
+    bring_up(case_name);
+    read_crossing_table({case_root, "/", case_name});
+    play_case(case_name, 0, 64);
+    compare_crossings(case_name);
   endtask
 
   // Template words of bank 1 are written and read back while the compare
@@ -2421,6 +2646,7 @@ module rupert_trg_tb;
       "holdoff": run_holdoff();
       "sweeps": run_sweeps();
       "hops", "tones", "overlap", "notemplate", "sequence", "limits", "windows", "hysteresis": run_case_check();
+      "hysteresis_overlap": run_crossing_check();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -2488,6 +2714,7 @@ module rupert_trg_tb;
     trig_expected = 0;
     trend_expected = 0;
     log_expected = 0;
+    crossing_expected = 0;
     idle_sample = '0;
     skip_zero_entries = 1'b0;
     learn_in_setup = 1'b0;

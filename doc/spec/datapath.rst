@@ -65,10 +65,11 @@ A rising crossing is reported at every ``k`` where ``fire[k]`` is set. The
 arm state is a set/reset prefix over 16 samples, so it is computed as a
 parallel prefix rather than a ripple. Note that ``fire[k]`` implies
 ``s[k-1] < THR_HIGH <= s[k]``, where ``s[-1]`` is the last sample of the
-previous block. With ``THR_LOW >= THR_HIGH`` the rules above still define
-the result, and a sample from ``THR_HIGH`` to ``THR_LOW`` both fires and
-arms, so the next sample fires again if it is at least ``THR_HIGH``. Only
-the ``hysteresis`` case of the bench uses that setting.
+previous block. With ``THR_LOW >= THR_HIGH`` the rules above still say
+which samples fire, and a sample from ``THR_HIGH`` to ``THR_LOW`` both fires
+and arms, so the next sample fires again if it is at least ``THR_HIGH``.
+They do not define every time stamp and frequency of such crossings, as the
+section "Overlapping thresholds" below gives.
 
 The first ``K = CROSSING_SLOTS`` crossings of a block, in order of ``k``,
 go to slots 0 to ``K-1``. If more than ``K`` fire, the rest are dropped,
@@ -79,8 +80,8 @@ Interpolation
 -------------
 
 Each slot carries ``n = s[k] - THR_HIGH`` (0 to 1,022) and
-``d = s[k] - s[k-1]`` (1 to 1,023). The crossing lies ``n/d`` of a sample
-before ``s[k]``::
+``d = s[k] - s[k-1]`` (1 to 1,023 when ``THR_LOW < THR_HIGH``). The crossing
+lies ``n/d`` of a sample before ``s[k]``::
 
     frac  = floor(256 * n / d)            0 to 255, by restoring division
     t_abs = (T * 4096 + 256 * k - frac) mod 2^48
@@ -94,11 +95,62 @@ whether in an earlier slot of the same block or in an earlier block. The
 interval is valid when a previous crossing exists since the last ``first``
 block, no crossing was dropped between the two, and ``I < 2^20``. Otherwise
 the frequency is marked invalid. A crossing with an invalid interval still
-becomes the previous crossing of the next one. The shortest interval that
-the hysteresis allows is 257, so no division by zero occurs::
+becomes the previous crossing of the next one. With ``THR_LOW < THR_HIGH``
+the shortest interval that the hysteresis allows is 257, so no division by
+zero occurs::
 
     f = min(65535, floor(2^25 / I))       when the interval is valid
     f = 0, f_valid = 0                    otherwise
+
+Overlapping thresholds
+----------------------
+
+With ``THR_LOW >= THR_HIGH`` a crossing can follow another one in the
+previous sample, so ``s[k-1] >= THR_HIGH`` and the ranges of ``n`` and ``d``
+above no longer hold. The registers accept this setting, but release 1.1
+defines only part of its results. The second crossing of such a pair is
+defined when ``s[k]`` is exactly ``THR_HIGH`` (``n = 0``, ``d < 0``,
+fraction 0). Otherwise its fraction is out of range or has no value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``s[k]`` against ``s[k-1]``
+     - ``n`` and ``d``
+     - ``floor(256 * n / d)``
+   * - higher
+     - ``n >= d > 0``
+     - 256 or more (256 when ``s[k-1] = THR_HIGH``)
+   * - equal
+     - ``d = 0``
+     - none
+   * - lower, but above ``THR_HIGH``
+     - ``n > 0``, ``d < 0``
+     - negative
+
+The 8-bit fraction can hold none of these, so the results below are
+undefined. Everything else, the crossing count, ``OVERFLOW_COUNT`` and the
+slots taken, is defined as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - undefined for
+   * - fraction and ``t_abs``
+     - the second crossing of such a pair
+   * - interval, ``f`` and ``f_valid``
+     - that crossing and the next one, whose interval is taken from its
+       ``t_abs``. The interval can be 0 (for example ``s[k-1] = THR_HIGH``
+       and ``s[k]`` higher), which has no reciprocal, below 257, or a
+       wrapped negative value
+   * - segment sums, lines, closed segment records, log words and triggers
+     - every segment that takes such an ``f``
+
+The trend entry of such a crossing is written, but its contents are
+undefined. The bench case ``hysteresis`` uses the setting with the second
+crossing of each pair exactly at ``THR_HIGH``, and ``hysteresis_overlap``
+drives the undefined pairs.
 
 Segments and their sums
 -----------------------
