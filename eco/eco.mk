@@ -161,7 +161,7 @@ eco11: eco-patch
 	  echo "$$signature" > $(ECO11_STAMPS)/final; \
 	fi
 	@cp $(ECO11_R)/6_final.odb $(ECO11_R)/6_final.gds $(ECO11_R)/6_final.v $(ECO11_BUILD)/results/
-	@cp $(FLOW_STAGES)/1_synth.v $(ECO11_BUILD)/results/1_synth.v
+	@python3 eco/synth_names.py $(FLOW_STAGES)/1_synth.v $(ECO11_BUILD)/results/1_synth.v syn11_
 
 # one repair round: the repair's patch made on the routed database, routed,
 # and its timing, which must then be met
