@@ -382,6 +382,55 @@ pin can be reached on its own layer. The west edge carries 332 pins on M4 at
 a pitch of 0.384 um, so the lane buses should arrive on M4 straight from the
 west.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the trigger holdoff as an ECO on release 1.0's routed
+database, and the top level sees almost nothing of it. The sign-off's
+``frozen`` check found the ports, the pin shapes and layers, the pin order,
+the outline and the placement of every release 1.0 cell unchanged (``r19``),
+so the LEF abstract, the pin order and the floorplan of these notes hold for
+both releases. The constraints of both modes are the same files.
+
+What changes for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1 (``r19``, not signed off)
+   * - ring registers
+     - as in Registers of the specification
+     - ``HOLDOFF_LO``, ``HOLDOFF_HI`` and ``HOLDOFF_COUNT`` added, and
+       ``STATUS`` bit 10 shows a running holdoff
+   * - trigger word
+     - every fire that passes the compare issues a trigger
+     - a fire during a programmed holdoff issues none and is counted in
+       ``HOLDOFF_COUNT``; with a holdoff of 0 the behaviour is release 1.0's
+   * - trigger latency
+     - 30 core cycles
+     - 30 core cycles
+   * - setup at SS, ``func`` and ``shift``
+     - +7.5 ps, +20.5 ps
+     - +2.3 ps, +10.1 ps
+   * - hold at FF
+     - +6.2 ps
+     - +6.2 ps
+   * - block power at SS (estimate)
+     - 63.60 mW
+     - 63.68 mW
+   * - static drop, VDD and VSS
+     - 1.77%, 1.70%
+     - 1.77%, 1.70%
+   * - placed cells
+     - 90,079
+     - 90,483
+
+Timing views, netlist, SPEF and GDS change with the patch, so a top that
+takes release 1.1 needs its views again. They have not been written for
+release 1.1, because its sign-off fails ``equiv``.
+
 What was run
 ------------
 

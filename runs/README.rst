@@ -228,3 +228,23 @@ routing). A record of each run is in the file named in the first column.
      - 0 (router, sign-off DRC)
      - 90,079 (2 swapped to SLVT)
      - 12,348 (routed)
+   * - ``e04`` (`e04-eco-equiv-cause.rst`)
+     - ``ef7d437``
+     - ``equiv`` of ``r17`` against the 1.1 synthesis, netlist pairs with ``--only equiv``: the 1.1 synthesis's generated names coincide with release 1.0's for other registers; with them prefixed 12 registers still differ
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``r19`` (`r19-release-1.1-signoff.rst`)
+     - ``ed12d70``
+     - ``make signoff`` of release 1.1 on ``r17``'s ECO database (every stage unchanged): SIGNOFF FAIL, 29 passed, failed ``equiv`` on 12 registers; every project check passed; record renewed
+     - +2.3 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 90,483 (404 added)
+     - 12,400 (routed)

@@ -16,38 +16,36 @@ gate takes the colour of the unit whose registers it connects to; SRAMs are
 hatched, the clock tree, taps and fill are grey. The global route congestion
 map of `r07` is `doc/congestion.png` (`make congestion-picture`).
 
-**Status: release 1.1 (trigger holdoff), see below; release 1.0 signed
-off.** Release 1.1 adds a programmable trigger holdoff for the acquisition
-memory (`HOLDOFF_LO`, `HOLDOFF_HI`, `HOLDOFF_COUNT`, `STATUS` bit 10; Trigger
-holdoff in `doc/spec/datapath.rst`). Its RTL, model, cases, benches and
-sign-off configuration are those of this checkout. Release 1.0 is this
-checkout with the release patch `eco/release-1.1.patch` applied in reverse
-(`make release-1.0-source`), checked against `eco/release-1.0.sha256`. With a holdoff of 0 the block behaves as release 1.0, and an issued
-trigger keeps its latency (30 core cycles on the workload).
+**Status: release 1.1 (trigger holdoff) is the tree's sources and is not
+signed off; release 1.0 is signed off.** Release 1.1 adds a programmable
+trigger holdoff for the acquisition memory (`HOLDOFF_LO`, `HOLDOFF_HI`,
+`HOLDOFF_COUNT`, `STATUS` bit 10; Trigger holdoff in
+`doc/spec/datapath.rst`). With a holdoff of 0 the block behaves as release
+1.0, and an issued trigger keeps its latency (30 core cycles on the
+workload). Release 1.0 is this tree with `eco/release-1.1.patch` reversed
+(`make release-1.0-source`, below).
 
 Release 1.1 is a functional ECO on release 1.0's routed database. The
 patch generator (`eco/patch_netlist.py`) derives a patch of 401 cells (59
-scan flops) from the 1.1 synthesis, and the patch stage places it with every
-start cell locked. Its routing stopped in the detailed router in `r15` and in
-`r16`'s ECO stage. The cause was the clock tree's non-default rule on the
-held nets (`runs/e03-eco-route-cause.rst`), and in `r17` the patch then
-routed clean in seven passes of the detailed router, with 1,081 nets routed
-and 89,941 kept exactly (`runs/r17-holdoff-eco-routed.rst`). Its timing on
-the routed database missed setup at SS by 286 ps, on unsized patch gates and
-a holdoff write decode with a fanout of 32, and one repair round through the
-same stages (3 buffers, 15 cells resized or swapped, 35 nets routed clean)
-met it: +2.3 ps of setup at SS and +6.2 ps of hold at FF on the stage's
-extraction. **Release 1.1 is not signed off**: the sign-off command on the
-ECO database passed `frozen` (ports, pins, pin order, outline and placement
-equal to release 1.0's), slack, electrical, DRC, LVS, routing and IR, but
-failed `equiv`, because the 1.1 synthesis names and merges some registers
-differently from release 1.0's netlist, which the ECO keeps (`SIGNOFF FAIL
-rupert_trg: 28 passed; failed: equiv`, setup +2.3 ps, hold +6.2 ps, gate
-simulation 24 of 24). The project
-checks on the ECO database and the release steps have not been run. The
-fallback full run of the 1.1 sources (`r16`, `make signoff-1.1`) gave
-`SIGNOFF FAIL rupert_trg: 28 passed; failed: electrical, record` on three
-slew pins of SRAM read-data nets and release 1.0's record.
+scan flops) from the 1.1 synthesis, the patch stage places it with every
+start cell locked, and in `r17` it routed clean in seven passes of the
+detailed router, with 1,081 nets routed and 89,941 kept exactly; one repair
+round met timing (`runs/r17-holdoff-eco-routed.rst`). `make signoff` on
+that database (`r19`, `runs/r19-release-1.1-signoff.rst`, at `ed12d70`)
+gave `SIGNOFF FAIL rupert_trg (not signed off): 29 passed; failed: equiv`,
+with setup +2.3 ps at SS, hold +6.2 ps at FF, `frozen` equal to release 1.0
+in ports, pin shapes, pin order, outline and placement, gate simulation 24
+of 24, and every project check passing. `equiv` had failed on 9,437
+registers in `r17` because the 1.1 synthesis's generated net names coincide
+with release 1.0's for other registers (`runs/e04-eco-equiv-cause.rst`).
+`files.synth` is now the flow's 1.1 synthesis with those names prefixed
+(`eco/synth_names.py`), and 12 registers still differ, with 61 of
+`g_recip[0].u_freq_recip` left without a partner. Their cause is not
+found. Every smaller case cut from the two netlists passes, so this is not
+listed as a fault of the command. An own name-matched miter proves all
+13,614 next states, enables, SRAM inputs and outputs equal, but it is a
+diagnosis, not a sign-off check. The clean release run of 1.1 from an
+empty `build/` and the release steps have not been run.
 
 Release 1.0 stays as it was signed off: the release run `r11`
 (`runs/r11-release.rst`), flow stages at `2899714`, ECO stage, sign-off and
@@ -56,13 +54,18 @@ release steps at `b05e2d5`, `SIGNOFF PASS rupert_trg: 29 passed` and
 open; `r13` repeated it from an empty `build/` at `4824ed1`, `r14`
 rebuilt its database again at `d87e39e` with the same figures, and `r18`
 (`make signoff` at `9b2b81d` on `r14`'s database) gave `SIGNOFF PASS
-rupert_trg: 30 passed` with every project check passing.
+rupert_trg: 30 passed` with every project check passing. `make signoff-1.0`
+rebuilds and signs it off from this tree.
 
 ## Targets and measured results
 
 Figures are release 1.0's. They come from the sign-off and project checks of
 the release run `r11` unless the last column names another run; runs are
-recorded in `runs/`.
+recorded in `runs/`. Release 1.1 is not signed off, so its figures stay in
+`runs/r19-release-1.1-signoff.rst`. Against the table they change in setup
+at SS (+2.3 ps, +10.1 ps in `shift`), placed cells (90,483), cell area
+(12,400.5 um²), power (63.68 mW) and excepted endpoints (2,526), and
+`equiv` fails; the other rows are met as in release 1.0.
 Figures that involve the SRAMs rest on their typical-only timing and power
 view and are estimates.
 
@@ -89,11 +92,27 @@ view and are estimates.
 | signals, DRC, LVS | M1 to M7, no class of error beyond a stock block's | 0 router violations, 0 opens or shorts, 0 judged DRC markers (79 of 391 windows), GDS matches the database; wiring on M2 to M7 | sign-off `drc`, `lvs`, `routing` |
 | equivalence, gate simulation | final netlist equals the synthesised one | 50 of 50 outputs, 12,768 registers proved (scan_en = 0); gate simulation 24 of 24 | sign-off `equiv`, `gatesim` |
 
-What is open: the repair round, sign-off and release of 1.1 (above). In
-release 1.0, `flow/eco.tcl`'s own routed pass writes a database
-without the wires' patches and routes every net again, so only its swaps in
-place are used. The SRAM figures are estimates. Nothing was run with the
-block in a top-level context.
+What is open:
+
+- `equiv` of release 1.1: 12 registers of `g_recip[0]` and `g_residual[0]`
+  differ and 61 have no partner, cause not found (`e04`, `r19`).
+- The clean release run of 1.1 (`make signoff` from an empty `build/`,
+  which rebuilds release 1.0's layout, the 1.1 synthesis and the ECO), its
+  hand-off, results, pin order, picture and `signoff run --release`. The
+  documents and the picture are still release 1.0's.
+- Hysteresis with `THR_LOW` at or above `THR_HIGH`: the bench run
+  `hysteresis_overlap` fails, as `make known-misses` requires. With a second
+  crossing in the next sample above `THR_HIGH`, the model's fraction is 256
+  or more, negative or undefined and the RTL's differs, intervals can be 0
+  and the model has no frequency for an interval of 0 (`runs/m02-holdoff-function.rst`,
+  Overlapping thresholds in `doc/spec/datapath.rst`). The fix changes the
+  crossing and interval path and is left to a later release.
+- No assertion holds the ring data still while `ring_request` is high; the
+  21 new excepted endpoints of `reg_holdoff` rest on the handshake.
+- In release 1.0, `flow/eco.tcl`'s own routed pass writes a database
+  without the wires' patches and routes every net again, so only its swaps
+  in place are used. The SRAM figures are estimates. Nothing was run with
+  the block in a top-level context.
 
 ## Building and testing
 
@@ -108,7 +127,9 @@ The test command, which CI runs, is
 
 It runs the model's self-checks, the unit benches, `signoff run
 signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants` and the
-four-state reset simulation on this checkout, which is release 1.1. It then
+four-state reset simulation on this checkout, which is release 1.1, and
+`make known-misses`, which needs the listed bench run to fail exactly as
+`tests/known_misses.txt` says. It then
 rebuilds release 1.0 in its copy, shows that the copy's check rejects a wrong
 checksum and a file of release 1.1, and runs the patch generator's tests and
 the model and function sign-off of release 1.0. Beside these it runs the flow
@@ -120,7 +141,8 @@ release-1.0-source`, which copies the tracked files to
 `build/release-1.0/source` (with its `build/` in
 `build/release-1.0/source_build`) and applies `eco/release-1.1.patch` there
 in reverse. The copy is kept only when every file under `rtl/`, `tb/`,
-`model/`, `tests/`, `doc/spec/` and `design.json`, and every other path of
+`model/`, `tests/`, `doc/spec/`, `doc/model.rst`, `design.json` and
+`runs/signoff.csv` (release 1.0's sign-off record), and every other path of
 the patch, matches `eco/release-1.0.sha256`, with no file that release 1.0
 lacks. This needs no git history. After a change to such a file in the tree,
 `make release-patch` writes the patch and the list again from release 1.0's
