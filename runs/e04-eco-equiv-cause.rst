@@ -183,12 +183,49 @@ although their names and next states match as above. ``g_recip[1]`` passes.
 The cause was not found. It is the same at ``patience = 40`` and with
 another prefix, so it is no time-out and no ordering of names.
 
+What the remaining failure depends on was narrowed with the ECO's final
+netlist changed for diagnosis only (SRAMs cut as before, the prefixed 1.1
+synthesis as the synthesised netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - final netlist
+     - result
+     - time
+   * - scan flops' ``SI`` pins tied to 0 (``scan_en`` is held at 0 anyway)
+     - PASS, 12,832 registers
+     - 1.0 min
+   * - ``SI`` tied to 0 except on the 466 flops of ``g_recip[0]``
+     - PASS
+     - 6.1 min
+   * - ``SI`` tied to 0 only on the flops of ``g_recip[0]``
+     - PASS
+     - 7.6 min
+   * - ``SI`` tied to 0 except on ``g_recip[0]`` and the 38 flops whose
+       ``SI`` it drives
+     - PASS
+     - 6.1 min
+   * - unchanged, an output port added in both netlists on every register
+     - PASS, 12,827 registers
+     - 1.5 min
+
+So with ``scan_en`` held at 0, where the scan chains run still decides the
+outcome, although a scan flop's ``SI`` has no effect on its next state
+then. The chains are stitched by location, and those through
+``g_recip[0]`` pass to and from ``g_interp[1]``, ``g_recip[1]`` and
+``u_cr_delay``. Release 1.0 passes with the same chains, and its final
+netlist keeps the structure of its synthesis.
+
 It did not appear in any smaller case. Sub-netlists cut from the two
 netlists (the named registers and their next-state cones, other registers'
 outputs as ports, one clock) all passed: ``g_interp[0]`` (101 registers),
-``g_recip[0]`` (466), ``g_recip`` with ``u_crossing_time`` (654), the seven
+``g_recip[0]`` (466, also with its 387 scan links kept and only the
+frequency observed), ``g_recip`` with ``u_crossing_time`` (654), the seven
 units from detection to the reciprocal (2,477), and every unit but the
 lane receivers and the ring node (8,882, apart from four reset
-synchronizers whose reset pins the cut leaves open). The smallest failing
-case is the whole design, so ``equiv`` is not listed as a fault of the
-command, and it fails.
+synchronizers whose reset pins the cut leaves open). The pair of final
+netlists above that differ only in their ``SI`` pins shows a verdict that
+hangs on wiring which ``scan_en`` = 0 leaves without effect, but the
+smallest failing case is still the whole design. So ``equiv`` is not
+listed as a fault of the command, and it fails.
