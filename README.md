@@ -40,9 +40,11 @@ registers in `r17` because the 1.1 synthesis's generated net names coincide
 with release 1.0's for other registers (`runs/e04-eco-equiv-cause.rst`).
 `files.synth` is now the flow's 1.1 synthesis with those names prefixed
 (`eco/synth_names.py`), and 12 registers still differ, with 61 of
-`g_recip[0].u_freq_recip` left without a partner. Their cause is not
-found. Every smaller case cut from the two netlists passes, so this is not
-listed as a fault of the command. An own name-matched miter proves all
+`g_recip[0].u_freq_recip` left without a partner. They depend on where
+the scan chains run although `scan_en` is held at 0: with the scan flops'
+`SI` pins tied to 0 in a copy of the final netlist the check passes. Every
+smaller case cut from the two netlists passes, so this is not listed as a
+fault of the command. An own name-matched miter proves all
 13,614 next states, enables, SRAM inputs and outputs equal, but it is a
 diagnosis, not a sign-off check. The clean release run of 1.1 from an
 empty `build/` and the release steps have not been run.
@@ -95,7 +97,8 @@ view and are estimates.
 What is open:
 
 - `equiv` of release 1.1: 12 registers of `g_recip[0]` and `g_residual[0]`
-  differ and 61 have no partner, cause not found (`e04`, `r19`).
+  differ and 61 have no partner; the outcome hangs on the scan chains'
+  wiring, and no case smaller than the whole design fails (`e04`, `r19`).
 - The clean release run of 1.1 (`make signoff` from an empty `build/`,
   which rebuilds release 1.0's layout, the 1.1 synthesis and the ECO), its
   hand-off, results, pin order, picture and `signoff run --release`. The

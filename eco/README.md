@@ -35,6 +35,15 @@ netlists of `tests/`. In `make eco-patch` the old netlist is release 1.0's
 ECO database from its copy and the new one is the checkout's own synthesis
 of release 1.1.
 
+The sign-off's `files.synth` for the ECO database is that synthesis
+(`1_2_yosys_plain.v`, the flow's settings) with every name that Yosys
+generated (`_NNNNNN_`) given the prefix `syn11_` by `synth_names.py`, which
+`make eco11` runs. Those numbers are counted afresh in each synthesis and the
+ECO keeps release 1.0's, so without the prefix the same name stands for
+other registers in the two netlists (`runs/e04-eco-equiv-cause.rst`).
+`synth_names.py` stops on a netlist without generated names and on a
+prefixed name that is already in use.
+
 ## Release patch
 
 The checkout holds release 1.1, and `release-1.1.patch` is the one
