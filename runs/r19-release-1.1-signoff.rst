@@ -1,8 +1,9 @@
 r19: sign-off of release 1.1 on the holdoff ECO database
 =========================================================
 
-``make signoff`` ran in a working checkout at ``ed12d70``, the first commit
-with release 1.1 as the tree's sources (``SIGNOFF_JOBS=12``,
+``make signoff`` (since renamed ``make signoff-1.1``) ran in a working checkout
+at ``ed12d70``, with release 1.1 as the tree's sources and ``files.synth``
+prefixed (``SIGNOFF_JOBS=12``,
 ``SIGNOFF_ARGS=--record``, ``NUM_CORES=8 FLOW_CPUS=0-7``). Its build folder
 held ``r14``'s database of release 1.0 in the copy and ``r17``'s ECO stages,
 and every stage found its inputs unchanged by content, release 1.0's flow

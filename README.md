@@ -30,7 +30,7 @@ patch generator (`eco/patch_netlist.py`) derives a patch of 401 cells (59
 scan flops) from the 1.1 synthesis, the patch stage places it with every
 start cell locked, and in `r17` it routed clean in seven passes of the
 detailed router, with 1,081 nets routed and 89,941 kept exactly; one repair
-round met timing (`runs/r17-holdoff-eco-routed.rst`). `make signoff` on
+round met timing (`runs/r17-holdoff-eco-routed.rst`). The sign-off of release 1.1 (`make signoff-1.1`) on
 that database (`r19`, `runs/r19-release-1.1-signoff.rst`, at `ed12d70`)
 gave `SIGNOFF FAIL rupert_trg (not signed off): 29 passed; failed: equiv`,
 with setup +2.3 ps at SS, hold +6.2 ps at FF, `frozen` equal to release 1.0
@@ -99,7 +99,7 @@ What is open:
 - `equiv` of release 1.1: 12 registers of `g_recip[0]` and `g_residual[0]`
   differ and 61 have no partner; the outcome hangs on the scan chains'
   wiring, and no case smaller than the whole design fails (`e04`, `r19`).
-- The clean release run of 1.1 (`make signoff` from an empty `build/`,
+- The clean release run of 1.1 (`make signoff-1.1` from an empty `build/`,
   which rebuilds release 1.0's layout, the 1.1 synthesis and the ECO), its
   hand-off, results, pin order, picture and `signoff run --release`. The
   documents and the picture are still release 1.0's.
@@ -152,7 +152,9 @@ lacks. This needs no git history. After a change to such a file in the tree,
 files at `RELEASE_1_0_COMMIT` (set in `eco/eco.mk`), so the clone must hold
 that commit.
 
-`make signoff` builds and signs off release 1.1 from a clean checkout:
+`make signoff` rebuilds and signs off release 1.0, the last signed-off
+release, as `make signoff-1.0` below, until release 1.1 passes.
+`make signoff-1.1` builds and signs off release 1.1 from a clean checkout:
 release 1.0's flow to GDS and ECO stage in its copy (`make release-1.0-eco`),
 the 1.1 synthesis by this checkout's flow (`make synth`), the holdoff ECO on
 release 1.0's routed database, then `signoff run
