@@ -248,3 +248,13 @@ routing). A record of each run is in the file named in the first column.
      - 0 (router, sign-off DRC)
      - 90,483 (404 added)
      - 12,400 (routed)
+   * - ``r20``
+     - ``86104ac``
+     - ``make signoff`` of release 1.0 from the tree's copy (``make signoff-1.0``) on ``r14``'s database: SIGNOFF PASS, 29 passed (``lock`` not applicable in the copy), every project check passed
+     - +7.5 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 90,079
+     - 12,348 (routed)

@@ -206,6 +206,13 @@ synthesis as the synthesised netlist):
        ``SI`` it drives
      - PASS
      - 6.1 min
+   * - ``SI`` kept on one of the four chains through ``g_recip[0]`` (2, 3, 4
+       or 5), tied to 0 elsewhere
+     - PASS in each of the four
+     - 1.3 to 7.2 min
+   * - ``SI`` kept on two of them (2 and 3, or 4 and 5), or on all four
+     - FAIL, the same 12 registers and 61 without a partner
+     - 4.7 to 6.3 min
    * - unchanged, an output port added in both netlists on every register
      - PASS, 12,827 registers
      - 1.5 min

@@ -56,8 +56,11 @@ release steps at `b05e2d5`, `SIGNOFF PASS rupert_trg: 29 passed` and
 open; `r13` repeated it from an empty `build/` at `4824ed1`, `r14`
 rebuilt its database again at `d87e39e` with the same figures, and `r18`
 (`make signoff` at `9b2b81d` on `r14`'s database) gave `SIGNOFF PASS
-rupert_trg: 30 passed` with every project check passing. `make signoff-1.0`
-rebuilds and signs it off from this tree.
+rupert_trg: 30 passed` with every project check passing. `make signoff`
+now rebuilds and signs it off from this tree's copy of release 1.0: `r20`
+at `86104ac` on `r14`'s database gave `SIGNOFF PASS rupert_trg: 29 passed`
+(`lock` is not applicable in the copy, which has no locked files beside
+it) with every project check passing.
 
 ## Targets and measured results
 
