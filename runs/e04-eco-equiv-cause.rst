@@ -106,7 +106,7 @@ Experiments
 
 Each run below is the sign-off command with ``--only equiv`` on a pair of
 netlists. To keep them short, the SRAMs were cut out of both netlists and
-their pins made ports (scripts in the session's scratch folder, not
+their pins made ports (by diagnostic scripts that are not
 committed); the last row is the real database.
 
 .. list-table::
