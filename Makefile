@@ -73,7 +73,7 @@ picture:
 # 1.0's flow and ECO stage in the copy (make release-1.0-source), the tree's
 # synthesis, the holdoff ECO on release 1.0's database (eco/eco.mk), then the
 # sign-off command and every project check on that database.
-SIGNOFF_CHECKS = check-clock-tree check-gray check-vt check-utilization scan-flush fourstate lanesim
+SIGNOFF_CHECKS = check-clock-tree check-gray check-vt check-utilization check-scan-enable scan-flush fourstate lanesim
 SIGNOFF_JOBS ?= 12
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures (the
 # record check compares against it); commit the file after such a run.

@@ -135,3 +135,19 @@ Bench runs are named by their ``+test`` value.
      - A segment whose start was not seen is neither compared nor learned.
      - ``overlap`` (its first segment matches entry 0 and is not compared),
        ``learn`` (the lead-in is not learned)
+   * - H1
+     - Release 1.1's ``reg_holdoff`` is loaded from the ring node's held
+       data, whose paths into the core have only a maximum delay and no hold
+       check (``constraints/crossings.sdc``, ring data to ``core_clk``). A
+       change of those data while ``ring_request`` is high would reach the
+       core unseen by timing, and no check stood for their stability (the
+       exception count of run ``r19``).
+     - serious
+     - None needed in the design: the ring node loads the data one ring
+       cycle before it raises the request and holds them until the request
+       falls. The ring unit bench now asserts it: at every falling
+       ``ring_clk`` edge while ``ring_request`` is high, ``ring_write``,
+       ``ring_address`` and the write data into the core must equal the
+       last sample. Its bench fault (``make -C tests/unit/ring fault``) flips
+       a data bit halfway through the fifth request, and the bench fails.
+     - ``tests/unit/ring`` (about 3,400 requests a seed, run ``e05``)

@@ -35,7 +35,7 @@ define expect_fail
 	fi
 endef
 
-.PHONY: check-clock-tree check-gray check-gray-ss check-gray-ff check-vt check-utilization project-checks project-checks-fails
+.PHONY: check-clock-tree check-gray check-gray-ss check-gray-ff check-vt check-utilization check-scan-enable project-checks project-checks-fails
 
 check-clock-tree:
 	$(call project_check,CLOCK_TREE,clock_tree_check,clock_tree,)
@@ -54,9 +54,13 @@ check-vt:
 check-utilization:
 	$(call project_check,UTILIZATION,utilization_check,utilization,)
 
+# the ground of the scan flops' SI hold in the sign-off configuration
+check-scan-enable:
+	$(call project_check,SCAN_ENABLE,scan_enable_check,scan_enable,)
+
 # every check runs, even after one has failed
 project-checks:
-	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) check-vt check-utilization check-gray-ss check-gray-ff check-clock-tree
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) check-vt check-utilization check-scan-enable check-gray-ss check-gray-ff check-clock-tree
 
 project-checks-fails:
 	$(call expect_fail,CLOCK_TREE,clock_tree_check,skew_limit_1ps,CLOCK_SKEW_LIMIT=1,skew)
@@ -65,3 +69,4 @@ project-checks-fails:
 	$(call expect_fail,VT_SHARE,vt_share_check,slvt_limit_5pct,SLVT_SHARE_LIMIT=5,SLVT)
 	$(call expect_fail,UTILIZATION,utilization_check,target_45pct,UTILIZATION_TARGET=45,utilization)
 	$(call expect_fail,UTILIZATION,utilization_check,missing_database,CHECK_ODB=$(CHECK_BUILD)/fails/missing.odb,no database)
+	$(call expect_fail,SCAN_ENABLE,scan_enable_check,se_on_other_net,SCAN_ENABLE_FAULT=other_net,SE pins are not driven)

@@ -258,3 +258,13 @@ routing). A record of each run is in the file named in the first column.
      - 0 (router, sign-off DRC)
      - 90,079
      - 12,348 (routed)
+   * - ``e05`` (`e05-equiv-si-hold.rst`)
+     - working tree on ``3ad7a4a``
+     - ``equiv`` of ``r17`` with the scan flops' ``SI`` pins held at 0 beside ``scan_en``: every ``SE`` pin follows ``scan_en`` through 281 buffers (``make check-scan-enable``); ``--only equiv`` PASS, 12,832 of 12,832 registers, no point undecided; ring data assertion in the ring unit bench, seen to fail on its bench fault
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -158,6 +158,15 @@ after each write, which shows that the value arrives but does not prove
 that the data were held. The sign-off's crossings check leaves data
 stability to the bench.
 
+At this run no assertion held the data still. One was added afterwards
+(run ``e05``; design review row H1): the ring unit bench
+(``tests/unit/ring/ring_tb.sv``, "Ring data into the core held still during
+a request") samples ``ring_write``, ``ring_address`` and the write data into
+the core at every falling ``ring_clk`` edge while ``ring_request`` is high
+and fails on any change. It passed over 3,424, 3,454 and 3,442 requests
+(seeds 1 to 3), and failed on its bench fault, a data bit flipped halfway
+through the fifth request (``make -C tests/unit/ring fault``).
+
 The counts were reproduced outside the command by an OpenSTA script (not
 committed) that holds back each path exception as the command does and
 lists its endpoints on the SS libraries without parasitics: 1,264 in

@@ -105,11 +105,19 @@ command = "bash scripts/fourstate.sh"
 says = "FOURSTATE FAIL"
 
 # scan chains, their ports and the lockup latches come from the flow
+# The SI pins of the scan flops are held at 0 too, by their cell names
+# (SDFH and SDFL, every size and flavour).
+# With scan_en at 0 they have no effect: every scan flop's SE pin follows
+# scan_en through buffers only (make check-scan-enable), and the Liberty next
+# state of SDFH and SDFL is D's whenever SE is 0. The proof still read the
+# chains' wiring: run e04 found the final netlist of r17 passing with every SI
+# pin tied to 0 and failing (12 registers of g_recip[0] and g_residual[0])
+# with the chains as routed, against the same synthesis.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDF*/SI" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches eight chains after placement; scan_en selects SI and is low in functional use"
+reason = "the flow swaps every flop for its scan twin and stitches eight chains after placement; scan_en selects SI and is low in functional use, and SI then has no effect (run e04 gives the pair of netlists, SI tied to 0 and SI as routed, whose verdicts differed)"
 
 [[allow]]
 what = "latch"

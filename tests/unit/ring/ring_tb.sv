@@ -56,6 +56,8 @@ module ring_tb;
   logic        ring_write;
   logic [7:0]  ring_address;
   logic [15:0] ring_wdata;
+  logic [15:0] core_wdata;
+  logic [15:0] core_wdata_fault = 16'h0000;
   logic        core_acknowledge;
   logic [15:0] core_rdata;
 
@@ -133,7 +135,7 @@ module ring_tb;
     .ring_request           (ring_request),
     .ring_write             (ring_write),
     .ring_address           (ring_address),
-    .ring_wdata             (ring_wdata),
+    .ring_wdata             (core_wdata),
     .core_acknowledge       (core_acknowledge),
     .core_rdata             (core_rdata),
     .reg_thr_high           (reg_thr_high),
@@ -204,6 +206,10 @@ module ring_tb;
     .sram_rdata  (sram_rdata)
   );
 
+  // The write data into the core: the ring node's, unless the bench fault
+  // below flips a bit of it.
+  assign core_wdata = ring_wdata ^ core_wdata_fault;
+
   // error reporting
   int errors = 0;
 
@@ -215,6 +221,55 @@ module ring_tb;
       $finish;
     end
   endtask
+
+  // Ring data into the core held still during a request. The core takes
+  // ring_write, ring_address and ring_wdata on its synchronized copy of
+  // ring_request, at any time until the ring node sees its acknowledge, and
+  // the constraints bound their paths into the core only by a maximum delay
+  // with no hold check (constraints/crossings.sdc, ring data to core_clk).
+  // So they must not change while ring_request is high. Sampled at every
+  // falling ring_clk edge, half a cycle after the ring node's registers
+  // change; a request counts once it is seen high at such an edge.
+  logic [24:0] ring_data_sampled;
+  bit          ring_request_sampled = 1'b0;
+  int          ring_data_requests = 0;
+  int          ring_data_changes = 0;
+
+  always @(negedge ring_clk) begin
+    logic [24:0] ring_data_now;
+    ring_data_now = {ring_write, ring_address, core_wdata};
+    if (ring_request === 1'b1) begin
+      if (!ring_request_sampled) begin
+        ring_data_requests++;
+      end else if (ring_data_now !== ring_data_sampled) begin
+        ring_data_changes++;
+        fail($sformatf("ring data into the core changed while ring_request was high: write, address, data %h, was %h",
+                       ring_data_now, ring_data_sampled));
+      end
+    end
+    ring_request_sampled = (ring_request === 1'b1);
+    ring_data_sampled = ring_data_now;
+  end
+
+  // Bench fault +fault=ring_data_mid_request: on the fifth request, one
+  // ring_clk cycle after it rises, bit 0 of the write data into the core is
+  // flipped until the request falls. The check above must fail on it.
+  initial begin
+    string fault;
+    if ($value$plusargs("fault=%s", fault)) begin
+      if (fault != "ring_data_mid_request") begin
+        $display("BENCH ERROR: unknown fault %s", fault);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      repeat (5) @(posedge ring_request);
+      @(posedge ring_clk);
+      core_wdata_fault = 16'h0001;
+      $display("bench fault: bit 0 of the write data into the core flipped at %0t", $realtime);
+      @(negedge ring_request);
+      core_wdata_fault = 16'h0000;
+    end
+  end
 
   // behavioural SRAMs: synchronous read, read data undefined after a cycle without ce
   logic [63:0] memory [10][256];
@@ -1131,6 +1186,10 @@ module ring_tb;
     test_forwarding();
 
     $display("%0d trials, %0d done, %0d error, %0d lost responses", trials, good_responses, error_responses, lost_responses);
+    if (ring_data_requests == 0) begin
+      fail("no ring request was seen by the ring data check");
+    end
+    $display("ring data held still over %0d requests (%0d changes while a request was high)", ring_data_requests, ring_data_changes);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

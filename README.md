@@ -39,14 +39,14 @@ of 24, and every project check passing. `equiv` had failed on 9,437
 registers in `r17` because the 1.1 synthesis's generated net names coincide
 with release 1.0's for other registers (`runs/e04-eco-equiv-cause.rst`).
 `files.synth` is now the flow's 1.1 synthesis with those names prefixed
-(`eco/synth_names.py`), and 12 registers still differ, with 61 of
-`g_recip[0].u_freq_recip` left without a partner. They depend on where
-the scan chains run although `scan_en` is held at 0: with the scan flops'
-`SI` pins tied to 0 in a copy of the final netlist the check passes. Every
-smaller case cut from the two netlists passes, so this is not listed as a
-fault of the command. An own name-matched miter proves all
-13,614 next states, enables, SRAM inputs and outputs equal, but it is a
-diagnosis, not a sign-off check. The clean release run of 1.1 from an
+(`eco/synth_names.py`). In `r19` 12 registers still differed, and their
+verdict hung on where the scan chains run although `scan_en` was held at 0.
+Every scan flop's `SE` pin follows `scan_en` through buffers only (`make
+check-scan-enable`), so `SI` has no effect in functional use, and the
+sign-off configuration now holds the scan flops' `SI` pins at 0 too. With
+that hold `equiv` passes on `r17`'s database: 12,832 of 12,832 registers
+and 50 of 50 outputs proved, no point undecided (`runs/e05-equiv-si-hold.rst`).
+The clean release run of 1.1 from an
 empty `build/` and the release steps have not been run.
 
 Release 1.0 stays as it was signed off: the release run `r11`
@@ -70,7 +70,7 @@ recorded in `runs/`. Release 1.1 is not signed off, so its figures stay in
 `runs/r19-release-1.1-signoff.rst`. Against the table they change in setup
 at SS (+2.3 ps, +10.1 ps in `shift`), placed cells (90,483), cell area
 (12,400.5 um²), power (63.68 mW) and excepted endpoints (2,526), and
-`equiv` fails; the other rows are met as in release 1.0.
+`equiv` failed there (it passes with the `SI` hold of `e05`); the other rows are met as in release 1.0.
 Figures that involve the SRAMs rest on their typical-only timing and power
 view and are estimates.
 
@@ -99,9 +99,6 @@ view and are estimates.
 
 What is open:
 
-- `equiv` of release 1.1: 12 registers of `g_recip[0]` and `g_residual[0]`
-  differ and 61 have no partner; the outcome hangs on the scan chains'
-  wiring, and no case smaller than the whole design fails (`e04`, `r19`).
 - The clean release run of 1.1 (`make signoff-1.1` from an empty `build/`,
   which rebuilds release 1.0's layout, the 1.1 synthesis and the ECO), its
   hand-off, results, pin order, picture and `signoff run --release`. The
@@ -113,8 +110,10 @@ What is open:
   and the model has no frequency for an interval of 0 (`runs/m02-holdoff-function.rst`,
   Overlapping thresholds in `doc/spec/datapath.rst`). The fix changes the
   crossing and interval path and is left to a later release.
-- No assertion holds the ring data still while `ring_request` is high; the
-  21 new excepted endpoints of `reg_holdoff` rest on the handshake.
+- The ring data into the core are checked still during a request only in
+  the ring unit bench, once a ring cycle (`runs/e05-equiv-si-hold.rst`);
+  the 21 new excepted endpoints of `reg_holdoff` rest on that check and
+  the handshake.
 - In release 1.0, `flow/eco.tcl`'s own routed pass writes a database
   without the wires' patches and routes every net again, so only its swaps
   in place are used. The SRAM figures are estimates. Nothing was run with
