@@ -268,3 +268,13 @@ routing). A record of each run is in the file named in the first column.
      -
      -
      -
+   * - ``r21`` (`r21-release-1.1-si-hold.rst`)
+     - ``74cd919``
+     - ``make signoff-1.1`` on ``r17``'s ECO database (every stage unchanged) with the ``SI`` hold: SIGNOFF PASS, 31 passed; every project check passed; record equal to ``r19``'s
+     - +2.3 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 90,483 (404 added)
+     - 12,400 (routed)
