@@ -67,12 +67,11 @@ picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=build/picture/boxes.csv taskset -c $(PICTURE_CPU) openroad -threads 1 -no_splash -exit scripts/layout_boxes.tcl
 	taskset -c $(PICTURE_CPU) $(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.csv doc/layout.png
 
-# make signoff rebuilds and signs off release 1.0, the last signed-off
-# release, with the copy's own signoff-full (make signoff-1.0), until release
-# 1.1 passes. make signoff-1.1 builds and signs off release 1.1: release
-# 1.0's flow and ECO stage in the copy (make release-1.0-source), the tree's
-# synthesis, the holdoff ECO on release 1.0's database (eco/eco.mk), then the
-# sign-off command and every project check on that database.
+# make signoff builds and signs off release 1.1, the signed-off release
+# (make signoff-1.1): release 1.0's flow and ECO stage in the copy (make
+# release-1.0-source), the tree's synthesis, the holdoff ECO on release 1.0's
+# database (eco/eco.mk), then the sign-off command and every project check on
+# that database. make signoff-1.0 rebuilds and signs off release 1.0.
 SIGNOFF_CHECKS = check-clock-tree check-gray check-vt check-utilization check-scan-enable scan-flush fourstate lanesim
 SIGNOFF_JOBS ?= 12
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures (the
@@ -94,7 +93,7 @@ define signoff_and_checks
 	echo "make $(1): the sign-off command and every project check passed"
 endef
 
-signoff: signoff-1.0
+signoff: signoff-1.1
 
 signoff-1.1: eco11
 	$(call signoff_and_checks,signoff-1.1,signoff/rupert_trg_eco.toml,$(ECO11_BUILD))

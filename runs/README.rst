@@ -278,3 +278,13 @@ routing). A record of each run is in the file named in the first column.
      - 0 (router, sign-off DRC)
      - 90,483 (404 added)
      - 12,400 (routed)
+   * - ``r22`` (`r22-release-1.1.rst`)
+     - ``3ad7a4a`` (stages), ``adb26fb`` (sign-off)
+     - release run of 1.1: fresh clone, empty ``build/``, 10 threads; release 1.0 rebuilt equal to ``r14``, ECO database equal to ``r17``; SIGNOFF PASS, 30 passed, every project check passed; hand-off, results, pin order, picture; ``--release`` SIGNOFF PASS, 31 passed, nothing open
+     - +2.3 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 90,483 (404 added)
+     - 12,400 (routed)

@@ -11,98 +11,90 @@ one hardened ASAP7 block, `rupert_trg`, with ten 256x64 SRAMs.
 
 ![Routed layout, cells coloured by unit](doc/layout.png)
 
-The picture is the signed-off database of run `r11` (`make picture`). Each
-gate takes the colour of the unit whose registers it connects to; SRAMs are
-hatched, the clock tree, taps and fill are grey. The global route congestion
-map of `r07` is `doc/congestion.png` (`make congestion-picture`).
+The picture is release 1.1's signed-off database, from the release run
+`r22` (`make picture`). Each gate takes the colour of the unit whose
+registers it connects to; SRAMs are hatched, the clock tree, taps and fill
+are grey. The global route congestion map of `r07` is `doc/congestion.png`
+(`make congestion-picture`).
 
-**Status: release 1.1 (trigger holdoff) is the tree's sources and is not
-signed off; release 1.0 is signed off.** Release 1.1 adds a programmable
-trigger holdoff for the acquisition memory (`HOLDOFF_LO`, `HOLDOFF_HI`,
-`HOLDOFF_COUNT`, `STATUS` bit 10; Trigger holdoff in
+**Status: release 1.1 (trigger holdoff) is signed off.** Release 1.1 adds
+a programmable trigger holdoff for the acquisition memory (`HOLDOFF_LO`,
+`HOLDOFF_HI`, `HOLDOFF_COUNT`, `STATUS` bit 10; Trigger holdoff in
 `doc/spec/datapath.rst`). With a holdoff of 0 the block behaves as release
 1.0, and an issued trigger keeps its latency (30 core cycles on the
-workload). Release 1.0 is this tree with `eco/release-1.1.patch` reversed
-(`make release-1.0-source`, below).
+workload). The tree holds release 1.1's sources. Release 1.0 is this tree
+with `eco/release-1.1.patch` reversed (`make release-1.0-source`, below).
 
 Release 1.1 is a functional ECO on release 1.0's routed database. The
 patch generator (`eco/patch_netlist.py`) derives a patch of 401 cells (59
-scan flops) from the 1.1 synthesis, the patch stage places it with every
-start cell locked, and in `r17` it routed clean in seven passes of the
-detailed router, with 1,081 nets routed and 89,941 kept exactly; one repair
-round met timing (`runs/r17-holdoff-eco-routed.rst`). The sign-off of release 1.1 (`make signoff-1.1`) on
-that database (`r19`, `runs/r19-release-1.1-signoff.rst`, at `ed12d70`)
-gave `SIGNOFF FAIL rupert_trg (not signed off): 29 passed; failed: equiv`,
-with setup +2.3 ps at SS, hold +6.2 ps at FF, `frozen` equal to release 1.0
-in ports, pin shapes, pin order, outline and placement, gate simulation 24
-of 24, and every project check passing. `equiv` had failed on 9,437
-registers in `r17` because the 1.1 synthesis's generated net names coincide
-with release 1.0's for other registers (`runs/e04-eco-equiv-cause.rst`).
-`files.synth` is now the flow's 1.1 synthesis with those names prefixed
-(`eco/synth_names.py`). In `r19` 12 registers still differed, and their
-verdict hung on where the scan chains run although `scan_en` was held at 0.
-Every scan flop's `SE` pin follows `scan_en` through buffers only (`make
-check-scan-enable`), so `SI` has no effect in functional use, and the
-sign-off configuration now holds the scan flops' `SI` pins at 0 too. With
-that hold `equiv` passes on `r17`'s database: 12,832 of 12,832 registers
-and 50 of 50 outputs proved, no point undecided (`runs/e05-equiv-si-hold.rst`).
-The clean release run of 1.1 from an
-empty `build/` and the release steps have not been run.
+scan flops) from the 1.1 synthesis. The patch stage places it with every
+start cell locked, 1,081 nets are routed and 89,941 kept exactly, and one
+repair round of 3 buffers and 15 resized cells meets timing
+(`runs/r17-holdoff-eco-routed.rst`). `equiv` compares the final netlist
+with the 1.1 synthesis with the scan flops' `SI` pins held at 0 beside
+`scan_en`. Every `SE` pin follows `scan_en` through buffers only (`make
+check-scan-enable`, `runs/e05-equiv-si-hold.rst`).
+
+The release run of 1.1 is `r22` (`runs/r22-release-1.1.rst`), from a fresh
+clone with an empty `build/` at 10 threads: `make eco11` at `3ad7a4a`, then
+`make signoff-1.1` at `adb26fb`, whose commits in between change no stage
+input, so that every stage was found unchanged and none ran twice. It
+rebuilt release 1.0's database bit for bit equal to `r14`'s and the ECO
+database equal to `r17`'s, and gave `SIGNOFF PASS rupert_trg: 30 passed;
+not applicable: antenna, rebuilt, levels, record` (the run wrote the
+record) with every project check passing. `signoff run --release` on its
+database gave `SIGNOFF PASS rupert_trg: 31 passed` with nothing open. The
+hand-off views, `doc/results.rst`, `doc/pin_order.rst` and `doc/layout.png`
+are release 1.1's, from that database.
 
 Release 1.0 stays as it was signed off: the release run `r11`
 (`runs/r11-release.rst`), flow stages at `2899714`, ECO stage, sign-off and
 release steps at `b05e2d5`, `SIGNOFF PASS rupert_trg: 29 passed` and
 `signoff run --release` `SIGNOFF PASS rupert_trg: 30 passed` with nothing
-open; `r13` repeated it from an empty `build/` at `4824ed1`, `r14`
-rebuilt its database again at `d87e39e` with the same figures, and `r18`
-(`make signoff` at `9b2b81d` on `r14`'s database) gave `SIGNOFF PASS
-rupert_trg: 30 passed` with every project check passing. `make signoff`
-now rebuilds and signs it off from this tree's copy of release 1.0: `r20`
-at `86104ac` on `r14`'s database gave `SIGNOFF PASS rupert_trg: 29 passed`
-(`lock` is not applicable in the copy, which has no locked files beside
-it) with every project check passing.
+open. `r13` and `r14` rebuilt it from an empty `build/` with the same
+figures. `make signoff-1.0` rebuilds and signs it off from this tree's copy
+of release 1.0: `r20` at `86104ac` on `r14`'s database gave `SIGNOFF PASS
+rupert_trg: 29 passed` (`lock` is not applicable in the copy, which has no
+locked files beside it) with every project check passing.
 
 ## Targets and measured results
 
-Figures are release 1.0's. They come from the sign-off and project checks of
-the release run `r11` unless the last column names another run; runs are
-recorded in `runs/`. Release 1.1 is not signed off, so its figures stay in
-`runs/r19-release-1.1-signoff.rst`. Against the table they change in setup
-at SS (+2.3 ps, +10.1 ps in `shift`), placed cells (90,483), cell area
-(12,400.5 um²), power (63.68 mW) and excepted endpoints (2,526), and
-`equiv` failed there (it passes with the `SI` hold of `e05`); the other rows are met as in release 1.0.
-Figures that involve the SRAMs rest on their typical-only timing and power
-view and are estimates.
+Figures are release 1.1's, from the sign-off and project checks of its
+release run `r22` unless the last column names another run; runs are
+recorded in `runs/`. The fourth column gives release 1.0's figure from its
+release run `r11` where it differs; blank means equal. The ECO changed
+setup at SS by 5.2 ps in `func` and 10.4 ps in `shift` (in both the
+worst paths are now ring-to-core paths of the new holdoff registers), added
+404 cells, and left ports, pin
+shapes, pin order, outline and every placed cell of release 1.0 unchanged
+(sign-off `frozen`). Figures that involve the SRAMs rest on their
+typical-only timing and power view and are estimates.
 
-| target | specification | measured (r11) | source |
-|---|---|---|---|
-| core clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV | setup +7.5 ps at SS, +102.1 ps at TT, +150.1 ps at FF; hold +20.1 ps at SS, +6.2 ps at FF | sign-off `slack` |
-| lane clocks, ring clock | 562.5 MHz, 100 MHz | met at every corner | sign-off `slack` |
-| scan shift | 100 MHz on every clock pin | setup +20.5 ps, hold +20.1 ps at SS; hold +6.2 ps at FF | sign-off `slack` |
-| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 295.2 ps of 320 ps | sign-off `electrical` |
-| sustained throughput | 16 samples per core cycle | 16.000 | bench `workload`, sign-off `bench` |
-| trigger latency | at most 43 core cycles | 30 (worst, zero and four words of skew) | bench `workload` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, `runs/m01-mutants.rst` |
-| coverage | 90% of lines and branches | 99.2% of lines, 96.8% of branches, no exclusions | sign-off `coverage`, `runs/c01-coverage.rst` |
-| skew, every domain | 80 ps at SS | 63.9 ps (`core_clk`) | `make check-clock-tree` |
-| insertion delay, every domain | 350 ps at SS | 323.1 ps (`core_clk`) | `make check-clock-tree` |
-| Gray pointer buses | spread 150 ps, delay 700 ps | spread 49.7 ps, delay 156.8 ps at SS; 25.9 ps, 80.5 ps at FF | `make check-gray`, `doc/results.rst` |
-| static IR drop | 3% per rail at SS, 3 mW per SRAM | VDD 1.77% (11.2 mV), VSS 1.70% (10.7 mV); 63.6 mW in all, 49.2 mW in the SRAMs (estimates) | sign-off `ir`, `power` |
-| utilization | 56% | 57.3% | `make check-utilization` |
-| aspect, outline | about 1.4; die at most 35,735 um² | core 217.728 x 156.600 um (1.390), die 35,732 um² | sign-off `size`, `make check-floorplan` |
-| SLVT share | at most 28% of cells | 9.7% of 90,079 cells | `make check-vt` |
-| scan | 8 chains, balanced to 5% | 8 chains of 1,592 to 1,594 flops, flushed | `make scan-flush` |
-| lane simulation | 40,000 cycles, wander, four words of skew, a dropout | 34,968 blocks checked, 1 loss, no false trigger, on RTL and on the final netlist | `make results`, `doc/results.rst` |
-| crossing slots K | 2 to 3, nearest to 50,000 placed cells | K = 2: 72,398 cells at synthesis (K = 3: 82,966); 84,533 after scan swap, 90,079 placed | r01, r02, sign-off `size` |
-| signals, DRC, LVS | M1 to M7, no class of error beyond a stock block's | 0 router violations, 0 opens or shorts, 0 judged DRC markers (79 of 391 windows), GDS matches the database; wiring on M2 to M7 | sign-off `drc`, `lvs`, `routing` |
-| equivalence, gate simulation | final netlist equals the synthesised one | 50 of 50 outputs, 12,768 registers proved (scan_en = 0); gate simulation 24 of 24 | sign-off `equiv`, `gatesim` |
+| target | specification | measured (r22, release 1.1) | release 1.0 (r11) | source |
+|---|---|---|---|---|
+| core clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV | setup +2.3 ps at SS, +102.1 ps at TT, +150.1 ps at FF; hold +19.1 ps at SS, +6.2 ps at FF | setup +7.5 ps at SS; hold +20.1 ps at SS | sign-off `slack` |
+| lane clocks, ring clock | 562.5 MHz, 100 MHz | met at every corner | | sign-off `slack` |
+| scan shift | 100 MHz on every clock pin | setup +10.1 ps, hold +19.1 ps at SS; hold +6.2 ps at FF | setup +20.5 ps, hold +20.1 ps at SS | sign-off `slack` |
+| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 299.4 ps of 320 ps | worst slew 295.2 ps | sign-off `electrical` |
+| sustained throughput | 16 samples per core cycle | 16.000 | | bench `workload`, sign-off `bench` |
+| trigger latency | at most 43 core cycles | 30 (worst, zero and four words of skew) | | bench `workload` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | | sign-off `mutants`, `runs/m01-mutants.rst` |
+| coverage | 90% of lines and branches | 99.2% of lines, 96.8% of branches, no exclusions | | sign-off `coverage`, `runs/c01-coverage.rst` |
+| skew, every domain | 80 ps at SS | 64.3 ps (`core_clk`) | 63.9 ps | `make check-clock-tree` |
+| insertion delay, every domain | 350 ps at SS | 325.0 ps (`core_clk`) | 323.1 ps | `make check-clock-tree` |
+| Gray pointer buses | spread 150 ps, delay 700 ps | spread 49.7 ps, delay 156.8 ps at SS; 25.9 ps, 80.5 ps at FF | | `make check-gray`, `doc/results.rst` |
+| static IR drop | 3% per rail at SS, 3 mW per SRAM | VDD 1.77% (11.2 mV), VSS 1.70% (10.7 mV); 63.68 mW in all, 49.23 mW in the SRAMs (estimates) | 63.6 mW in all | sign-off `ir`, `power` |
+| utilization | 56% | 57.4% | 57.3% | `make check-utilization` |
+| aspect, outline | about 1.4; die at most 35,735 um² | core 217.728 x 156.600 um (1.390), die 35,732 um² | | sign-off `size`, `make check-floorplan` |
+| SLVT share | at most 28% of cells | 9.7% of 90,483 cells | 9.7% of 90,079 | `make check-vt` |
+| scan | 8 chains, balanced to 5% | 8 chains of 1,592 to 1,618 flops (1.6%), flushed | 1,592 to 1,594 flops | `make scan-flush` |
+| lane simulation | 40,000 cycles, wander, four words of skew, a dropout | 34,968 blocks checked, 1 loss, no false trigger, on RTL and on the final netlist (identical in all 39,952 cycles) | | `make results`, `doc/results.rst` |
+| crossing slots K | 2 to 3, nearest to 50,000 placed cells | K = 2: 72,398 cells at synthesis in release 1.0 (K = 3: 82,966); 90,483 placed | 90,079 placed | r01, r02, sign-off `size` |
+| signals, DRC, LVS | M1 to M7, no class of error beyond a stock block's | 0 router violations, 0 opens or shorts, 0 judged DRC markers (79 of 391 windows), GDS matches the database; wiring on M2 to M7 | | sign-off `drc`, `lvs`, `routing` |
+| equivalence, gate simulation | final netlist equals the synthesised one | 50 of 50 outputs, 12,832 registers proved (scan_en = 0, scan flops' SI = 0); gate simulation 24 of 24 | 12,768 registers (scan_en = 0) | sign-off `equiv`, `gatesim` |
 
 What is open:
 
-- The clean release run of 1.1 (`make signoff-1.1` from an empty `build/`,
-  which rebuilds release 1.0's layout, the 1.1 synthesis and the ECO), its
-  hand-off, results, pin order, picture and `signoff run --release`. The
-  documents and the picture are still release 1.0's.
 - Hysteresis with `THR_LOW` at or above `THR_HIGH`: the bench run
   `hysteresis_overlap` fails, as `make known-misses` requires. With a second
   crossing in the next sample above `THR_HIGH`, the model's fraction is 256
@@ -154,16 +146,15 @@ lacks. This needs no git history. After a change to such a file in the tree,
 files at `RELEASE_1_0_COMMIT` (set in `eco/eco.mk`), so the clone must hold
 that commit.
 
-`make signoff` rebuilds and signs off release 1.0, the last signed-off
-release, as `make signoff-1.0` below, until release 1.1 passes.
-`make signoff-1.1` builds and signs off release 1.1 from a clean checkout:
+`make signoff`, the same as `make signoff-1.1`, builds and signs off
+release 1.1 from a clean checkout:
 release 1.0's flow to GDS and ECO stage in its copy (`make release-1.0-eco`),
 the 1.1 synthesis by this checkout's flow (`make synth`), the holdoff ECO on
 release 1.0's routed database, then `signoff run
 signoff/rupert_trg_eco.toml` and the project's own checks on
 `build/flow_eco11` (clock skew and insertion per domain, Gray bus spread and
-delay at SS and FF, SLVT share, utilization, the scan flush, the four-state
-reset simulation and the lane simulation). It fails unless the command
+delay at SS and FF, SLVT share, utilization, the scan enable tree, the scan
+flush, the four-state reset simulation and the lane simulation). It fails unless the command
 prints SIGNOFF PASS and every check passes. The ECO is `eco/eco.mk`: `make
 eco-patch` derives the patch and runs its self-check, and `make eco11` runs
 the patch, routing, timing and repair stages, the routing in up to three
@@ -180,7 +171,7 @@ repair with the incremental global route open; swaps in place are applied to
 the routed database by `flow/eco_apply.tcl`, and in release 1.1 a repair that
 adds cells is made on the untouched routed database by `eco/repair.tcl`,
 `eco/apply_patch.tcl` and `eco/route_nets.tcl`. Set `NUM_CORES` and
-`FLOW_CPUS` to pin the thread count (`r16`: `NUM_CORES=14 FLOW_CPUS=0-13`),
+`FLOW_CPUS` to pin the thread count (`r22`: `NUM_CORES=10 FLOW_CPUS=0-9`),
 which the copy's flow gets too; these runs are outside CI.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` of the checkout that runs
 the sign-off, which for `make signoff-1.0` is the copy. Every flow and ECO

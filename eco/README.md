@@ -43,6 +43,10 @@ ECO keeps release 1.0's, so without the prefix the same name stands for
 other registers in the two netlists (`runs/e04-eco-equiv-cause.rst`).
 `synth_names.py` stops on a netlist without generated names and on a
 prefixed name that is already in use.
+The comparison holds the scan flops' `SI` pins at 0 beside `scan_en`
+(`[[inserted]]` of `signoff/rupert_trg_eco.toml`): with the chains' wiring
+left free the proof failed on 12 registers, with the pins held it proves
+every register (`runs/e05-equiv-si-hold.rst`).
 
 ## Release patch
 
