@@ -4,7 +4,8 @@ r22: the release run of release 1.1
 ``r22`` rebuilt release 1.1 unaided from a fresh clone with an empty
 ``build/`` (a link to an empty folder) and the locked files beside it, at 10
 threads, and signed it off. It is the first run that rebuilds the ECO with
-no stage stamp written by hand (``r17``'s repair-stage stamp had been).
+no stage stamp written by hand (one of ``r17``'s stage stamps had been
+written by hand).
 
 How it ran
 ----------
