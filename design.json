@@ -83,7 +83,7 @@
     "seconds": 16,
     "plusargs": [
       "+test=workload",
-      "+test=learn",
+      "+test=learn,length_limit",
       "+test=hops",
       "+test=tones,notemplate",
       "+test=overlap",

@@ -243,10 +243,7 @@ class Model:
             self.tol_freq = data
         elif address == REG_TEMPLATE_LEN:
             if not self.learning:
-                length = data & 0x7FF
-                if length > TEMPLATE_ENTRIES:
-                    raise ValueError("TEMPLATE_LEN above 1024")
-                self._arm(length)
+                self._arm(min(data, TEMPLATE_ENTRIES))
 
     def _write_ctrl(self, data):
         # both bits act only on a change of state, because every CTRL write carries both
@@ -646,6 +643,15 @@ def run_stream(blocks, setup, template, learn_stop=None, writes=()):
     return model
 
 
+END_WRITE = (1 << 60) - 1
+END_COUNT = 0xFFFFFFFF
+
+
+def read_writes(path):
+    """Ring writes during a stream as (block, address, data), from lines of kind, block, address and data."""
+    return [((line >> 24) & 0xFFFFFFFF, (line >> 16) & 0xFF, line & 0xFFFF) for line in read_list(path, END_WRITE)]
+
+
 def run_case(directory):
     template = read_list(os.path.join(directory, "template.hex"), END_WORD)
     setup = [(write >> 16, write & 0xFFFF) for write in read_list(os.path.join(directory, "setup.hex"), END_SETUP)]
@@ -653,20 +659,19 @@ def run_case(directory):
     learn_path = os.path.join(directory, "learn_stop.hex")
     if os.path.exists(learn_path):
         learn_stop = read_hex(learn_path)[0]
+    writes = []
+    writes_path = os.path.join(directory, "writes.hex")
+    if os.path.exists(writes_path):
+        writes = read_writes(writes_path)
     blocks = [unpack_block(word) for word in read_hex(os.path.join(directory, "blocks.hex"))]
-    return run_stream(blocks, setup, template, learn_stop)
-
-
-END_WRITE = (1 << 60) - 1
-END_COUNT = 0xFFFFFFFF
+    return run_stream(blocks, setup, template, learn_stop, writes)
 
 
 def run_scenario(case_directory, directory):
     """A scenario of a case: its own setup list, ring writes during the stream and block limit."""
     template = read_list(os.path.join(case_directory, "template.hex"), END_WORD)
     setup = [(write >> 16, write & 0xFFFF) for write in read_list(os.path.join(directory, "setup.hex"), END_SETUP)]
-    writes = [((line >> 24) & 0xFFFFFFFF, (line >> 16) & 0xFF, line & 0xFFFF)
-              for line in read_list(os.path.join(directory, "writes.hex"), END_WRITE)]
+    writes = read_writes(os.path.join(directory, "writes.hex"))
     counts = read_list(os.path.join(directory, "expect_counts.hex"), END_COUNT)
     blocks = [unpack_block(word) for word in read_hex(os.path.join(case_directory, "blocks.hex"))[: counts[0]]]
     return run_stream(blocks, setup, template, writes=writes), counts

@@ -302,6 +302,19 @@ def test_learning_arms_template():
     assert not model.learning and model.template_len == 2 and model.live == 0
 
 
+def test_template_len_limit():
+    # values with bits 15:11 set must not wrap to a short template
+    model = rupert_model.Model()
+    for value, expected in ((0, 0), (3, 3), (1024, 1024), (1025, 1024), (2047, 1024), (2048, 1024),
+                            (2051, 1024), (4099, 1024), (0x8000, 1024), (0xFFFF, 1024)):
+        model.live = 5
+        model.write_register(rupert_model.REG_TEMPLATE_LEN, value)
+        assert model.template_len == expected and model.live == 0, (value, model.template_len)
+    model.write_register(rupert_model.REG_CTRL, 1)
+    model.write_register(rupert_model.REG_TEMPLATE_LEN, 2051)
+    assert model.template_len == 0
+
+
 # holdoff and freeze in the output stage, on closed records placed by hand
 
 def stage_model(holdoff=0, frozen=False):

@@ -3,8 +3,9 @@
 // A synchronized ring request is served once: register reads and writes in
 // the cycle it is seen, a MEM_CMD read or write only when mem_access reports
 // the SRAM access done. The acknowledge then stays high until the request
-// falls. After reset, and after a request that fell early, a new request is
-// taken only once the request has been seen low.
+// falls. After reset the core serves nothing until the ring node's copy of
+// the reset state has cleared, so that no request that the node answers with
+// an error is served.
 module core_regs
   import rupert_pkg::*;
 (
@@ -65,7 +66,7 @@ module core_regs
 );
 
   typedef enum logic [2:0] {
-    WAIT_LOW,
+    RESET_WAIT,
     IDLE,
     MEM_WAIT,
     ACK,
@@ -80,6 +81,27 @@ module core_regs
     .data_in  (ring_request),
     .data_out (request_seen)
   );
+
+  // wait after reset
+  // The node samples the core's reset state through two ring_clk flops, so it
+  // may still answer a request with an error up to about 20 ns after our
+  // reset ends. We serve nothing for 40 core cycles (35.6 ns), which covers
+  // that, a ring period of margin and our own request synchronizer. A request
+  // that is high after the wait is a live one.
+  localparam int RESET_WAIT_CYCLES = 40;
+
+  logic [5:0] reset_wait;
+  logic       reset_wait_done;
+
+  assign reset_wait_done = (reset_wait == 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_wait <= 6'(RESET_WAIT_CYCLES - 1);
+    end else if (!reset_wait_done) begin
+      reset_wait <= reset_wait - 6'd1;
+    end
+  end
 
   // access decode
   handshake_state_t state;
@@ -127,14 +149,14 @@ module core_regs
   // handshake
   always_ff @(posedge clk) begin
     if (reset) begin
-      state <= WAIT_LOW;
+      state <= RESET_WAIT;
       core_acknowledge <= 1'b0;
       mem_request <= 1'b0;
     end else begin
       mem_request <= memory_command;
       case (state)
-        WAIT_LOW: begin
-          if (~request_seen) begin
+        RESET_WAIT: begin
+          if (reset_wait_done) begin
             state <= IDLE;
           end
         end
@@ -344,8 +366,10 @@ module core_regs
     end
   end
 
+  // Any value above 1,024 is taken as 1,024. Bits 15:11 are folded in here,
+  // and template_compare limits 1,025 to 2,047 on bit 10.
   always_ff @(posedge template_len_clk) begin
-    reg_template_len_value <= ring_wdata[10:0];
+    reg_template_len_value <= (|ring_wdata[15:11]) ? 11'd1024 : ring_wdata[10:0];
   end
 
   always_ff @(posedge mem_location_clk) begin

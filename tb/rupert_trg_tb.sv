@@ -624,14 +624,8 @@ module rupert_trg_tb;
     end
   endtask
 
-  // A scenario replays its case with its own setup list, ring writes,
-  // block limit and expectations.
-  task automatic load_scenario(input string name);
-    string directory;
-    directory = {case_root, "/", case_name, "/", name};
-    note($sformatf("scenario %s", directory));
-    read_setup(directory);
-    read_expectations(directory);
+  // ring writes during a stream: kind, block, address and data
+  task automatic read_writes(input string directory);
     for (int i = 0; i < MAX_WRITES; i++) begin
       scenario_writes[i] = {1'b1, 60'h0};
     end
@@ -643,6 +637,17 @@ module rupert_trg_tb;
     if (scenario_writes[write_count][60]) begin
       fail({directory, "/writes.hex is missing or has no end line"});
     end
+  endtask
+
+  // A scenario replays its case with its own setup list, ring writes,
+  // block limit and expectations.
+  task automatic load_scenario(input string name);
+    string directory;
+    directory = {case_root, "/", case_name, "/", name};
+    note($sformatf("scenario %s", directory));
+    read_setup(directory);
+    read_expectations(directory);
+    read_writes(directory);
     for (int i = 0; i < MAX_COUNTS; i++) begin
       scenario_counts[i] = {1'b1, 32'h0};
     end
@@ -1467,15 +1472,13 @@ module rupert_trg_tb;
 
   // Learning stops by a ring write at the case's stop block; the learned
   // template is read back, and the rest of the stream fires against it.
-  task automatic run_learn();
-    logic [15:0] status;
-    logic [63:0] entry;
+  logic [64:0] learned [0:MAX_TEMPLATE];
+  int          learned_count;
+  longint      stop_block;
+
+  task automatic read_learning(input string directory, output bit found);
     logic [32:0] stop_line [0:1];
-    logic [64:0] learned [0:MAX_TEMPLATE];
-    int          learned_count;
-    longint      stop_block;
-    string       directory;
-    directory = {case_root, "/", case_name};
+    found = 1'b0;
     stop_line[0] = {1'b1, 32'h0};
     stop_line[1] = {1'b1, 32'h0};
     $readmemh({directory, "/learn_stop.hex"}, stop_line);
@@ -1496,10 +1499,14 @@ module rupert_trg_tb;
       fail({directory, "/expect_template.hex is missing or has no end line"});
       return;
     end
+    found = 1'b1;
+  endtask
 
+  task automatic start_learning_pass();
+    logic [15:0] status;
     bring_up(case_name);
     if (!learn_in_setup) begin
-      fail("the learn case does not start learning in its setup list");
+      fail({"the ", case_name, " case does not start learning in its setup list"});
     end
     reg_read(REG_STATUS, status);
     if (!status[2] || status[3]) begin
@@ -1519,9 +1526,13 @@ module rupert_trg_tb;
     if (status[2] || !status[3]) begin
       fail($sformatf("STATUS %h after learning ended with %0d entries", status, learned_count));
     end
+  endtask
+
+  task automatic end_learning_pass(input string pass, input int trend_limit);
+    logic [63:0] entry;
     wait_stream_words(case_words);
-    end_checked_pass("learned template");
-    expect_reg(REG_TRIG_COUNT, 16'(triggers_since_reset), "TRIG_COUNT");
+    end_checked_pass(pass);
+    expect_reg(REG_TRIG_COUNT, 16'(triggers_since_reset), {pass, " TRIG_COUNT"});
 
     for (int i = 0; i < learned_count; i++) begin
       mem_read(i % 4, i >> 2, entry);
@@ -1531,7 +1542,85 @@ module rupert_trg_tb;
     end
     note($sformatf("%0d learned entries read back", learned_count));
     pause_lanes();
-    check_records_after_pass("learned template", 48, 64);
+    check_records_after_pass(pass, trend_limit, 64);
+  endtask
+
+  task automatic run_learn();
+    bit found;
+    read_learning({case_root, "/", case_name}, found);
+    if (!found) begin
+      return;
+    end
+    start_learning_pass();
+    end_learning_pass("learned template", 48);
+  endtask
+
+  // TEMPLATE_LEN as read back: a value above 1,024 is taken as 1,024
+  function automatic logic [15:0] length_taken(input logic [15:0] value);
+    return (value > 16'd1024) ? 16'd1024 : value;
+  endfunction
+
+  // The learned template is armed again by TEMPLATE_LEN writes at the
+  // case's blocks. After each write TRIG_COUNT must show only the triggers
+  // the case expects before the write's block, so segments played under a
+  // length above 1,024 must not have fired. More lengths are written and
+  // read back once the stream has ended.
+  task automatic run_length_limit();
+    logic [15:0] status;
+    logic [15:0] values [$];
+    logic [15:0] written;
+    longint      block;
+    int          expected_triggers;
+    bit          found;
+    read_learning({case_root, "/", case_name}, found);
+    if (!found) begin
+      return;
+    end
+    read_writes({case_root, "/", case_name});
+    if (write_count == 0) begin
+      fail({case_name, "/writes.hex lists no write"});
+      return;
+    end
+    start_learning_pass();
+
+    written = 16'(learned_count);
+    for (int i = 0; i < write_count; i++) begin
+      block = longint'(scenario_writes[i][55:24]);
+      if (scenario_writes[i][59:56] != 4'h0 || scenario_writes[i][23:16] != REG_TEMPLATE_LEN) begin
+        fail($sformatf("%s/writes.hex line %0d is not a TEMPLATE_LEN write of kind 0", case_name, i));
+        return;
+      end
+      expected_triggers = 0;
+      for (int t = 0; t < trig_expected; t++) begin
+        if (longint'(expect_trig[t][63:32]) < block) begin
+          expected_triggers++;
+        end
+      end
+      wait_block_at_pins(block);
+      reg_write(REG_TEMPLATE_LEN, scenario_writes[i][15:0]);
+      if (block_at_pins_newest() > block + WRITE_LATE_BLOCKS - 40) begin
+        fail($sformatf("TEMPLATE_LEN write for block %0d done at block %0d, past its window", block, block_at_pins_newest()));
+      end
+      note($sformatf("TEMPLATE_LEN %0d written at block %0d", scenario_writes[i][15:0], block));
+      expect_reg(REG_TEMPLATE_LEN, length_taken(scenario_writes[i][15:0]),
+                 $sformatf("TEMPLATE_LEN write %0d", scenario_writes[i][15:0]));
+      expect_reg(REG_TRIG_COUNT, 16'(expected_triggers),
+                 $sformatf("TRIG_COUNT at block %0d, after segments played with TEMPLATE_LEN written %0d", block, written));
+      written = scenario_writes[i][15:0];
+    end
+    end_learning_pass("length limit", 8);
+
+    values = '{16'd1024, 16'd1025, 16'd2047, 16'd2048, 16'd2051, 16'd4099, 16'h2400, 16'h4001, 16'h8000, 16'hFFFF,
+               16'd0, 16'd777};
+    foreach (values[i]) begin
+      reg_write(REG_TEMPLATE_LEN, values[i]);
+      expect_reg(REG_TEMPLATE_LEN, length_taken(values[i]), $sformatf("TEMPLATE_LEN write %0d", values[i]));
+      reg_read(REG_STATUS, status);
+      if (status[3] != (values[i] != 16'd0)) begin
+        fail($sformatf("STATUS %h after TEMPLATE_LEN %0d was written", status, values[i]));
+      end
+    end
+    note($sformatf("%0d TEMPLATE_LEN writes read back after the stream", values.size()));
   endtask
 
   // The trigger freezes trend and log, and the whole record is read while
@@ -2639,6 +2728,7 @@ module rupert_trg_tb;
     case (name)
       "workload": run_workload();
       "learn": run_learn();
+      "length_limit": run_length_limit();
       "readout": run_readout();
       "registers": run_registers();
       "resets": run_resets();

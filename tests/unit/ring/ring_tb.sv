@@ -6,6 +6,7 @@ module ring_tb;
   import rupert_pkg::*;
 
   localparam real CORE_RESET_NS = 30.0;
+  localparam real CORE_PERIOD_NS = 0.889;
   localparam real RING_RESET_NS = 10.0;
   localparam logic [15:0] HOP_TOL_RESET = 16'd256;
 
@@ -274,12 +275,17 @@ module ring_tb;
   // behavioural SRAMs: synchronous read, read data undefined after a cycle without ce
   logic [63:0] memory [10][256];
 
+  realtime ring_write_at = 0;
+
   always @(posedge core_clk) begin
     for (int bank = 0; bank < 10; bank++) begin
       if (sram_ce[bank]) begin
         sram_rdata[64*bank +: 64] <= memory[bank][sram_addr[8*bank +: 8]];
         if (sram_we[bank]) begin
           memory[bank][sram_addr[8*bank +: 8]] <= sram_wdata[64*bank +: 64];
+          if (!sram_addr[8*bank + 7]) begin
+            ring_write_at = $realtime;
+          end
         end
       end else begin
         sram_rdata[64*bank +: 64] <= {$urandom, $urandom};
@@ -924,11 +930,73 @@ module ring_tb;
   realtime core_reset_fall;
   realtime request_rise;
   realtime acknowledge_rise;
+  realtime wdata_change;
+  realtime address_change;
 
   always @(posedge core_reset) core_reset_rise = $realtime;
   always @(negedge core_reset) core_reset_fall = $realtime;
   always @(posedge ring_request) request_rise = $realtime;
   always @(posedge core_acknowledge) acknowledge_rise = $realtime;
+
+  // The node's slot registers change on ring edges; a change is taken at the
+  // falling edge after it and dated to the rising edge before.
+  realtime     ring_edge_at;
+  logic [15:0] wdata_seen;
+  logic [7:0]  address_seen;
+
+  always @(posedge ring_clk) ring_edge_at = $realtime;
+
+  always @(negedge ring_clk) begin
+    if (ring_wdata !== wdata_seen) wdata_change = ring_edge_at;
+    if (ring_address !== address_seen) address_change = ring_edge_at;
+    wdata_seen = ring_wdata;
+    address_seen = ring_address;
+  end
+
+  // The node's synchronizer may take a core reset state that changes this
+  // close to its edge either way (sync_bit_model.sv resolves within 50 ps).
+  localparam real SAMPLE_WINDOW_NS = 0.1;
+
+  // slot load, from a ring edge with an empty transmit queue and four idle
+  // cycles queued before the request
+  realtime write_take_offset = 0;
+  realtime read_take_offset = 0;
+
+  task automatic queue_request(input bit write, input logic [7:0] address, input logic [15:0] data, output realtime start);
+    while (transmit_queue.size() > 0) @(posedge ring_clk);
+    repeat (4) @(posedge ring_clk);
+    start = $realtime;
+    push_idle(4);
+    send_request(write, address, data);
+  endtask
+
+  // The slot load shows on the ports as the change of ring_wdata (a write
+  // takes its data word) and of ring_address (a read takes its header).
+  task automatic find_take_offsets();
+    realtime     start;
+    bit          got;
+    logic [3:0]  opcode;
+    logic [15:0] data;
+    logic [7:0]  address;
+    wait_quiet();
+    queue_request(1'b1, REG_TOL_SLOPE, ~ring_wdata, start);
+    wait_response(400, got, opcode, data);
+    if (!got || opcode != 4'h8) fail("write to find the slot load got no done response");
+    write_take_offset = wdata_change - start;
+    if (wdata_change <= start || request_rise <= wdata_change) begin
+      fail($sformatf("write slot load at %0t, request rise at %0t, queued at %0t", wdata_change, request_rise, start));
+    end
+    address = (ring_address == REG_ID) ? REG_HOP_TOL : REG_ID;
+    queue_request(1'b0, address, 16'h0, start);
+    wait_response(400, got, opcode, data);
+    if (!got || opcode != 4'h8) fail("read to find the slot load got no done response");
+    read_take_offset = address_change - start;
+    if (address_change <= start || request_rise <= address_change) begin
+      fail($sformatf("read slot load at %0t, request rise at %0t, queued at %0t", address_change, request_rise, start));
+    end
+    $display("slot load %0.1f ns (write) and %0.1f ns (read) after the ring edge that queues the request",
+             write_take_offset, read_take_offset);
+  endtask
 
   int trials = 0;
   int error_responses = 0;
@@ -947,8 +1015,10 @@ module ring_tb;
     logic [3:0]  opcode;
     logic [15:0] data;
     realtime     start;
+    realtime     take;
     bit          reset_before;
     bit          reset_after;
+    bit          done_after;
     real         phase;
 
     // known state
@@ -964,22 +1034,21 @@ module ring_tb;
       write_mem_data(kind == WRITE_MEMORY ? new_word : held_word);
     end
     while (transmit_queue.size() > 0) @(posedge ring_clk);
-    repeat (4) @(posedge ring_clk);
 
     // request four cycles from now, reset pulse at the given offset from it
-    start = $realtime;
+    phase = 0.001 * $urandom_range(9999);
     request_rise = 0;
     acknowledge_rise = 0;
     core_reset_rise = 0;
     core_reset_fall = 0;
-    phase = 0.001 * $urandom_range(9999);
-    push_idle(4);
+    ring_write_at = 0;
     case (kind)
-      READ_REGISTER: send_request(1'b0, REG_HOP_TOL, 16'h0);
-      WRITE_REGISTER: send_request(1'b1, REG_HOP_TOL, new_value);
-      READ_MEMORY: send_request(1'b1, REG_MEM_CMD, 16'd1);
-      default: send_request(1'b1, REG_MEM_CMD, 16'd2);
+      READ_REGISTER: queue_request(1'b0, REG_HOP_TOL, 16'h0, start);
+      WRITE_REGISTER: queue_request(1'b1, REG_HOP_TOL, new_value, start);
+      READ_MEMORY: queue_request(1'b1, REG_MEM_CMD, 16'd1, start);
+      default: queue_request(1'b1, REG_MEM_CMD, 16'd2, start);
     endcase
+    take = start + ((kind == READ_REGISTER) ? read_take_offset : write_take_offset);
     if (!ring_pulse) begin
       for (int i = 0; i < 3; i++) begin
         push_foreign();
@@ -1002,15 +1071,13 @@ module ring_tb;
     wait_quiet();
     trials++;
 
-    // Which side of the reset the core's access fell on: before means the
-    // reset ended before the request rose, after means it began after the
-    // acknowledge rose. Anything else overlaps the transfer.
-    reset_before = core_reset_fall > start && (request_rise == 0 || core_reset_fall < request_rise);
-    reset_after = acknowledge_rise > start && core_reset_rise > acknowledge_rise;
-    if (!core_pulse) begin
-      reset_after = 1'b1;
-      reset_before = 1'b0;
-    end
+    // Rows of the outcome table: the core reset ended before the slot load
+    // (or within the node synchronizer's window of it, where the node may
+    // still have seen it), or began after the acknowledge rose. Anything
+    // else overlaps the transfer.
+    reset_before = core_pulse && core_reset_fall > start && core_reset_fall < take + SAMPLE_WINDOW_NS;
+    reset_after = core_pulse && acknowledge_rise > start && core_reset_rise > acknowledge_rise;
+    done_after = got && opcode == 4'h8 && reset_before;
 
     if (!got) begin
       lost_responses++;
@@ -1019,12 +1086,19 @@ module ring_tb;
       error_responses++;
       if (data != 16'h0) fail("error response with data");
       if (!core_pulse) fail("error response without a core reset");
+      if (core_reset_fall < take - SAMPLE_WINDOW_NS) begin
+        fail($sformatf("error response, though the core reset ended %0.2f ns before the slot load, kind %0d offset %0d",
+                       take - core_reset_fall, kind, offset));
+      end
+      if (acknowledge_rise > core_reset_fall) begin
+        fail($sformatf("core acknowledged after its reset a transfer answered 0x9, kind %0d offset %0d", kind, offset));
+      end
     end else if (opcode == 4'h8) begin
       good_responses++;
-      if (!reset_before && !reset_after) begin
+      if (core_pulse && !reset_before && !reset_after) begin
         fail($sformatf("done response to a transfer overlapped by a core reset, kind %0d offset %0d", kind, offset));
       end
-      if (kind == READ_REGISTER && data !== (reset_before ? HOP_TOL_RESET : old_value)) begin
+      if (kind == READ_REGISTER && data !== (done_after ? HOP_TOL_RESET : old_value)) begin
         fail($sformatf("read returned %h, kind %0d offset %0d", data, kind, offset));
       end
     end else begin
@@ -1040,21 +1114,28 @@ module ring_tb;
       WRITE_REGISTER: begin
         read_register(REG_HOP_TOL, value);
         if (got && opcode == 4'h8) begin
-          if (value !== ((core_pulse && !reset_before) ? HOP_TOL_RESET : new_value)) begin
+          if (value !== ((core_pulse && !done_after) ? HOP_TOL_RESET : new_value)) begin
             fail($sformatf("register %h after a done write, offset %0d", value, offset));
           end
+        end else if (got) begin
+          if (value !== HOP_TOL_RESET) fail($sformatf("register %h after a write answered 0x9, offset %0d", value, offset));
         end else if (core_pulse) begin
-          if (value !== HOP_TOL_RESET && value !== new_value) fail($sformatf("register %h after a failed write", value));
+          if (value !== HOP_TOL_RESET && value !== new_value) fail($sformatf("register %h after a lost write", value));
         end else begin
           if (value !== old_value && value !== new_value) fail($sformatf("register %h after a lost write", value));
         end
       end
       READ_MEMORY: begin
         read_mem_data(word);
-        if (core_pulse) begin
-          if (got && opcode == 4'h8 && reset_before && word !== old_word) fail("MEM_DATA after a read that followed a core reset");
+        if (got && opcode == 4'h8) begin
+          if (word !== ((core_pulse && !done_after) ? 64'h0 : old_word)) begin
+            fail($sformatf("MEM_DATA %h after a done read, offset %0d", word, offset));
+          end
+        end else if (got) begin
+          if (word !== 64'h0) fail($sformatf("MEM_DATA %h after a read answered 0x9, offset %0d", word, offset));
+        end else if (core_pulse) begin
           if (word !== old_word && word !== 64'h0) fail($sformatf("MEM_DATA %h after a memory read trial", word));
-        end else if (word !== old_word && !(word === held_word && !got)) begin
+        end else if (word !== old_word && word !== held_word) begin
           fail($sformatf("MEM_DATA %h after a memory read trial", word));
         end
       end
@@ -1063,9 +1144,21 @@ module ring_tb;
         if (core_pulse && word !== 64'h0) fail("MEM_DATA not cleared by the core reset");
         word = memory[0][0];
         if (got && opcode == 4'h8) begin
-          if (word !== ((core_pulse && reset_before) ? 64'h0 : new_word)) fail($sformatf("SRAM word %h after a done write", word));
+          if (word !== (done_after ? 64'h0 : new_word)) fail($sformatf("SRAM word %h after a done write", word));
+        end else if (got) begin
+          // The SRAM write goes out cycles before the acknowledge, so a reset
+          // between them leaves it written. A write already issued still
+          // reaches the SRAM at the edge that takes the reset in; a later
+          // one is wrong.
+          if (ring_write_at > core_reset_rise + CORE_PERIOD_NS) begin
+            fail($sformatf("SRAM written %0.3f ns after the core reset began, for a write answered 0x9",
+                           ring_write_at - core_reset_rise));
+          end
+          if (word !== (ring_write_at > start ? new_word : old_word)) begin
+            fail($sformatf("SRAM word %h after a write answered 0x9, offset %0d", word, offset));
+          end
         end else if (word !== old_word && word !== new_word && !(core_pulse && word === 64'h0)) begin
-          fail($sformatf("SRAM word %h after a failed write", word));
+          fail($sformatf("SRAM word %h after a lost write", word));
         end
       end
     endcase
@@ -1087,6 +1180,103 @@ module ring_tb;
              trials - first_trials, error_responses - first_errors, lost_responses - first_lost);
     if (core_pulse && !ring_pulse && error_responses == first_errors) fail("core resets never produced an error response");
     if (ring_pulse && lost_responses == first_lost) fail("ring resets never dropped a response");
+  endtask
+
+  // Core reset pulses of minimum length whose release moves in fine steps
+  // across the slot load of a write and the rise of its request. The step is
+  // not a multiple of the core period, so the release meets the core clock
+  // at many phases.
+  localparam real RELEASE_STEP_NS = 0.35;
+  localparam real RELEASE_SPAN_NS = 12.0;
+
+  task automatic release_trial(input bit learn, input real offset, inout int done, inout int refused);
+    logic [7:0]  address;
+    logic [15:0] written;
+    logic [15:0] reset_value;
+    logic [15:0] value;
+    bit          got;
+    logic [3:0]  opcode;
+    logic [15:0] data;
+    realtime     start;
+    realtime     take;
+    int          pulses;
+    string       what;
+    address = learn ? REG_CTRL : REG_TOL_FREQ;
+    written = learn ? 16'h0001 : 16'h7556;
+    reset_value = learn ? 16'h0000 : 16'd64;
+    what = learn ? "CTRL learn write" : "TOL_FREQ write";
+    what = $sformatf("%s, release %0.2f ns from the slot load", what, offset);
+    if (!learn) begin
+      write_register(REG_TOL_FREQ, 16'h1234);
+    end
+
+    request_rise = 0;
+    acknowledge_rise = 0;
+    core_reset_fall = 0;
+    queue_request(1'b1, address, written, start);
+    take = start + write_take_offset;
+    pulses = learn_pulses;
+    fork
+      begin
+        #(take + offset - CORE_RESET_NS - $realtime);
+        pulse_core_reset();
+      end
+      wait_response(400, got, opcode, data);
+    join
+    wait_quiet();
+
+    if (core_reset_rise > take) fail($sformatf("%s: the core reset began after the slot load", what));
+    if (!got) begin
+      fail($sformatf("%s: no response", what));
+    end else if (opcode == 4'h9) begin
+      refused++;
+      if (core_reset_fall < take - SAMPLE_WINDOW_NS) begin
+        fail($sformatf("%s: 0x9, though the core reset ended %0.2f ns before the slot load", what, take - core_reset_fall));
+      end
+      if (data != 16'h0) fail($sformatf("%s: error response with data %h", what, data));
+      if (acknowledge_rise > core_reset_fall) fail($sformatf("%s: 0x9, yet the core acknowledged after its reset", what));
+      if (learn && (learn_pulses != pulses || learning)) fail($sformatf("%s: 0x9, yet learning started", what));
+      if (!learn && reg_tol_freq !== reset_value) fail($sformatf("%s: 0x9, yet TOL_FREQ is %h", what, reg_tol_freq));
+    end else if (opcode == 4'h8) begin
+      done++;
+      if (core_reset_fall > take + SAMPLE_WINDOW_NS) begin
+        fail($sformatf("%s: 0x8, though the core reset ended %0.2f ns after the slot load", what, core_reset_fall - take));
+      end
+      if (data != 16'h0) fail($sformatf("%s: write response with data %h", what, data));
+      if (learn && !learning) fail($sformatf("%s: 0x8, yet learning did not start", what));
+      if (!learn && reg_tol_freq !== written) fail($sformatf("%s: 0x8, yet TOL_FREQ is %h", what, reg_tol_freq));
+    end else begin
+      fail($sformatf("%s: response opcode %h", what, opcode));
+    end
+
+    read_register(address, value);
+    if (value !== ((got && opcode == 4'h8) ? written : reset_value)) begin
+      fail($sformatf("%s: register %h reads %h after response %h", what, address, value, opcode));
+    end
+  endtask
+
+  task automatic test_reset_release();
+    if (write_take_offset < 20.0 || read_take_offset < 20.0) begin
+      fail("no slot load to place the core reset release on");
+      return;
+    end
+    for (int learn = 0; learn < 2; learn++) begin
+      int    steps;
+      int    done;
+      int    refused;
+      string name;
+      name = learn ? "CTRL learn" : "TOL_FREQ";
+      steps = 0;
+      done = 0;
+      refused = 0;
+      for (real offset = -RELEASE_SPAN_NS; offset <= RELEASE_SPAN_NS; offset += RELEASE_STEP_NS) begin
+        release_trial(learn[0], offset, done, refused);
+        steps++;
+      end
+      $display("core reset release across the slot load, %s write: %0d steps, %0d answered 0x8, %0d answered 0x9",
+               name, steps, done, refused);
+      if (done == 0 || refused == 0) fail("the release sweep did not give both outcomes");
+    end
   endtask
 
   // A ring reset while the core waits for a busy SRAM: the core holds its
@@ -1178,6 +1368,8 @@ module ring_tb;
     test_registers();
     test_forwarding();
     test_memory();
+    find_take_offsets();
+    test_reset_release();
     test_resets(1'b1, 1'b0);
     test_resets(1'b0, 1'b1);
     test_resets(1'b1, 1'b1);
