@@ -36,15 +36,17 @@ set_false_path -hold -from $lock_launch -to $lock_first
 
 # lane buffer entries to the core read side
 set entries [rupert_cells *u_lane_rx.g_entry*entry_q*]
-# An entry is read a core cycle or more after its write and every read checks the lap bit half a cycle before and after; the lap window holds only if every entry bit reaches the read side within 300 ps.
+# Once aligned, the read side takes one half-word every core cycle without
+# looking at the write pointer, so a write can land while its entry is read.
+# That is safe because the lap bit is sampled before, at and after each read,
+# every entry bit reaches the read side within 300 ps, and the lanes tolerate
+# 1.5 ns of wander.
 set_max_delay 300.0 -ignore_clock_latency -from $entries -to [get_clocks core_clk]
-# An entry does not change while it is read, so hold has no meaning here.
+# For the same reason the entries have no hold check: the lap bit samples,
+# not hold, decide whether a read saw a stable entry.
 set_false_path -hold -from $entries -to [get_clocks core_clk]
 
 # ring handshake
-# The bounds start at the launching registers, not at the whole clock: in
-# shift a port timed against core_clk (core_rst_n, around its bypassed
-# synchronizer) also reaches the ring node's copy of the core reset.
 set request_launch [rupert_cells *u_ring_node.ring_request*]
 set request_first [rupert_cells *u_request_sync.first_q*]
 set acknowledge_launch [rupert_cells {*u_core_regs.core_acknowledge* *u_core_reset_sync.second_q*}]

@@ -29,10 +29,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
-# The tester holds both resets inactive (high) while the chains shift: the
-# test program asserts them only in capture cycles or before a load, never
-# between shift clocks. Neither port then changes in shift, so neither has a
-# timing path in this mode.
+# Both reset pins must stay high through shift and capture. The test program
+# changes them only while the clocks are stopped, so neither has a timing
+# path in this mode or in a capture cycle, whose other paths are timed in func.
 set_case_analysis 1 [get_ports core_rst_n]
 set_case_analysis 1 [get_ports ring_rst_n]
 

@@ -46,8 +46,10 @@ frequency-locked to half the core clock on average, because the ADC, the
 PHYs and the time base share one reference, but their phase is unknown and
 wanders. The elastic buffers therefore never insert or drop words in normal
 operation. In ``shift`` every clock pin runs at 100 MHz from the tester and
-``scan_en`` and ``scan_mode`` are held at 1. The capture cycle is timed in
-``func``. Timing is signed off at SS 0.63 V 100 C with 5% OCV derates, and
+``scan_en`` and ``scan_mode`` are held at 1. Both reset pins must stay high
+through shift and capture, and the tester changes them only while the clocks
+are stopped. The capture cycle's paths are then those of ``func``, where they
+are timed. Timing is signed off at SS 0.63 V 100 C with 5% OCV derates, and
 hold also at FF.
 
 Pipeline

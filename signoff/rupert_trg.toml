@@ -11,12 +11,12 @@ patience = 4
 flow = "build/flow_eco"
 start = "build/release-1.0/source_build/flow_eco"
 
-# A full run of release 1.1 is a new layout of the same block, so what the
+# A full run of release 1.2 is a new layout of the same block, so what the
 # top level sees must equal release 1.0's (-D start=FOLDER for another).
 [frozen]
 start = "$start/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.1 keeps release 1.0's ports, pin shapes, pin order and outline for the top level"
+reason = "release 1.2 keeps release 1.0's ports, pin shapes, pin order and outline for the top level"
 
 [files]
 synth = "$flow/results/1_synth.v"
@@ -53,15 +53,10 @@ name = "lane*"
 modes = ["shift"]
 input_ns = [0.150, 4.0]
 
-# scan_in, the core reset and the timebase sync: driven by the tester itself,
-# which may change them right at its clock edge
+# scan_in and the timebase sync: driven by the tester itself, which may
+# change them right at its clock edge
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "core_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 
@@ -69,6 +64,10 @@ input_ns = [0.0, 4.0]
 name = "timebase_sync"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+
+# core_rst_n and ring_rst_n have no shift budget: both must stay high through
+# shift and capture, and the tester changes them only while the clocks are
+# stopped (case analysis in the shift constraints)
 
 # scan_out and the trigger word: strobed by the tester
 [[timing.port]]
@@ -85,11 +84,6 @@ output_ns = [0.0, 4.0]
 # ring_clk, so their data may change right at the clock edge
 [[timing.port]]
 name = "ring_in_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "ring_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 
@@ -143,7 +137,7 @@ reason = "four-phase request and acknowledge between ring_clk and core_clk, and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_lane_align.g_lane_rx[*].u_lane_rx.g_entry[*].entry_q"]
-reason = "elastic buffer entries, read only once the synchronized write pointer has passed them"
+reason = "elastic buffer entries, read once aligned one half-word a core cycle without the write pointer, so a write can land during a read; safe because the lap bit is sampled before, at and after each read, every entry-to-read path is bounded to 300 ps and the lanes tolerate 1.5 ns of wander"
 
 [[crossing]]
 scheme = "qualified"

@@ -5,12 +5,12 @@ design = "design.json"
 # about 90,000 instances: every tool gets four times its usual time-out
 patience = 4
 
-# Release 1.1 is judged from the tree's root (make signoff), whose
-# design.json, bench and fault patch are those of 1.1. flow is the holdoff
-# ECO's database, and start is release 1.0's ECO database in the copy that
+# Release 1.2 is judged from the tree's root (make signoff), whose
+# design.json, bench and fault patch are those of 1.2. flow is the ECO's
+# database, and start is release 1.0's ECO database in the copy that
 # make release-1.0-source makes, the start of [frozen].
 [vars]
-flow = "build/flow_eco11"
+flow = "build/flow_eco12"
 start = "build/release-1.0/source_build/flow_eco"
 
 [files]
@@ -18,13 +18,13 @@ synth = "$flow/results/1_synth.v"
 odb = "$flow/results/6_final.odb"
 gds = "$flow/results/6_final.gds"
 
-# Only the holdoff ECO may differ from release 1.0's signed-off layout. The
+# Only the ECO may differ from release 1.0's signed-off layout. The
 # start cells that it removes, fill under new cells and logic left without a
 # load, are listed in rupert_trg_eco.frozen.toml (make eco-frozen).
 [frozen]
 start = "$start/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the holdoff ECO removes the logic that no longer drives a load and the fill where new cells are placed"
+reason = "the ECO removes the logic that no longer drives a load and the fill where new cells are placed"
 
 [[mode]]
 name = "func"
@@ -56,15 +56,10 @@ name = "lane*"
 modes = ["shift"]
 input_ns = [0.150, 4.0]
 
-# scan_in, the core reset and the timebase sync: driven by the tester itself,
-# which may change them right at its clock edge
+# scan_in and the timebase sync: driven by the tester itself, which may
+# change them right at its clock edge
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "core_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 
@@ -72,6 +67,10 @@ input_ns = [0.0, 4.0]
 name = "timebase_sync"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+
+# core_rst_n and ring_rst_n have no shift budget: both must stay high through
+# shift and capture, and the tester changes them only while the clocks are
+# stopped (case analysis in the shift constraints)
 
 # scan_out and the trigger word: strobed by the tester
 [[timing.port]]
@@ -88,11 +87,6 @@ output_ns = [0.0, 4.0]
 # ring_clk, so their data may change right at the clock edge
 [[timing.port]]
 name = "ring_in_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "ring_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 
@@ -146,7 +140,7 @@ reason = "four-phase request and acknowledge between ring_clk and core_clk, and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_lane_align.g_lane_rx[*].u_lane_rx.g_entry[*].entry_q"]
-reason = "elastic buffer entries, read only once the synchronized write pointer has passed them"
+reason = "elastic buffer entries, read once aligned one half-word a core cycle without the write pointer, so a write can land during a read; safe because the lap bit is sampled before, at and after each read, every entry-to-read path is bounded to 300 ps and the lanes tolerate 1.5 ns of wander"
 
 [[crossing]]
 scheme = "qualified"
