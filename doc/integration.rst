@@ -121,16 +121,19 @@ their contents through either reset.
 
 The core reset is the longer one because the ring node samples the core's
 reset state through its own synchronizer on ``ring_clk``. A shorter pulse can
-fall between two ring clock edges and leave the handshake between the node
-and the core stuck (Rupert-TRG design specification, Resets, Minimum
-lengths). Either reset may be given alone. A core reset leaves the ring
-running and the node answers every transfer with error (opcode 0x9) until
-the core is out of reset, and a ring reset leaves the core running. In ``func`` the reset pins are timed only to their
+fall between two ring clock edges unseen, and a transfer that it met would
+then end with 0x8 instead of 0x9 (Rupert-TRG design specification, Resets,
+Minimum lengths). Either reset may be given alone. A core reset leaves the
+ring running, and the node answers every transfer with error (opcode 0x9)
+until it sees the core out of reset, up to two ``ring_clk`` cycles after the
+core's synchronizer releases it. The core then waits 40 core cycles before
+it serves a request (Register ring, Resets against transfers). A ring reset
+leaves the core running. In ``func`` the reset pins are timed only to their
 synchronizers (700 ps at most) and have no hold relation to any clock. In
 ``shift``, ``scan_mode`` passes them straight to the logic, so the tester must
-hold both high while the chains shift and assert them only outside shift
-cycles. The shift constraints state this as case analysis (both pins at 1),
-so neither pin has a timing path in that mode. The lane write resets still
+hold both high through shift and capture and change them only while the
+clocks are stopped (Scan, below). The shift constraints state this as case
+analysis (both pins at 1), so neither pin has a timing path in that mode. The lane write resets still
 follow ``lanen_lock`` in ``shift``, and their synchronizer flops are timed
 against the lane pins' shift budget.
 
@@ -233,7 +236,7 @@ shift.
    * - ``core_rst_n``, ``ring_rst_n``
      - none
      - in
-     - held at 1 (inactive)
+     - held at 1 (inactive) through shift and capture
      - the tester
 
 The trigger word goes to the acquisition memory, which sits far from the
@@ -285,7 +288,11 @@ flop except those of the reset synchronizers is a scan flop with SE on
 ``scan_en``. The shift constraints hold ``scan_en`` = 1, ``scan_mode`` = 1,
 ``core_rst_n`` = 1 and ``ring_rst_n`` = 1 by case analysis. This selects SI at
 every flop, opens every clock gate, bypasses the reset synchronizers and keeps
-every synchronous reset inactive while the chains shift. The capture cycle is timed in ``func``.
+every synchronous reset inactive while the chains shift. Both reset pins must
+stay high through shift and capture, and the tester changes them only while
+the clocks are stopped, because no delivered constraint times them with
+``scan_mode`` = 1. The capture cycle's paths are then those of ``func``, where
+they are timed.
 
 .. list-table::
    :header-rows: 1

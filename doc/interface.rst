@@ -3,7 +3,7 @@ Rupert-TRG interface
 
 This page gives what a user of ``rupert_trg`` sees at its ports and
 registers, fully enough to verify the block from outside. Numbers and
-formats of the datapath are in the specification (``plan.rst``).
+formats of the datapath are in the Rupert-TRG design specification.
 
 Ports
 -----
@@ -58,7 +58,7 @@ Ports
      - in
      - ``core_clk``
      - north
-     - clears the block time base
+     - one-cycle pulse that clears the block time base
    * - ``ring_clk``
      - 1
      - in
@@ -159,7 +159,7 @@ Where requests meet
      - a core reset ends it and clears the holdoff registers; a ring reset leaves it running
    * - ring transfer
      - core reset during the transfer
-     - the response is error (opcode 0x9) and carries no data
+     - as given in Resets against transfers
    * - ring transfer
      - ring reset during the transfer
      - the transfer is dropped with no response; the core side completes and waits for the request to fall

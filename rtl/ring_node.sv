@@ -124,10 +124,11 @@ module ring_node (
 
   // handshake
   // A core reset seen while the request is high ends the transfer with an
-  // error, because the core then waits for the request to fall and never
-  // acknowledges it. No wait state follows a falling request: the next request
-  // needs a new packet through the input register and the slot, so it rises
-  // at least four cycles later on an acknowledge sampled two cycles after the
+  // error. After its reset the core serves nothing until this node's copy of
+  // the reset state has cleared, so it never serves a request answered so.
+  // No wait state follows a falling request: the next request needs a new
+  // packet through the input register and the slot, so it rises at least
+  // four cycles later on an acknowledge sampled two cycles after the
   // fall. That sample already shows the core's answer to the fall, including
   // the acknowledge the core holds while it finishes a memory access after a
   // ring reset.

@@ -48,6 +48,9 @@ and ``>>>`` is an arithmetic shift (a floor division by a power of two).
      - 28 bits, unsigned, saturating
      - 1/16 sample
 
+``timebase_sync`` is a one-cycle pulse. The record of a segment that is open
+at the sync, and a compare that uses it, are undefined.
+
 Crossing detection
 ------------------
 
@@ -357,7 +360,9 @@ Trigger word
 
 ``trig_valid`` is high for one cycle and ``trig_word`` holds the closing hop
 crossing's ``t16[31:0]``, the time of the trigger in 1/16 sample of the
-block time base. ``TRIG_COUNT`` counts triggers (16 bits, saturating).
+block time base. ``trig_word`` keeps the last issued word, through a core
+reset too, and is undefined before the first trigger. ``TRIG_COUNT`` counts
+triggers (16 bits, saturating).
 
 Trigger holdoff
 ---------------

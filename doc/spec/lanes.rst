@@ -353,7 +353,7 @@ Resets
      - minimum length
    * - ``core_rst_n`` low
      - ``core_reset`` clears the aligner, the qualification of every lane, ``loss_count``, the time base and ``blk_valid`` at the first edge. Through each lane's ``reset_sync`` it stops the lane's writes and clears its write pointer, and ``timebase_sync`` is ignored. After release all lanes requalify.
-     - 6 core cycles (5.3 ns) with the lane clocks running
+     - 30 ns for the block (see Resets, Minimum lengths), of which the lanes need 6 core cycles with the lane clocks running
    * - lane *n* write reset (``laneN_lock`` low or ``core_rst_n`` low)
      - lane *n* writes nothing and its write pointer returns to 0. The core sees the lock low, so the lane is lost and the stream realigns once it has requalified. The other lanes and the core are untouched.
      - none beyond the reset flop's minimum pulse (about 50 ps at SS)

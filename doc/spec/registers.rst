@@ -27,7 +27,7 @@ writes to them are ignored. A read-only register ignores writes.
      - ``STATUS``
      - R
      - 0
-     - bit 0 aligned, bit 1 frozen, bit 2 learning, bit 3 armed, bits 7:4 lane usable, bit 8 trend wrapped, bit 9 log wrapped, bit 10 holdoff running (release 1.1)
+     - bit 0 aligned, bit 1 frozen, bit 2 learning, bit 3 armed (``TEMPLATE_LEN`` not 0 and the template's last three entries and entry 0 loaded, so the compare is on), bits 7:4 lane usable, bit 8 trend wrapped (1,024 crossings written since the last release or reset), bit 9 log wrapped (512 segments written since then), bit 10 holdoff running (release 1.1)
    * - 0x03
      - ``THR_HIGH``
      - RW
@@ -37,7 +37,7 @@ writes to them are ignored. A read-only register ignores writes.
      - ``THR_LOW``
      - RW
      - -64
-     - lower hysteresis threshold, 10-bit signed
+     - lower hysteresis threshold, 10-bit signed (sign-extended on read)
    * - 0x05
      - ``HOP_TOL``
      - RW
@@ -62,7 +62,7 @@ writes to them are ignored. A read-only register ignores writes.
      - ``TEMPLATE_LEN``
      - RW
      - 0
-     - template length ``P``, 0 to 1,024 (a larger value is taken as 1,024); a write arms the template, and is ignored while learning
+     - template length ``P``, 0 to 1,024 (a larger value is taken as 1,024 and reads back as 1,024); a write arms the template, and is ignored while learning
    * - 0x0A
      - ``LEARN_COUNT``
      - R
@@ -117,12 +117,12 @@ writes to them are ignored. A read-only register ignores writes.
      - ``MEM_SELECT``
      - RW
      - 0
-     - SRAM 0 to 3 template, 4 to 7 trend, 8 and 9 log; a command for 10 to 15 completes at once and reads 0
+     - SRAM 0 to 3 template, 4 to 7 trend, 8 and 9 log; a command for 10 to 15 completes at once and reads 0; bits 15:4 read 0 and ignore writes
    * - 0x21
      - ``MEM_ADDR``
      - RW
      - 0
-     - word address in the selected SRAM
+     - word address in the selected SRAM; bits 15:8 read 0 and ignore writes
    * - 0x22
      - ``MEM_CMD``
      - RW

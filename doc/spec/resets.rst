@@ -38,10 +38,11 @@ Minimum lengths
 
 The core reset is the longer one because the ring node must see it. The node
 samples the core's reset state (the output of the core reset synchronizer)
-through its own two-flop synchronizer. If a core reset slipped between two
-ring clock edges while the node's request was high, the core would come out
-of reset waiting for the request to fall and the node would wait for an
-acknowledge, and neither would move again. The synchronizer's first flop is
+through its own two-flop synchronizer, and it must see every core reset that
+comes while its request is high. A core reset that slipped between two ring
+clock edges would go unseen, the core would serve the request after its
+reset, and the transfer would end with 0x8 instead of the 0x9 given in
+Register ring, Resets against transfers. The synchronizer's first flop is
 sure to capture a level only if it lasts a whole ring period plus the flop's
 setup and hold window and the 300 ps setup uncertainty of ``ring_clk``, about
 10.4 ns. The core synchronizer holds the level for one or two core cycles
@@ -63,15 +64,17 @@ Reset of one domain alone
 -------------------------
 
 A core reset leaves the ring running. Packets keep passing the node, and a
-transfer that the core reset overlaps is answered with opcode 0x9. While the
-core is in reset, the node answers every request with 0x9, so no transfer is
-accepted by a core in reset and none is left waiting. After the reset the
-registers hold their reset values and the first transfer completes normally.
+transfer that the core reset meets ends as given in Register ring, Resets
+against transfers. While the node sees the core in reset, it answers every
+request with opcode 0x9, so no transfer is accepted by a core in reset and
+none is left waiting. After the reset the registers hold their reset values,
+and the first transfer completes normally once the core's wait after its
+reset is over.
 
-A ring reset leaves the core running. During the reset and for two
-``ring_clk`` cycles after ``ring_rst_n`` rises, the node takes and forwards
+A ring reset leaves the core running. During the reset and at the first two
+``ring_clk`` edges after ``ring_rst_n`` rises, the node takes and forwards
 nothing, so packets that pass it then are lost, and a packet that the reset
 cuts may leave as a fragment. A transfer in progress loses its response, but
-the core completes the access if it has seen the request. A request that
-arrives in the first cycle after the reset is taken and waits, if needed,
-until the core has finished that access.
+the core completes the access if it has seen the request. A request sampled
+at the third ``ring_clk`` edge after ``ring_rst_n`` rises is taken and waits,
+if needed, until the core has finished that access.

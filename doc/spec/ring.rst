@@ -49,15 +49,20 @@ whole 4.5 ns budget. A request with hop count 0 is taken by this node and
 removed from the ring. A request with a non-zero hop count is forwarded with
 the count less one, and all other packets are forwarded unchanged.
 
-A forwarded word normally leaves on ``ring_out_*`` two cycles after it was
-sampled from ``ring_in_*``. The node inserts its response (two words) only at
-that normal delay and only when the two words behind it are idle, so one idle
-cycle separates the response from the packets on either side. Words that
-arrive during and just after the response are held back by two more cycles.
-The extra delay drops by one whenever two idle words pass, which a gap of two
-idle cycles between packets always gives, so after at most two packet gaps
-the delay is back to two cycles. The delay through a node is therefore two to
-four cycles, and it never changes inside a packet.
+A word sampled from ``ring_in_*`` at one ``ring_clk`` edge normally leaves on
+``ring_out_*`` at the next edge, two cycles from port to port. The node
+inserts its response (two words) only at that normal delay and only into a
+gap of at least two idle cycles, so one idle cycle separates the response
+from the packets on either side. Words that arrive during and just after the
+response are held back by two more cycles. The extra delay drops by one
+whenever two idle words pass, which a gap of two idle cycles between packets
+always gives, so after at most two packet gaps the delay is back to two
+cycles. The delay from port to port is therefore two to four cycles, and it
+never changes inside a packet.
+
+The next node receives a response with one idle cycle on each side. Packets
+that arrive one idle cycle apart are forwarded whole and in order, and the
+node's own response waits for a gap of two idle cycles.
 
 The ring controller must keep these rules:
 
@@ -110,44 +115,55 @@ use that SRAM, so a template access waits while a compare sweep runs. The
 read word is registered by its SRAM row one cycle after the SRAM's clock
 edge, because the ten banks span the die, and lands in ``MEM_DATA`` a cycle
 later. Other
-values written to ``MEM_CMD`` start nothing. A ``MEM_SELECT`` above 9 names
+values written to ``MEM_CMD`` start nothing. A ``MEM_SELECT`` of 10 to 15 names
 no SRAM, and an access to it completes at once (a read gives 0).
 
 Resets against transfers
 ------------------------
 
-After its own reset, each side starts nothing until it has seen the other
-side's handshake signal low, so a stale request or acknowledge is never taken
-for a new one. The core waits for the request to be low before it serves a
-request, and the node raises a request only while it sees the acknowledge low.
+The node sees the core's reset state (the output of the core reset
+synchronizer) through its own two-flop synchronizer. A core in reset never
+acknowledges. If the node sees the core's reset while its request is high, it
+drops the request and answers with opcode 0x9. The minimum length of
+``core_rst_n`` (see Resets) makes sure that the node sees every core reset
+while its request is high.
 
-The node also sees the core's reset state through a synchronizer. A core in
-reset never acknowledges, and after its reset it waits for the request to
-fall. If the node sees the core's reset while its request is high, it drops
-the request and answers with opcode 0x9. The minimum length of ``core_rst_n``
-(see Resets) makes sure that the node sees every core reset that could
-otherwise leave both sides waiting. The core's read data register is not
-cleared by a reset, so an acknowledge raised before a core reset still
-carries the data that was read. The outcome of a transfer against a core
-reset is as follows.
+After its reset, the core serves no request for 40 ``core_clk`` cycles
+(35.6 ns at 1.125 GHz), counted from the release of the core reset
+synchronizer. The node's copy of the reset state can still show the reset
+for up to about two ``ring_clk`` cycles (20 ns) after the release. The wait
+is longer than that plus the core's own request synchronizer, so after a
+reset the core never serves a request that the node answers with 0x9. A
+request that is high after the wait is a live one and is served. The node
+raises a request only while it sees the acknowledge low.
+
+The core's read data register is not cleared by a reset, so an acknowledge
+raised before a core reset still carries the data that was read. The outcome
+of a transfer against a core reset is as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - core reset
      - response
-   * - ends before the node raises its request
+   * - ends before the node takes the request (for a write, its data word)
      - 0x8, the access is done after the reset (a read returns reset values)
-   * - overlaps the time between the request rising and the acknowledge rising
-     - 0x9
+   * - is in progress when the node takes the request, or begins after that and before the core raises its acknowledge
+     - 0x9, and the access is not done (for a ``MEM_CMD`` write, see below)
    * - begins after the core raised its acknowledge
      - 0x8 with the data read, or 0x9
-   * - is in progress when the node takes the request
-     - 0x9
 
-An error response means that the access may or may not have been done. A
-write that was done is then cleared by the reset anyway, except for SRAM
-contents, which no reset clears.
+The node takes a request at the edge that loads it into the slot (for a
+write, the edge that loads its data word), and it decides by the core's reset
+state sampled at that edge. A reset that ends within a flop's setup and hold
+window of that edge may therefore give either of the first two rows.
+
+An error response means that the access was not done, unless the reset
+began after the acknowledge. A register write done then is cleared by the
+reset, and an SRAM write stays. Note that a ``MEM_CMD`` write reaches its
+SRAM two core cycles before the core raises the acknowledge, so a reset that
+begins in the last three core cycles (2.7 ns) before the acknowledge is due
+gives 0x9 with the SRAM word written.
 
 A ring reset drops any transfer in progress and the response with it, and the
 request falls. The core still completes every access whose request it has
