@@ -6,7 +6,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all test model cases units known-misses fourstate picture signoff signoff-1.0 signoff-1.1 signoff-full clean
+.PHONY: all test model cases units known-misses fourstate picture signoff signoff-1.0 signoff-1.2 signoff-full clean
 
 all: test
 
@@ -35,11 +35,11 @@ fourstate:
 
 include flow/flow.mk
 
-# The signed-off database is release 1.1's, the holdoff ECO on release 1.0's
+# The signed-off database is release 1.2's, the ECO on release 1.0's
 # routed database. The project's checks, the hand-off views and the documents
 # read it.
 ECO_BUILD ?= $(FLOW_BUILD)_eco
-SIGNED_BUILD ?= build/flow_eco11
+SIGNED_BUILD ?= build/flow_eco12
 SIGNED_RESULTS = $(SIGNED_BUILD)/results
 CHECKS_ODB ?= $(SIGNED_RESULTS)/6_final.odb
 SCAN_NETLIST ?= $(SIGNED_RESULTS)/6_final.v
@@ -67,9 +67,9 @@ picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=build/picture/boxes.csv taskset -c $(PICTURE_CPU) openroad -threads 1 -no_splash -exit scripts/layout_boxes.tcl
 	taskset -c $(PICTURE_CPU) $(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.csv doc/layout.png
 
-# make signoff builds and signs off release 1.1, the signed-off release
-# (make signoff-1.1): release 1.0's flow and ECO stage in the copy (make
-# release-1.0-source), the tree's synthesis, the holdoff ECO on release 1.0's
+# make signoff builds and signs off release 1.2, the signed-off release
+# (make signoff-1.2): release 1.0's flow and ECO stage in the copy (make
+# release-1.0-source), the tree's synthesis, the ECO on release 1.0's
 # database (eco/eco.mk), then the sign-off command and every project check on
 # that database. make signoff-1.0 rebuilds and signs off release 1.0.
 SIGNOFF_CHECKS = check-clock-tree check-gray check-vt check-utilization check-scan-enable scan-flush fourstate lanesim
@@ -93,10 +93,10 @@ define signoff_and_checks
 	echo "make $(1): the sign-off command and every project check passed"
 endef
 
-signoff: signoff-1.1
+signoff: signoff-1.2
 
-signoff-1.1: eco11
-	$(call signoff_and_checks,signoff-1.1,signoff/rupert_trg_eco.toml,$(ECO11_BUILD))
+signoff-1.2: eco12
+	$(call signoff_and_checks,signoff-1.2,signoff/rupert_trg_eco.toml,$(ECO12_BUILD))
 
 signoff-1.0: release-1.0-source
 	$(MAKE) --no-print-directory -C $(RELEASE_1_0_SOURCE) signoff-full NUM_CORES=$(NUM_CORES) FLOW_CPUS=$(FLOW_CPUS) \
@@ -104,7 +104,7 @@ signoff-1.0: release-1.0-source
 
 # A full run of this checkout's sources: the flow to GDS, the ECO stage, the
 # sign-off command and every project check on that database. Here it is the
-# fallback for release 1.1, whose [frozen] check compares with release 1.0's
+# fallback for release 1.2, whose [frozen] check compares with release 1.0's
 # database from the copy; in the copy it rebuilds release 1.0, whose
 # configuration has no [frozen] check and so needs no other database.
 SIGNOFF_FULL_START = $(if $(shell grep -s '^\[frozen\]' signoff/rupert_trg.toml),release-1.0-eco)

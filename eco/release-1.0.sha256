@@ -1,3 +1,7 @@
+90e3e53b1782ad10b0d71139de6f30f5ea55142b6045b8cc9fcbdb56c676cca0  constraints/crossings.sdc
+00c3be1083e1a4889478760da8eab1c4cbb29a53f99a34d4d7712580ac9eb1ac  constraints/func.sdc
+f45f10faed949317c368e1f379f3bb4e5fdb6c422ab6b3ba586d0840159f6ddd  constraints/shift.sdc
+35e7c63999bb6263ef829d1e9e0ee741615c0050171519701931c4bf189e2edb  constraints/views.sdc
 868561f1c664190e813a8796604156b98e0fbe941dd8e43a830d2f799c6b4441  design.json
 571e53ad3c5d0663376ddd985cf30450819223fa586913c0f6181a300517c080  doc/model.rst
 48a12e03e7692751fd4b59aaa79cf25c17aee373b5810e1c2a2847c5b3af5d5d  doc/spec/datapath.rst

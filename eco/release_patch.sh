@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release 1.1 patch and release 1.0 checksums, and the check of a rebuilt release 1.0
+# Release 1.2 patch and release 1.0 checksums, and the check of a rebuilt release 1.0
 #
 #   bash eco/release_patch.sh write COMMIT
 #   bash eco/release_patch.sh verify FOLDER [LIST]
@@ -9,9 +9,9 @@ caller=$PWD
 cd "$(dirname "$0")/.."
 root=$PWD
 
-patch_file=eco/release-1.1.patch
+patch_file=eco/release-1.2.patch
 sums_file=eco/release-1.0.sha256
-release_dirs=(rtl tb model tests doc/spec doc/model.rst design.json runs/signoff.csv)
+release_dirs=(rtl tb model tests constraints doc/spec doc/model.rst design.json runs/signoff.csv)
 
 fail() {
   echo "$*" >&2
@@ -72,8 +72,10 @@ write() {
   (cd "$work/base" && xargs -a "$work/listed" -d '\n' sha256sum --) > "$work/sums"
 
   { cat <<EOF
-Release 1.1 of rupert_trg, the trigger holdoff (HOLDOFF_LO, HOLDOFF_HI and
-HOLDOFF_COUNT), against release 1.0. The tree holds release 1.1, and make
+Release 1.2 of rupert_trg against release 1.0: the trigger holdoff
+(HOLDOFF_LO, HOLDOFF_HI and HOLDOFF_COUNT) of release 1.1, and the repairs of
+the TEMPLATE_LEN limit and of the core's wait after a core reset. The tree
+holds release 1.2, and make
 release-1.0-source applies this patch in reverse to a copy of the checkout in
 build/release-1.0/source, then checks the copy against eco/release-1.0.sha256.
 Generated with that list by make release-patch from release 1.0 at commit

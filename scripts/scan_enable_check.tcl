@@ -4,7 +4,7 @@
 # cell is then the D flop's, whatever SI carries, and holding SI at 0 beside
 # scan_en = 0 changes no register's next state (the [[inserted]] hold of the
 # sign-off configuration).
-#   CHECK_ODB=build/flow_eco11/results/6_final.odb openroad -threads 1 -no_init -exit scripts/scan_enable_check.tcl
+#   CHECK_ODB=build/flow_eco12/results/6_final.odb openroad -threads 1 -no_init -exit scripts/scan_enable_check.tcl
 # SCAN_ENABLE_FAULT=other_net reconnects one scan flop's SE pin to the net of
 # its D pin in memory before the trace, to show the check failing.
 

@@ -33,12 +33,12 @@ self-check alone on an existing patch; `corrupt` runs it on a copy with one
 added cell dropped, which must fail; `test` runs the generator on the small
 netlists of `tests/`. In `make eco-patch` the old netlist is release 1.0's
 ECO database from its copy and the new one is the checkout's own synthesis
-of release 1.1.
+of release 1.2.
 
 The sign-off's `files.synth` for the ECO database is that synthesis
 (`1_2_yosys_plain.v`, the flow's settings) with every name that Yosys
 generated (`_NNNNNN_`) given the prefix `syn11_` by `synth_names.py`, which
-`make eco11` runs. Those numbers are counted afresh in each synthesis and the
+`make eco12` runs. Those numbers are counted afresh in each synthesis and the
 ECO keeps release 1.0's, so without the prefix the same name stands for
 other registers in the two netlists (`runs/e04-eco-equiv-cause.rst`).
 `synth_names.py` stops on a netlist without generated names and on a
@@ -50,13 +50,18 @@ every register (`runs/e05-equiv-si-hold.rst`).
 
 ## Release patch
 
-The checkout holds release 1.1, and `release-1.1.patch` is the one
-committed difference from release 1.0. `make release-1.0-source` applies it
+The checkout holds release 1.2, and `release-1.2.patch` is the one
+committed difference from release 1.0 that the build uses. `make release-1.0-source` applies it
 in reverse to a copy of the checkout in `build/release-1.0/source` and keeps
 the copy only when it matches `release-1.0.sha256`, which lists every
-release 1.0 file under `rtl/`, `tb/`, `model/`, `tests/`, `doc/spec/` and
-`design.json` and every other path of the patch. A path of release 1.1 that
-release 1.0 lacks must be absent from the copy.
+release 1.0 file under `rtl/`, `tb/`, `model/`, `tests/`, `constraints/`,
+`doc/spec/` and `design.json` and every other path of the patch. A path of
+release 1.2 that release 1.0 lacks must be absent from the copy.
+
+`release-1.1.patch` is release 1.1's patch against release 1.0. Nothing in
+the build or CI reads it now. It applies, with the checksum list of that
+time, at commit `8f8c068`, where `make signoff` rebuilds and signs off
+release 1.1.
 
 `make release-patch` (`release_patch.sh write`) writes both files again from
 release 1.0's files at `RELEASE_1_0_COMMIT` in git and the checkout's. It
