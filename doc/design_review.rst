@@ -4,7 +4,7 @@ Design review
 The plan was reviewed twice by reviewers who had no part in it and saw only
 the requirements and the plan. Each row is a fault that the review showed with
 a concrete case, the change it led to, and the bench run or flow run that
-covers it.
+covers it. Rows H1 to H3 are faults found later, in release 1.1.
 Bench runs are named by their ``+test`` value.
 
 .. list-table::
@@ -151,3 +151,27 @@ Bench runs are named by their ``+test`` value.
        last sample. Its bench fault (``make -C tests/unit/ring fault``) flips
        a data bit halfway through the fifth request, and the bench fails.
      - ``tests/unit/ring`` (about 3,400 requests a seed, run ``e05``)
+   * - H2
+     - Release 1.1 loaded only bits 10:0 of a ``TEMPLATE_LEN`` write, and
+       the compare limits the value to 1,024 only when bit 10 is set. A
+       write of 2,051 read back 3 and the compare fired after three
+       matching segments; 2,048 turned the compare off.
+     - serious
+     - ``core_regs`` loads 1,024 when any of bits 15:11 is set, so every
+       value above 1,024 is taken as 1,024.
+     - ``length_limit``; the model's self-check of the limit
+   * - H3
+     - In release 1.1 a register write answered 0x9 after a core reset
+       could still be done. The node judges the error from its two-flop
+       copy of the core's reset state, which lags the core by two ring
+       cycles, while ``core_regs`` served a request two core cycles after
+       it rose. A ``TOL_FREQ`` write so answered read back its new value,
+       and a ``CTRL`` learn write started learning.
+     - serious
+     - After its reset the core serves nothing for 40 core cycles
+       (35.6 ns), by which time the node's copy of the reset has cleared;
+       then it serves a request that is high.
+     - ``tests/unit/ring``: a minimum-length core reset whose release moves
+       in 69 steps of 0.35 ns across the slot load of a ``TOL_FREQ`` and a
+       ``CTRL`` learn write; every 0x9 must leave the register at its reset
+       value

@@ -76,8 +76,10 @@ against the hardware form of the trigger, the holdoff and the freeze in the
 output stage (a fire at *H* - 1, *H* and *H* + 1 after an issued one, held-off
 fires that start nothing, writes during a holdoff and the mixed value of the
 two halves, the saturating count, and a release one cycle before, in and
-after the cycle of an issued and of a held-off fire), and every committed
-case, with the holdoff case's scenarios.
+after the cycle of an issued and of a held-off fire), the limit of
+``TEMPLATE_LEN`` (1,025, 2,047, 2,048, 2,051, 4,099, 0x8000 and 0xFFFF all
+give 1,024), and
+every committed case, with the holdoff case's scenarios.
 
 Signal synthesis
 ----------------

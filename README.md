@@ -106,6 +106,15 @@ What is open:
   the ring unit bench, once a ring cycle (`runs/e05-equiv-si-hold.rst`);
   the 21 new excepted endpoints of `reg_holdoff` rest on that check and
   the handshake.
+- The checks of the two `core_regs` repairs have known gaps. The ring
+  unit bench moves only the release of a minimum-length core reset across a
+  write's slot load (69 steps of 0.35 ns), and its synchronizer model puts
+  the boundary between 0x8 and 0x9 within about 0.1 ns of the design's;
+  resets that begin later are met only by its random reset trials. It does
+  not check that a `MEM_CMD` write answered 0x9 reaches the SRAM only in
+  the last three core cycles before the acknowledge, and where a core and a
+  ring reset meet and the response is lost it accepts either register
+  value.
 - In release 1.0, `flow/eco.tcl`'s own routed pass writes a database
   without the wires' patches and routes every net again, so only its swaps
   in place are used. The SRAM figures are estimates. Nothing was run with
@@ -124,19 +133,19 @@ The test command, which CI runs, is
 
 It runs the model's self-checks, the unit benches, `signoff run
 signoff/rupert_trg.toml --only lock,design,bench,coverage,mutants` and the
-four-state reset simulation on this checkout, which is release 1.1, and
+four-state reset simulation on this checkout, which is release 1.2, and
 `make known-misses`, which needs the listed bench run to fail exactly as
 `tests/known_misses.txt` says. It then
 rebuilds release 1.0 in its copy, shows that the copy's check rejects a wrong
-checksum and a file of release 1.1, and runs the patch generator's tests and
+checksum and a file of a later release, and runs the patch generator's tests and
 the model and function sign-off of release 1.0. Beside these it runs the flow
 through placement with its floorplan and scan check, and `signoff run
 --early` on the placed database.
 
-The tree holds release 1.1. Release 1.0 is rebuilt from it by `make
+The tree holds release 1.2. Release 1.0 is rebuilt from it by `make
 release-1.0-source`, which copies the tracked files to
 `build/release-1.0/source` (with its `build/` in
-`build/release-1.0/source_build`) and applies `eco/release-1.1.patch` there
+`build/release-1.0/source_build`) and applies `eco/release-1.2.patch` there
 in reverse. The copy is kept only when every file under `rtl/`, `tb/`,
 `model/`, `tests/`, `doc/spec/`, `doc/model.rst`, `design.json` and
 `runs/signoff.csv` (release 1.0's sign-off record), and every other path of
@@ -146,29 +155,29 @@ lacks. This needs no git history. After a change to such a file in the tree,
 files at `RELEASE_1_0_COMMIT` (set in `eco/eco.mk`), so the clone must hold
 that commit.
 
-`make signoff`, the same as `make signoff-1.1`, builds and signs off
-release 1.1 from a clean checkout:
+`make signoff`, the same as `make signoff-1.2`, builds and signs off
+release 1.2 from a clean checkout:
 release 1.0's flow to GDS and ECO stage in its copy (`make release-1.0-eco`),
-the 1.1 synthesis by this checkout's flow (`make synth`), the holdoff ECO on
+the 1.2 synthesis by this checkout's flow (`make synth`), the ECO on
 release 1.0's routed database, then `signoff run
 signoff/rupert_trg_eco.toml` and the project's own checks on
-`build/flow_eco11` (clock skew and insertion per domain, Gray bus spread and
+`build/flow_eco12` (clock skew and insertion per domain, Gray bus spread and
 delay at SS and FF, SLVT share, utilization, the scan enable tree, the scan
 flush, the four-state reset simulation and the lane simulation). It fails unless the command
 prints SIGNOFF PASS and every check passes. The ECO is `eco/eco.mk`: `make
-eco-patch` derives the patch and runs its self-check, and `make eco11` runs
+eco-patch` derives the patch and runs its self-check, and `make eco12` runs
 the patch, routing, timing and repair stages, the routing in up to three
 rounds for `DRT-1231` stops.
 
 `make signoff-1.0` rebuilds and signs off release 1.0 with the copy's own
 `make signoff-full`: its flow to GDS, its ECO stage, `signoff run
 signoff/rupert_trg.toml` and every project check on that ECO database. In
-this checkout `make signoff-full` is the fallback for release 1.1, a full run
+this checkout `make signoff-full` is the fallback for release 1.2, a full run
 of its sources. Its `[frozen]` check compares ports, pins, pin order and
 outline with release 1.0's ECO database, which it builds first in the copy.
 The ECO stage repairs on extracted parasitics: `flow/eco.tcl` chooses the
 repair with the incremental global route open; swaps in place are applied to
-the routed database by `flow/eco_apply.tcl`, and in release 1.1 a repair that
+the routed database by `flow/eco_apply.tcl`, and in releases 1.1 and 1.2 a repair that
 adds cells is made on the untouched routed database by `eco/repair.tcl`,
 `eco/apply_patch.tcl` and `eco/route_nets.tcl`. Set `NUM_CORES` and
 `FLOW_CPUS` to pin the thread count (`r22`: `NUM_CORES=10 FLOW_CPUS=0-9`),
@@ -178,7 +187,7 @@ the sign-off, which for `make signoff-1.0` is the copy. Every flow and ECO
 stage reruns only when the content of its own inputs changed (`flow/flow.mk`,
 `eco/eco.mk`).
 
-On the signed-off database, release 1.1's in `build/flow_eco11` unless
+On the signed-off database, release 1.2's in `build/flow_eco12` unless
 `SIGNED_BUILD` names another, `make handoff` writes the integration views
 (GDS, LEF abstract, Liberty models, netlists, SPEF and flat SDC per mode)
 into `build/handoff/` and reads each one back, `make results` regenerates
@@ -191,7 +200,7 @@ Other targets: `make cases` (regenerates `tests/cases/` from the model),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route`, `make final`, `make eco`, `make congestion-picture`,
 `make release-1.0-source`, `make release-1.0-eco`, `make release-patch`,
-`make eco-patch`, `make eco11`, `make eco-frozen`, `make -C eco test`,
+`make eco-patch`, `make eco12`, `make eco-frozen`, `make -C eco test`,
 `make fourstate`, `make units`, `make lanesim`, `make lanesim-netlist`,
 `make scan-flush`, `make project-checks`, and the failing demonstrations
 `make check-floorplan-fails`, `make project-checks-fails`,
