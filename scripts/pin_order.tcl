@@ -324,7 +324,7 @@ set lines [list \
   "position is the centre of the pin shape in um, counted from the die's" \
   "south-west corner, along y on the west and east edges and along x on the" \
   "north and south edges. Every port of the synthesized netlist has exactly one" \
-  "pin here. They come from run ``$::env(PIN_ORDER_RUN)``, whose database was built at" \
+  "pin here. They come from run ``$::env(PIN_ORDER_RUN)``, whose database was read at" \
   "commit ``$::env(PIN_ORDER_COMMIT)``." \
   "" \
   "Outline" \
