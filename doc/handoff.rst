@@ -123,14 +123,14 @@ simulation. In OpenSTA the fillers, decaps and taps become black boxes
 not found, because the SRAM's Liberty has no power pins. The read-back
 accepts black boxes only for masters without a signal pin.
 
-Results on r22 (release 1.1)
+Results on r23 (release 1.2)
 ----------------------------
 
-``make handoff HANDOFF_CPU=0-5 HANDOFF_JOBS=6`` on release 1.1's database
-(``build/flow_eco11``, the release run ``r22``, commit ``adb26fb``) passed
-all 18 steps in 3 min 54 s, beside the run's own sign-off on the other
-cores. These are the views a top level takes for release 1.1; release 1.0's
-are those of ``r11`` below.
+``make handoff HANDOFF_CPU=14 HANDOFF_JOBS=1`` on release 1.2's database
+(``build/flow_eco12``, the release run ``r23``, commit ``b4d68e0``) passed
+all 18 steps in 18 min 45 s on one core, beside the run's own sign-off on
+the others. These are the views a top level takes for release 1.2; release
+1.0's are those of ``r11`` below.
 
 .. list-table::
    :header-rows: 1
@@ -139,21 +139,21 @@ are those of ``r11`` below.
      - worst setup slack (ps)
      - worst hold slack (ps)
    * - func, SS
-     - 2.26
-     - 19.08
+     - 8.82
+     - 20.36
    * - func, TT
-     - 102.13
-     - 14.59
+     - 102.14
+     - 16.25
    * - func, FF
-     - 150.13
+     - 150.14
      - 6.18
    * - shift, SS
      - 409.45
-     - 17.26
+     - 18.06
 
-The func figures at SS and FF equal those of sign-off (+2.3 ps of setup at
+The func figures at SS and FF equal those of sign-off (+8.8 ps of setup at
 SS, +6.2 ps of hold at FF). The sizes are within 3% of release 1.0's: GDS
-113.1 MB, LEF 67 kB, timing models 267 kB each in func and 113 kB in shift,
+113.1 MB, LEF 67 kB, timing models 268 kB each in func and 113 kB in shift,
 timing netlist 10.8 MB, netlist with power pins 20.8 MB, each SPEF 134 MB.
 
 Results on r11

@@ -6,8 +6,8 @@ four of them. Each takes the four ADC lanes of its channel on their own
 recovered clocks, aligns them into 16 samples per core cycle, fits the chirp
 segments it finds and compares them with a stored template, and sends a
 trigger word east to the acquisition memory. It is a flat hard block in ASAP7
-with ten ``fakeram_256x64`` SRAMs and about 90,000 standard cells (90,483 in
-release 1.1's release run ``r22``, 90,079 in release 1.0's ``r11``). The top level gets the GDS, the netlist, the constraints of
+with ten ``fakeram_256x64`` SRAMs and about 90,000 standard cells (90,521 in
+release 1.2's release run ``r23``, 90,079 in release 1.0's ``r11``). The top level gets the GDS, the netlist, the constraints of
 both modes (``constraints/func.sdc`` and ``constraints/shift.sdc``) and the
 pin order. These notes give what the block needs from the level above it.
 
@@ -389,15 +389,17 @@ pin can be reached on its own layer. The west edge carries 332 pins on M4 at
 a pitch of 0.384 um, so the lane buses should arrive on M4 straight from the
 west.
 
-Changes in release 1.1
-----------------------
+Changes since release 1.0
+-------------------------
 
-Release 1.1 adds the trigger holdoff as an ECO on release 1.0's routed
-database, and the top level sees almost nothing of it. The sign-off's
-``frozen`` check found the ports, the pin shapes and layers, the pin order,
-the outline and the placement of every release 1.0 cell unchanged (``r22``),
-so the LEF abstract, the pin order and the floorplan of these notes hold for
-both releases. The constraints of both modes are the same files.
+Release 1.2 is release 1.1's trigger holdoff with two repairs in the
+register interface, made as one ECO on release 1.0's routed database. The
+sign-off's ``frozen`` check found the ports, the pin shapes and layers, the
+pin order, the outline and the placement of every release 1.0 cell but the
+three that the patch removes unchanged (``r23``), so the LEF abstract, the
+pin order and the floorplan of these notes hold for both releases. The
+constraints of both modes are the same files; what they require of the
+tester is in Scan, below.
 
 What changes for the top:
 
@@ -406,11 +408,19 @@ What changes for the top:
 
    * - item
      - release 1.0
-     - release 1.1 (``r22``)
+     - release 1.2 (``r23``)
    * - ring registers
      - as in Registers of the specification
      - ``HOLDOFF_LO``, ``HOLDOFF_HI`` and ``HOLDOFF_COUNT`` added, and
        ``STATUS`` bit 10 shows a running holdoff
+   * - ``TEMPLATE_LEN`` write above 1,024
+     - bits 15:11 are dropped before the limit (2,051 is taken as 3)
+     - taken as 1,024 and read back as 1,024
+   * - ring transfers after a core reset
+     - the core may serve a transfer that the node answers with 0x9
+     - the core serves nothing for 40 core cycles after its reset, so a
+       transfer answered 0x9 is not done after it (Register ring, Resets
+       against transfers)
    * - trigger word
      - every fire that passes the compare issues a trigger
      - a fire during a programmed holdoff issues none and is counted in
@@ -420,50 +430,51 @@ What changes for the top:
      - 30 core cycles
    * - setup at SS, ``func`` and ``shift``
      - +7.5 ps, +20.5 ps
-     - +2.3 ps, +10.1 ps
+     - +8.8 ps, +14.3 ps
    * - hold at FF
      - +6.2 ps
      - +6.2 ps
    * - block power at SS (estimate)
      - 63.60 mW
-     - 63.68 mW
+     - 63.69 mW
    * - static drop, VDD and VSS
      - 1.77%, 1.70%
      - 1.77%, 1.70%
    * - placed cells
      - 90,079
-     - 90,483
+     - 90,521
    * - clock insertion at SS, ``core_clk``
      - 259.2 to 323.1 ps, skew 63.9 ps
-     - 260.7 to 325.0 ps, skew 64.3 ps
+     - 259.5 to 323.7 ps, skew 64.3 ps
    * - clock insertion at SS, ``rx_clk0`` to ``rx_clk3``, ``ring_clk``
      - 193.2 to 196.2 ps worst of each lane clock; ``ring_clk`` 192.0 ps
-     - 193.2 to 196.2 ps worst of each lane clock; ``ring_clk`` 194.4 ps
+     - 193.2 to 196.2 ps worst of each lane clock; ``ring_clk`` 191.8 ps
    * - scan chain length
      - 1,592 to 1,594 flops
-     - 1,592 to 1,618 flops (the 59 holdoff flops spliced into the chains)
+     - 1,592 to 1,620 flops (the 65 new flops spliced into the chains)
 
 Timing views, netlist, SPEF and GDS change with the patch, so a top that
-takes release 1.1 needs its views again. ``make handoff`` wrote them from
-``r22``'s database (``build/flow_eco11``) and read each one back:
-18 steps pass in ``r22``: GDS, LEF, Liberty at SS, TT and FF in
+takes release 1.2 needs its views again. ``make handoff`` wrote them from
+``r23``'s database (``build/flow_eco12``) and read each one back:
+18 steps pass in ``r23``: GDS, LEF, Liberty at SS, TT and FF in
 ``func`` and at SS in ``shift``, netlists, SPEF per corner and SDC per mode
-(Results on r22 in ``doc/handoff.rst``). The LEF abstract, pin order and floorplan are
-unchanged from release 1.0, as ``frozen`` showed.
+(Results on r23 in ``doc/handoff.rst``). The LEF abstract, pin order and
+floorplan are unchanged from release 1.0, as ``frozen`` showed.
 
 What was run
 ------------
 
-Release 1.1's figures in these notes (Changes in release 1.1) come from its
-release run ``r22`` (``runs/r22-release-1.1.rst``): a fresh clone with an
-empty ``build/``, whose flow and ECO stages ran at commit ``3ad7a4a`` and
-whose sign-off, project checks and release steps ran at ``adb26fb``, where
-no stage input had changed. Every other figure comes from release 1.0's
-release run ``r11`` (``runs/r11-release.rst``): ``make signoff`` from a
-clean checkout, whose flow stages ran at commit ``2899714`` and whose ECO
-stage, sign-off and hand-off ran at commit ``b05e2d5``. Where release 1.1
-does not list a figure, the ECO left it as in release 1.0 or changed it by
-less than the figures' last digit.
+Release 1.2's figures in these notes (Changes since release 1.0) come
+from its release run ``r23`` (``runs/r23-release-1.2.rst``): a fresh clone
+with an empty ``build/``, whose flow and ECO stages ran at commit
+``1b1c6b8`` and whose sign-off, project checks and release steps ran at
+``b4d68e0`` and ``08e6427``, where no stage input had changed. Every other
+figure comes from release 1.0's release run ``r11``
+(``runs/r11-release.rst``): ``make signoff`` from a clean checkout, whose
+flow stages ran at commit ``2899714`` and whose ECO stage, sign-off and
+hand-off ran at commit ``b05e2d5``. Where release 1.2 does not list a
+figure, the ECO left it as in release 1.0 or changed it by less than the
+figures' last digit.
 
 .. list-table::
    :header-rows: 1
@@ -472,39 +483,40 @@ less than the figures' last digit.
      - run
      - result
    * - flow to GDS on the frozen RTL, ECO stage
-     - ``r11``
-     - 0 router violations; two threshold swaps in place, no new wiring
-   * - release 1.1: release 1.0 rebuilt, holdoff ECO, repair round
-     - ``r22``
-     - release 1.0's database equal to ``r14``'s; 1,081 nets routed and a
-       repair round of 35 nets, both to 0 router violations
+     - ``r11``; ``r23``
+     - 0 router violations; two threshold swaps in place, no new wiring;
+       rebuilt the same in ``r23``
+   * - release 1.2: ECO on release 1.0's database, repair round
+     - ``r23``
+     - 1,207 nets routed and a repair round of 21 nets, both to 0 router
+       violations
    * - sign-off in both modes
-     - ``r11``; ``r22``
+     - ``r11``; ``r23``
      - SIGNOFF PASS, 29 checks pass (``r11``); SIGNOFF PASS, 30 checks
-       pass (``r22``); setup +2.3 ps at SS, hold +6.2 ps at FF in ``r22``
+       pass (``r23``); setup +8.8 ps at SS, hold +6.2 ps at FF in ``r23``
    * - project checks on the routed database
-     - ``r11``; ``r22``
+     - ``r11``; ``r23``
      - clock skew and insertion, Gray buses at SS and FF, SLVT share,
        utilization, scan flush, four-state reset simulation, lane
-       simulation: all pass; ``r22`` also the scan enable tree
+       simulation: all pass; ``r23`` also the scan enable tree
    * - hand-off views, each read back
-     - ``r11``, ``r22``, ``make handoff``
+     - ``r11``, ``r23``, ``make handoff``
      - GDS, LEF, Liberty at SS, TT and FF in ``func`` and at SS in ``shift``,
        netlists, SPEF per corner, SDC per mode: 18 steps pass
    * - pin order
-     - ``r22`` database, ``make pin-order``
+     - ``r23`` database, ``make pin-order``
      - 422 signal pins and the M9 straps of both nets, the same as release 1.0's
    * - release bars
-     - ``r11``; ``r22``, ``signoff run --release``
+     - ``r11``; ``r23``, ``signoff run --release``
      - SIGNOFF PASS, 30 checks pass, nothing open, the record matches
        (``r11``); SIGNOFF PASS, 31 checks pass, nothing open, the record
-       matches 18 of 18 (``r22``)
+       matches 18 of 18 (``r23``)
 
 Not run: nothing was run with the block in a top-level context, so there is
 no top-level timing, extraction or drop analysis. The sign-off DRC deck ran
 on 79 of the die's 391 windows. LVS traced the GDS's metal and vias to the
 cells' pins; the kit has no LVS deck, so no device was extracted.
-Equivalence was proved with ``scan_en`` = 0 only, and in release 1.1 with
+Equivalence was proved with ``scan_en`` = 0 only, and in release 1.2 with
 the scan flops' ``SI`` pins at 0 as well. Every figure that involves
 the SRAMs (setup and hold on their paths, power and drop) rests on their
 typical-only view and is an estimate.

@@ -288,3 +288,13 @@ routing). A record of each run is in the file named in the first column.
      - 0 (router, sign-off DRC)
      - 90,483 (404 added)
      - 12,400 (routed)
+   * - ``r23`` (`r23-release-1.2.rst`)
+     - ``1b1c6b8`` (stages), ``b4d68e0`` (sign-off)
+     - release run of 1.2 (the two ``core_regs`` repairs on release 1.1): fresh clone, empty ``build/``, 10 threads; release 1.0 rebuilt, one ECO of the whole difference on its database (442 cells, one repair round); SIGNOFF PASS, 30 passed, every project check passed; hand-off, results, pin order, picture; ``--release`` SIGNOFF PASS, 31 passed, nothing open
+     - +8.8 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 90,521 (445 added, 3 removed)
+     - 12,405 (routed)
